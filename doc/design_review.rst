@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. Each fault below was shown with a failing case and has its fix in the plan or in
+``doc/interface.rst``. Rows B are budgets, O ordinary operation and L limits and mode changes.
+R1 to R6 came from a second pass over the plan. No requirement was eased.
+
+Runs named below are testbench runs, and "planned" marks a check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The left strip column (35 by 202 um) holds 12 macros, 18 mW. With VDD bumps over the
+       strips only, it gets about two, which gives about 2.9% drop against the top's 1.8%.
+     - high
+     - One VDD and VSS mesh on M8 and M9 over the whole L, tiles included, with VDD bumps
+       anywhere and vias only into each net's own domain. Bumps per net sized at about 4 mW.
+     - sign-off IR check at both levels with the bump map as sources (bump map planned)
+   * - B2
+     - W = 64 and a 143-base read: the last window holds 63 bases, and with 7 deletions its
+       traceback runs 77 cycles, 13 past the other pair's window. The next job rewrites word 63
+       before it is read, and the record needs three beats.
+     - high
+     - A last window holds at most W-17 read bases. A longer tail first takes an ordinary window
+       that commits W-24.
+     - model self-test (every boundary length with 7 deletions in the last window); boundaries
+       run; assertion on rewritten addresses in the slice (planned)
+   * - B3
+     - With the macros facing each other, the tile's bus edge meets the back of a macro, whose
+       obstruction covers M1 to M4. Every tile signal crosses on M6, 52% of its tracks.
+     - medium
+     - A logic column lies against the bus edge and every macro's pins face a logic column.
+       Only the far lane's buses cross a macro on M6, at most 40% of its tracks (17% planned).
+     - top global route without overflow; floorplan check (``scripts/check_floorplan.py``) of
+       pin sides and keep-outs
+   * - B4
+     - At FF a scan flop gives 35 to 50 ps clock-to-output against 50 ps of macro hold plus
+       8 ps uncertainty. All 2,304 write inputs miss by 8 to 23 ps, and the 2,300 to 4,600 hold
+       buffers were not in the budget.
+     - medium
+     - The top's layout budget holds the padding and room beside the macro pins. A lane's
+       macros and slice registers share one clock leaf.
+     - hold at FF in every mode in the top's sign-off timing; cell count after repair recorded
+       in runs/
+   * - O1
+     - A substitution at read 10 in a window at level 2: level 2 is set at the next cell because
+       level 1 is, so a match-first walk emits a match and loses the substitution.
+     - medium
+     - Start at the lowest level, take an edit whenever level d-1 allows one (substitution,
+       insertion, deletion in that order) and infer a match only otherwise.
+     - model self-test (each edit at each position and band offset against an independent cost
+       table); limits run, and every record compared with the model in every run
+   * - O2
+     - A 150-base read with a 4-base deletion at 100: window 3 must count the read bases past
+       its reference end as insertions, so 4 edits cost 8 and the job is unaligned at K = 7.
+     - medium
+     - Every window but a read's last has a free read end of K bases.
+     - model self-test (runs of 1 to 7 insertions and deletions across window ends);
+       boundaries run
+   * - O3
+     - 150-base reads split as 40, 40, 40 and 30 give 9.4 bases a cycle, not 10.
+     - medium
+     - The target is the ordinary-window rate, W-24 bases per W cycles a lane. The workload
+       measures an interval of ordinary windows and prints the 150-base rate beside it.
+     - workload run figures against the throughput goal
+   * - O4
+     - Two AXI writes in consecutive ``clk_axi`` cycles hold a level for four ``clk`` cycles
+       and the core sees one edge. A one-cycle ``clk`` pulse is never seen by ``clk_axi``.
+     - medium
+     - Each access crosses as a request toggle with held address and data, and returns as a
+       response toggle with held data.
+     - axi_burst run
+   * - L1
+     - In shift the sequencer's flops take scan data, so ``rail_req`` falls mid-shift and the
+       clamps zero the tile chains.
+     - medium
+     - ``scan_mode`` forces ``rail_req`` high, the clamps open and the forcing off. The array is
+       on before ``scan_mode`` is set.
+     - scan shift simulation through every chain (planned)
+   * - L2
+     - ``rst_n`` alone with the array on: ``rail_req`` drops and the rail starts to fall. A
+       power-up write right after the reset sees ``rail_ack`` still high and opens the clamps
+       on a falling rail.
+     - medium
+     - Four-phase handshake. The sequencer leaves reset in OFF and raises ``rail_req`` only with
+       the synchronised ``rail_ack`` low.
+     - reset_core run (power-up request in the first cycle after the reset); power run (core
+       reset in ON, power-up and power-down, each followed by a power-up request at once)
+   * - L3
+     - The block is idle, the array goes down and the feeder sends a header. ``fetch_ready`` is
+       still high, so the job is taken and its bases are lost in tiles that are off.
+     - medium
+     - ``fetch_ready`` is low unless the array is on and out of reset. Power-down waits for an
+       empty broadcast pipeline and job table.
+     - power run (beats offered through power-down, off and power-up, none taken)
+   * - L4
+     - ``rail_ack`` falls with jobs in flight. Slices, traceback engines, queues and the job
+       table keep dead jobs, so the first job after power-up does not match the model.
+     - medium
+     - On rail loss the always-on array side is reset with the tiles, every open job gets an
+       ABORTED summary and the credits of lost beats are returned. The unprotected cycles before
+       the clamps close are stated.
+     - rail_loss run (jobs after the next power-up checked against the model)
+   * - L5
+     - ``rail_ack`` has no input delay and ``rail_req`` no output delay, so the setup check is
+       not clean. Stopping the tile clock by case analysis leaves every tile clock pin
+       unclocked in array_off.
+     - medium
+     - ``rail_ack`` is a synchroniser crossing with a maximum delay that ignores clock latency
+       and no hold check, ``rail_req`` has an output delay. In array_off only the clamp and
+       forcing enables are held, and the tile clock gate stays free, with the reason written.
+     - early sign-off and full timing in func, array_off and shift at the top
+   * - R1
+     - Power-down is asked with the array idle, and a header is taken in the cycle the link
+       closes. Its beats wait at the feeder for ``fetch_ready`` while the sequencer waits for
+       the job table to empty, so neither moves.
+     - high
+     - DRAIN checks for idle two cycles after the link closes. With a job open it reopens the
+       link, returns to ON and retries when the array is idle.
+     - power run (power-down requested at 12 offsets around a header's arrival)
+   * - R2
+     - A 640-base read ends unaligned after one beat of each kind. The rest of its beats have
+       no owner: they enter the next job or the context hangs without credits. On rail loss the
+       beats held in the tiles vanish with their credits.
+     - high
+     - ``asm_link_in`` keeps each job's outstanding beats and the beats held in its lane. It
+       discards the beats of ended jobs with a credit each, returns the credits of beats lost
+       with the rail, and returns the header credit only when every beat has arrived.
+     - boundaries run (unaligned 640-base job with its remaining beats sent); rail_loss run;
+       the credit check of every run
+   * - R3
+     - A 20-base read against a 19-base reference. A lane that waits for 64 reference bases
+       stalls. One that runs 19 steps leaves word 19 stale, and the traceback reads a
+       substitution from an old band instead of a match and an insertion.
+     - high
+     - A window always runs W steps, words past the reference end hold the initial vectors,
+       and the traceback takes only insertions there.
+     - model self-test (19 matches, then one insertion); boundaries run
+   * - R4
+     - After one finished AXI write, ``rst_n`` alone returns the core's copy of the request
+       toggle to 0 while the AXI side holds 1, so the write repeats, and the falling response
+       toggle completes the next access early.
+     - medium
+     - While either domain is in reset both ends of every toggle are held at their reset value
+       and released together. An access cut by a core reset is answered SLVERR.
+     - reset_core run (after a completed write) and reset_axi run (in mid-access), each with an
+       access in the first cycle after the reset
+   * - R5
+     - ``rst_n`` pulses while the rail ramps and ``rail_ack`` is still low. The sequencer raises
+       ``rail_req`` again at once, takes the slow power manager's late acknowledge of the
+       withdrawn request as power-good and opens the clamps on a falling rail.
+     - high
+     - After reset or a withdrawn request, ``rail_req`` stays low for RAIL_HOLDOFF cycles and
+       then until ``rail_ack`` is low.
+     - power run with the slow power-manager model
+   * - R6
+     - The second beat of a window record waits with ``edit_ready`` low when ``rail_ack`` falls.
+       Resetting the slice queues drops it, which breaks valid/ready, hangs the arbiter, or
+       joins the first summary to the broken record.
+     - medium
+     - A record starts only when it is whole in the output buffer of ``asm_edit_out``, which the
+       array reset never clears. A started record always finishes, ahead of the ABORTED
+       summaries.
+     - rail_loss run (record half taken, ``edit_ready`` low across the loss)

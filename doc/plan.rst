@@ -1,0 +1,378 @@
+Enkianthus-ASM design plan
+==========================
+
+Enkianthus-ASM is the approximate-match array of the read-mapping chip, which carries 16 copies of
+it. Each copy aligns reads against their candidate reference segments with a bit-parallel
+edit-distance recurrence, keeps a band of the bit vectors in SRAM, and walks that band back to
+produce edit operations. We build it in ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+Eight tiles of two lanes sit on the switched rail ``VDD_SW``. The top, its 32 band macros and the
+control port stay on the always-on rail ``VDD``. Jobs arrive on a 128-bit read link, operations
+leave on a 64-bit result link, and configuration sits behind AXI4-Lite. The ports, records,
+registers and sequences are specified in ``doc/interface.rst``.
+
+The window width W is 64 until trial synthesis sets it. Any even W from 48 to 64 is legal, and
+every figure below is given for W = 64 unless it is written in W.
+
+Function
+--------
+
+A job is one read (up to 1023 bases) and its reference segment (up to 1023 bases). Each lane
+holds the jobs of two contexts (pairs) and alternates windows between them, one reference base
+per cycle, so one window takes W cycles.
+
+* A window holds up to W read bases and up to W reference bases. The lane runs the recurrence at
+  error levels 0 to 7 and sends, for each reference position, a 128-bit band word (16 bits of
+  each level around the diagonal) to its two macros in the top.
+* The lane's traceback engine waits for the last word, finds the lowest level that reaches the
+  window start, and walks back one step per cycle. It emits one operation a step and stops once
+  the window's target of read bases is committed.
+* An ordinary window commits W-24 read bases (40 at W = 64). The next window of that pair starts
+  at the committed read and reference positions. A read's last window holds at most W-17 bases
+  and commits all of them.
+* Each window sends a two-beat record of its operations, and each job ends with a one-beat
+  summary.
+
+Algorithm
+---------
+
+Window plan. For a pair at read offset a and reference offset b, with R = read_len - a read bases
+left:
+
+* R <= W-17: a last window with L = R read bases, target n = L and free read end F = 0;
+* otherwise an ordinary window with L = min(W, R), target n = W-24 and F = K;
+* M = min(W, ref_len - b) reference bases. M = 0 ends the job as REF_END.
+
+L = min(W, R) matters for R from W-16 to W-1, where an ordinary window reaches the read's end.
+
+Recurrence. Vectors have W bits, bit r standing for read position r of the window.
+``sh(x)`` shifts x down by one and fills bit W-1 with 1. ``T`` has the bits r >= L set,
+``init_d`` the bits r >= L-F-d, and ``PM_c`` the bits r < L where the read base is c. For
+p = W-1 down to 0:
+
+::
+
+    R_d(p) = init_d                                               p >= M
+    R_0(p) = (sh(R_0(p+1)) & PM_ref[p]) | T                       p < M
+    R_d(p) = (sh(R_d(p+1)) & PM_ref[p]) | sh(R_{d-1}(p+1))
+             | sh(R_{d-1}(p)) | R_{d-1}(p+1) | T                  p < M, d >= 1
+
+``R_d(p)[r]`` is 1 when read bases r..L-1 align to reference bases from p on with at most d
+edits. The reference end is free, and once the reference window is used up, the last F read
+bases are free as well. The free read end keeps an indel near an ordinary window's end from being
+paid twice, since the next window pays for it.
+
+Band. Bit 16d + b of the word for position p is ``R_d(p)[p+b-8]``, where r < 0 reads 0 and
+r >= W reads 1. Words are written for every p from 0 to W-1, positions past the reference end
+included, at address {pair, p}. Levels 0 to 3 go to the low macro and levels 4 to 7 to the high
+one.
+
+Traceback. The start level d0 is the lowest d <= K with ``R_d(0)[0]`` set. If there is none the
+window is unaligned, sends no record and ends its job. From cell (r, p, d) = (0, 0, d0), with
+o = r - p, each step takes the first that applies:
+
+1. r = n: stop. The read advance is r and the reference advance is p.
+2. p >= M: an insertion if d > 0 and bit o+9 of level d-1 in word p is set, else stop.
+3. d > 0 and bit o+8 of level d-1 in word p+1: substitution to (r+1, p+1, d-1).
+4. d > 0 and bit o+9 of level d-1 in word p: insertion to (r+1, p, d-1).
+5. d > 0 and bit o+7 of level d-1 in word p+1: deletion to (r, p+1, d-1).
+6. Otherwise a match to (r+1, p+1, d).
+
+The stored band holds no base comparison, so the engine takes an edit whenever level d-1 allows
+one and infers a match only when none does. Because d0 is the minimum, level d-1 never reaches a
+visited cell itself, so a substitution never falls on equal bases and an inferred match always
+does. Among paths of equal cost the rule places edits as early as it can. The window's edits are
+d0 minus the final level. While d > 0 at most six edits have been taken, so o stays between -6
+and 6, every bit read lies inside the band, and no word beyond p = n+7 is read.
+
+The rule in step 2 never stops short in practice. At p >= M a visited cell satisfies
+r >= L-F-d, so an insertion is always allowed while d > 0, and d = 0 implies r >= L-F >= n. REF_END
+therefore comes only from M = 0 at a window's start.
+
+The reference model (``model/asm_model.py``) implements exactly this, vectors as integers of W
+bits. Its self-test compares every band word with an independent edit-distance table of the same
+definition, checks d0 against the table's minimum, and replays each window's operations against
+the bases.
+
+Units
+-----
+
+===========  =====================  ========================================================
+Level        Unit                   Function
+===========  =====================  ========================================================
+tile         ``asm_tile``           two lanes, beat steering, output registers at the edge
+tile         ``asm_lane``           window plan and control, pair ping-pong, stalls
+tile         ``asm_seq_store``      read and reference buffers of both pairs, credit release
+tile         ``asm_window_load``    W-base window out of a buffer, reversed
+tile         ``asm_pattern``        pattern masks of both reads, next-base select
+tile         ``asm_dc``             level update, 8 levels of W bits
+tile         ``asm_band``           16-bit band of each level into the 128-bit word
+top          ``asm_link_in``        read link receiver, job table, broadcast, credit queue,
+                                    drain of ended jobs, ABORTED summaries
+top          ``asm_slice``          one per tile: clamps, broadcast tap, band pipeline, the
+                                    lanes' macros and traceback engines, record queue
+top          ``asm_traceback``      one per lane, single-cycle walk through its two macros
+top          ``asm_edit_out``       whole-record buffers and round robin onto the result link
+top          ``asm_axi_lite``       AXI4-Lite engine in ``clk_axi``
+top          ``asm_regs``           configuration, status and counters in ``clk``
+top          ``asm_power_seq``      rail handshake, clamps, tile reset and tile clock enable
+both         ``asm_ram``,           wrappers of the macro, the clock gate, the two-flop
+             ``asm_clock_gate``,    synchroniser and the clamp gate
+             ``asm_sync``,
+             ``asm_clamp``
+===========  =====================  ========================================================
+
+Pipeline and loops
+------------------
+
+Lane, per reference base:
+
+1. The reference base selects the active pair's pattern mask into a W-bit register, one cycle
+   ahead, so the select's fan-out across W bits stays out of the loop.
+2. The level update reads that register and the eight vectors and writes the eight vectors. This
+   is the first single-cycle loop. Each level needs the new value of the level below, so the
+   chain is eight levels deep, about 18 gate levels (planned).
+3. The band of each level is cut out and registered at the tile edge.
+4. In the top the word passes its clamp into the slice's pipeline register.
+5. The macros write it on the next edge, two cycles after it left the lane, within the four
+   allowed.
+
+Traceback, per step: both macros sample the read address, the word returns 218 ps later, the
+engine selects the bits of levels d and d-1 at the band position, decides the step and presents
+the next address before the next edge. This is the second single-cycle loop, and it runs through
+the macro.
+
+Timing budget of the loops (setup, SS corner, planned):
+
+==================================================  ===========
+Item                                                ps
+==================================================  ===========
+period                                              941
+setup uncertainty                                   -30
+usable                                              911
+level loop: nominal delay at the 5% derate          868
+level loop: planned logic and wire                  about 850
+traceback: macro clock to data, 218 ps + 10%        240
+traceback: selection and decision, 250 ps + 5%      263
+traceback: macro address setup, 50 ps + 10%         55
+traceback: left for wire to two macros and skew     353
+==================================================  ===========
+
+The wire share of the traceback loop is why each engine sits in the logic column that its two
+macros face, with the lane's macros and slice registers on one clock leaf.
+
+Clocking and resets
+-------------------
+
+``clk`` runs the tiles and the top. Each tile gets its own gated clock from an ``asm_clock_gate``
+in its slice, enabled by the power sequencer, and the tile's clock tree is its own. Tile ports
+are therefore timed across two tree branches of one clock, and their budget (below) holds the
+skew. ``clk_axi`` is ``clk`` divided by two outside the block, so paths between the two clocks
+are timed. Each AXI access crosses as a toggle with held data in both directions, so none is lost
+at the full AXI rate.
+
+Clock gates with test enable cover each lane's level registers, the pattern loads, each
+traceback engine and each tile as a whole. Resets are synchronised in their own domain and act
+synchronously, because ASAP7 scan flops have no asynchronous reset. The tile reset comes from the
+sequencer.
+
+Power domains and sequencing
+----------------------------
+
+``VDD_SW`` feeds the eight tile instances and nothing else. The top, the macros, the clamps, the
+channels and the control port are on ``VDD``, and ``VSS`` is shared. The board regulator switches
+``VDD_SW``, so the block has no power switch. The library has no isolation cells, so an
+``asm_clamp`` AND gate on the always-on side forces each tile output to 0, its idle value, while
+the clamps are on, and tile inputs are forced low while the rail is down. The UPF describes both
+domains, their supply states and the clamps as isolation, and every flow stage reads it.
+
+The sequencer leaves reset, or a rail error, in OFF with the clamps on, the tiles in reset and
+their clock stopped. It raises ``rail_req`` only after a holdoff and with the synchronised
+``rail_ack`` low, so a stale or late acknowledge is never taken as power-good. Power-up clocks
+the tiles in reset before the clamps open and the link opens. Power-down closes the link, checks
+for idle two cycles later and retries from ON if a job slipped in. An acknowledge that falls
+unasked closes the clamps within three cycles, resets the always-on side of the array with the
+tiles, and closes every open job with an ABORTED summary. The states, their outputs and every
+race are in ``doc/interface.rst``.
+
+Floorplan
+---------
+
+The block is an L whose notch, a quarter of the bounding box at the lower left, holds the
+candidate-fetch block. Dimensions are planned and will be replaced after trial synthesis.
+
+::
+
+    y=403 +------+--------+--+--------+------+
+          |  S1  | T1 MY  |  |   T2   |  S2  |
+          |  S3  | T3 MY  |  |   T4   |  S4  |
+          |  S5  | T5 MY  |  |   T6   |  S6  |
+    y=202 +--fetch_ pins--+--+--------+------+
+          |               |  |   T7   |  S7  |
+          |     notch     |  |   T8   |  S8  |
+          |               |edit_  shared     |  axi_, rail_ on the right edge
+    y=0   +---------------+------------------+
+         x=0            x=146              x=292
+
+* T1 to T8 are ``u_tile0`` to ``u_tile7``. T1, T3 and T5 are mirrored (MY), so every tile's bus
+  edge faces its always-on strip.
+* A strip holds, from the tile outward, a logic column (clamps, band registers, broadcast tap),
+  the two macros of lane 0, the two macros of lane 1 and the outer logic column. Each lane's
+  macros face the logic column that holds its traceback engine, and no macro's pins face a tile.
+* The read link pins sit on the notch's top edge at S5, the result link pins on the notch's right
+  edge at the shared region, which also holds the record arbiter, the AXI engine, the registers
+  and the power sequencer. AXI4-Lite and the rail handshake sit on the far right edge.
+* The broadcast runs up the left strips, along the top edge and down the right strips, one
+  register stage per slice. Records, credits and job ends run back to the shared region.
+* Channels between tiles are 12 um. The notch holds no cells, wires or grid.
+
+Test
+----
+
+Full scan covers both domains. There are 20 chains: two per tile (16), which pass the clamps to
+the block ports, three core chains and one AXI chain at the top. No chain crosses a power or
+clock domain or ends on the first stage of a synchroniser, and the chains are balanced in length.
+In shift, ``scan_en`` and ``scan_mode`` are held by case analysis and both clocks run at 10 ns.
+``scan_mode`` forces ``rail_req`` high and the clamps open, so the array must be up before it is
+set. Timing modes are ``func``, ``array_off`` (only the clamp and forcing enables held, the tile
+clock gate left free) and ``shift``.
+
+Budgets
+-------
+
+Timing at the boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ==========  ========  ===============================================
+Boundary              External    Inside    Consequence
+====================  ==========  ========  ===============================================
+read link             425 ps      486 ps    inputs registered at the pins, ``fetch_ready``
+                                            and credits from registers
+result link           375 ps      536 ps    outputs from registers, ``edit_ready`` into a
+                                            register
+AXI4-Lite             940 ps      912 ps    on the 1,882 ps ``clk_axi`` period
+tile ports            500 ps      411 ps    tile outputs from registers at the edge, tile
+                                            inputs straight into registers
+====================  ==========  ========  ===============================================
+
+"Inside" is the period less the external delay and 30 ps of uncertainty.
+
+Tile ports. Each tile port path runs from a register on one side to a register on the other, across
+the tile's own gated clock branch and the top's. We give the top 500 ps (53% of the period) and the
+tile the other 441 ps (47%), 411 ps after uncertainty. The tile's side is a flop and a pin buffer,
+about 100 ps (planned), so its share is mostly margin. The top's side is the slice flop, the clamp
+or forcing gate, up to about 40 um of wire to the logic column beside the bus edge and the setup of
+the capturing flop, about 200 ps at the derate (planned). What is left, about 300 ps, holds the
+latency difference between the tile's tree behind its clock gate and the top's tree, which is the
+largest unknown at this boundary.
+
+Throughput
+~~~~~~~~~~
+
+Each lane commits W-24 read bases per W cycles in ordinary windows, so 16 lanes commit
+16 x 40 / 64 = 10 bases a cycle at W = 64 (10.6 Gbases/s). This is the target. A pair's
+traceback must end inside the other pair's window:
+
+=====================================================  ================
+Step                                                   cycles
+=====================================================  ================
+last level update until the last word is written       3
+reads before the first decision                        2
+steps, W-24 read bases and up to 7 deletions           W-17
+result back to the lane                                2
+next pattern load and first select                     3
+total                                                  W-7 (57 of 64)
+=====================================================  ================
+
+A last window of L read bases needs L+7 steps and the same 10 cycles around them, L+17 in all,
+hence its limit of W-17 read bases. Short reads spend part of their slots in shorter last
+windows. A 150-base read takes windows of 40, 40, 40 and 30 bases, so the block commits
+150 x 16 / (4 x 64) = 9.4 bases a cycle on such reads, which is reported beside the target.
+
+Links
+~~~~~
+
+* Read link. An ordinary window consumes at most 40 read and 47 reference bases, 1.36 beats, so
+  16 lanes use 16 x 1.36 / 64 = 34% of the link. Headers add one beat a job, about 6% more on
+  150-base reads.
+* Result link. A window record is two beats, so 16 lanes use 16 x 2 / 64 = 50%. The summary adds
+  one beat a job, 56% on 150-base reads.
+
+Cells (planned)
+~~~~~~~~~~~~~~~
+
+About 21,000 cells a tile and 17,000 in the top, 8 x 21,000 + 17,000 = 185,000 in all, before
+the hold padding below. Trial synthesis sets W to come nearest these counts, and the counts are
+corrected there.
+
+Area (planned)
+~~~~~~~~~~~~~~
+
+* Tile: a rectangle at 56% starting utilisation, about 105 by 55 um (5,775 um2, 3,230 um2 of
+  cells, 0.15 um2 a cell on average). A tile row with its channel is 67.2 um, the height of two
+  stacked macros (8.36 by 33.6 um each).
+* Strip: two macro columns (16.7 um) and two logic columns, about 35 um wide.
+* L: 35 + 105 + 12 + 105 + 35 = 292 um wide and 6 x 67.2 = 403 um high. The notch is 146 by
+  202 um, a quarter of the box, and the L is about 88,300 um2.
+* The 32 macros take 9,000 um2 of the 18,800 um2 of strips.
+
+Wiring (planned)
+~~~~~~~~~~~~~~~~
+
+=================================  ============  ================================================
+Edge or channel                    Signals       Tracks
+=================================  ============  ================================================
+tile bus edge, 55 um               318 out,      491 of 2,004 tracks on M4 and M6 (24%)
+                                   173 in
+lane 1 buses over lane 0's         about 180     of 1,050 M6 tracks over two stacked macros
+macros                                           (17%, limit 40%)
+top edge channel, 12 um            broadcast     136 of 437 tracks on M4 and M6 (31%)
+row channels on the left, 12 um    about 104     one left slice's records, credits and job
+                                   each          ends to the right column (24%)
+right column, vertical             up to 520     on M7 over the right tiles and strips, to the
+                                                 shared region
+=================================  ============  ================================================
+
+Tile signals stay on M1 to M6. Top signals use M1 to M7 and cross the tiles on M7 only. M8 and M9
+carry power only. The vertical channel between the tile columns carries no bus.
+
+Hold padding
+~~~~~~~~~~~~
+
+Every macro input needs 50 ps of hold at every corner. At FF a scan flop gives 35 to 50 ps of
+clock-to-output after the early derate, against 50 ps plus 8 ps of uncertainty, so the
+32 x 72 = 2,304 write inputs (64 data, 7 address, write enable) need one or two hold buffers
+each. The top's layout budget holds 2,300 to 4,600 cells and room beside the macro pins for them.
+The read addresses come from the traceback's next-address logic and are expected to need none
+(to be checked at FF).
+
+IR drop and bumps
+~~~~~~~~~~~~~~~~~
+
+3% at 1.25 times the peak power is 2.4% at the peak workload. We give 0.6% to the tile's own
+grid and 1.8% to the top, from the bumps to the tile's pins. VDD and VSS form one mesh on M8 and
+M9 over the whole L, tiles included, and VDD_SW straps run beside them over the tiles. Each net
+drops vias only into its own domain.
+
+Bumps sit on the package's 50 um grid, which gives 48 sites in the bounding box and 36 over the
+L. The kit's measured drop is 1.3% at about 4 mW a bump, with the bump's full pad as the source,
+so each net gets one bump per 4 mW of its peak load, and VSS carries the sum. The macros alone
+(32 x 1.5 mW = 48 mW) take 12 VDD bumps and 12 VSS bumps. At 4 mW a bump the 36 sites carry
+72 mW in all, which leaves 24 mW for the logic of both domains. Using the whole 1.8% share raises
+a bump to about 5.5 mW and the total to about 99 mW. The peak power from the workload run decides
+the bump map. This is an open risk until that figure exists.
+
+Verification figures
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench's workload run keeps all 32 contexts loaded, each with read and reference pairs of
+its own, and prints:
+
+* ``FIGURE aligned_bases``: read bases committed by ordinary windows in the measured interval;
+* ``FIGURE aligned_cycles``: the interval's length in ``clk`` cycles;
+* ``FIGURE window_bases``: the window width W of the build.
+
+The target is aligned_bases / aligned_cycles >= 16 x (window_bases - 24) / window_bases, which is
+10 at W = 64. The run also prints the rate on 150-base reads (``job150_bases``, ``job150_cycles``,
+``job150_millibases_per_cycle``, about 9.4 bases a cycle expected) and gives the activity for the
+power figures. The model's self-test runs with ``python3 model/test_asm_model.py``.

@@ -1,0 +1,629 @@
+// Always-on side of one tile: clamps, broadcast tap, band memories, traceback engines and result records.
+module asm_slice #(
+  parameter int TILE = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                array_rst_n,
+
+  input  logic                clamp_en,
+  input  logic                force_en,
+  input  logic [2:0]          k,
+
+  input  logic                bc_valid,
+  input  logic [4:0]          bc_ctx,
+  input  logic [1:0]          bc_kind,
+  input  logic [127:0]        bc_data,
+
+  input  logic                scan_en,
+  input  logic [1:0]          scan_in,
+  output logic [1:0]          scan_out,
+
+  // TILE INPUTS
+  output logic                tile_bcast_valid,
+  output logic [1:0]          tile_bcast_ctx,
+  output logic [1:0]          tile_bcast_kind,
+  output logic [127:0]        tile_bcast_data,
+  output logic [2:0]          tile_k,
+  output logic [1:0]          tile_tb_valid,
+  output logic [1:0]          tile_tb_pair,
+  output logic [1:0]          tile_tb_end,
+  output logic [1:0][5:0]     tile_tb_read_adv,
+  output logic [1:0][6:0]     tile_tb_ref_adv,
+  output logic                tile_scan_en,
+  output logic [1:0]          tile_scan_in,
+
+  // TILE OUTPUTS
+  input  logic [1:0]          tile_band_valid,
+  input  logic [1:0][6:0]     tile_band_addr,
+  input  logic [1:0][127:0]   tile_band_data,
+  input  logic [1:0]          tile_win_valid,
+  input  logic [1:0][15:0]    tile_win_info,
+  input  logic [1:0]          tile_credit_valid,
+  input  logic [1:0]          tile_credit_pair,
+  input  logic [1:0][1:0]     tile_credit_kind,
+  input  logic [1:0]          tile_lane_busy,
+  input  logic [1:0]          tile_scan_out,
+
+  // RECORDS AND EVENTS
+  output logic                rec_valid,
+  input  logic                rec_ready,
+  output logic [63:0]         rec_data,
+  output logic                rec_last,
+
+  output logic [1:0]          credit_valid,
+  output logic [1:0][4:0]     credit_ctx,
+  output logic [1:0][1:0]     credit_kind,
+
+  output logic [1:0]          end_valid,
+  output logic [1:0][4:0]     end_ctx,
+
+  output logic                busy,
+  output logic                win_inc,
+  output logic [6:0]          bases_inc
+);
+
+  localparam logic [2:0] TILE_INDEX = 3'(TILE);
+
+  localparam logic [1:0] KIND_HEADER = 2'd0;
+
+  localparam logic [1:0] TB_OK        = 2'd0;
+  localparam logic [1:0] TB_UNALIGNED = 2'd1;
+
+  localparam logic [2:0] JOB_ALIGNED   = 3'd0;
+  localparam logic [2:0] JOB_UNALIGNED = 3'd1;
+  localparam logic [2:0] JOB_REF_END   = 3'd2;
+
+  // A rail loss resets the array side through array_rst_n, and the core reset is folded in here so
+  // that the slice never depends on how the top combines the two.
+  logic reset_n;
+
+  assign reset_n = rst_n & array_rst_n;
+
+  // OUTPUT CLAMPS
+  logic [1:0]        band_valid_c;
+  logic [1:0][6:0]   band_addr_c;
+  logic [1:0][127:0] band_data_c;
+  logic [1:0]        win_valid_c;
+  logic [1:0][15:0]  win_info_c;
+  logic [1:0]        credit_valid_c;
+  logic [1:0]        credit_pair_c;
+  logic [1:0][1:0]   credit_kind_c;
+  logic [1:0]        lane_busy_c;
+
+  asm_clamp #(.WIDTH(272)) u_clamp_band (
+    .clamp(clamp_en),
+    .in   ({tile_band_valid, tile_band_addr, tile_band_data}),
+    .out  ({band_valid_c, band_addr_c, band_data_c})
+  );
+
+  asm_clamp #(.WIDTH(34)) u_clamp_window (
+    .clamp(clamp_en),
+    .in   ({tile_win_valid, tile_win_info}),
+    .out  ({win_valid_c, win_info_c})
+  );
+
+  asm_clamp #(.WIDTH(12)) u_clamp_status (
+    .clamp(clamp_en),
+    .in   ({tile_credit_valid, tile_credit_pair, tile_credit_kind, tile_lane_busy, tile_scan_out}),
+    .out  ({credit_valid_c, credit_pair_c, credit_kind_c, lane_busy_c, scan_out})
+  );
+
+  // Bit 15 of the window information is reserved and always 0.
+  logic [1:0] reserved_info_unused;
+
+  assign reserved_info_unused = {win_info_c[1][15], win_info_c[0][15]};
+
+  // BROADCAST TAP
+  logic         tap_valid;
+  logic [1:0]   tap_ctx;
+  logic [1:0]   tap_kind;
+  logic [127:0] tap_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tap_valid <= 1'b0;
+      tap_ctx   <= 2'd0;
+      tap_kind  <= 2'd0;
+    end else begin
+      tap_valid <= bc_valid && (bc_ctx[4:2] == TILE_INDEX);
+      if (bc_valid && (bc_ctx[4:2] == TILE_INDEX)) begin
+        tap_ctx  <= bc_ctx[1:0];
+        tap_kind <= bc_kind;
+      end
+    end
+  end
+
+  // The beat data is read only with tap_valid, so it carries no reset.
+  always_ff @(posedge clk) begin
+    if (bc_valid && (bc_ctx[4:2] == TILE_INDEX)) begin
+      tap_data <= bc_data;
+    end
+  end
+
+  // RESULTS BACK TO THE TILE
+  logic [1:0]      result_valid;
+  logic [1:0]      result_pair;
+  logic [1:0]      result_end;
+  logic [1:0][5:0] result_read_adv;
+  logic [1:0][6:0] result_ref_adv;
+
+  // INPUT FORCING
+  asm_clamp #(.WIDTH(133)) u_force_bcast (
+    .clamp(force_en),
+    .in   ({tap_valid, tap_ctx, tap_kind, tap_data}),
+    .out  ({tile_bcast_valid, tile_bcast_ctx, tile_bcast_kind, tile_bcast_data})
+  );
+
+  asm_clamp #(.WIDTH(35)) u_force_result (
+    .clamp(force_en),
+    .in   ({k, result_valid, result_pair, result_end, result_read_adv, result_ref_adv}),
+    .out  ({tile_k, tile_tb_valid, tile_tb_pair, tile_tb_end, tile_tb_read_adv, tile_tb_ref_adv})
+  );
+
+  asm_clamp #(.WIDTH(3)) u_force_scan (
+    .clamp(force_en),
+    .in   ({scan_en, scan_in}),
+    .out  ({tile_scan_en, tile_scan_in})
+  );
+
+  // JOB TAGS
+  logic [1:0][1:0][15:0] tag;
+  logic [1:0][1:0]       header_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag <= '0;
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        for (int q = 0; q < 2; q++) begin
+          if (header_seen[j][q]) begin
+            tag[j][q] <= tap_data[15:0];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int q = 0; q < 2; q++) begin
+        header_seen[j][q] = tap_valid && (tap_kind == KIND_HEADER) && (tap_ctx == {1'(j), 1'(q)});
+      end
+    end
+  end
+
+  // LANES
+  logic [1:0]       lane_valid;
+  logic [1:0][63:0] lane_data;
+  logic [1:0]       lane_last;
+  logic [1:0]       lane_summary;
+  logic [1:0][6:0]  lane_bases;
+  logic [1:0]       lane_pair;
+  logic [1:0]       lane_pop;
+  logic [1:0]       lane_idle;
+
+  for (genvar j = 0; j < 2; j++) begin : g_lane
+
+    // BAND PIPELINE
+    logic         band_valid_q;
+    logic [6:0]   band_addr_q;
+    logic [127:0] band_data_q;
+    logic         win_valid_q;
+    logic [14:0]  win_info_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        band_valid_q <= 1'b0;
+        win_valid_q  <= 1'b0;
+        win_info_q   <= 15'd0;
+      end else begin
+        band_valid_q <= band_valid_c[j];
+        win_valid_q  <= win_valid_c[j];
+        if (win_valid_c[j]) begin
+          win_info_q <= win_info_c[j][14:0];
+        end
+      end
+    end
+
+    // The word and its address reach nothing but the macro's write port, which band_valid_q guards,
+    // so they carry no reset.
+    always_ff @(posedge clk) begin
+      if (band_valid_c[j]) begin
+        band_addr_q <= band_addr_c[j];
+        band_data_q <= band_data_c[j];
+      end
+    end
+
+    // BAND MEMORIES
+    logic [6:0]   tb_raddr;
+    logic         tb_ren;
+    logic [63:0]  tb_rdata_lo;
+    logic [63:0]  tb_rdata_hi;
+
+    asm_ram u_ram_lo (
+      .clk  (clk),
+      .waddr(band_addr_q),
+      .wen  (band_valid_q),
+      .wdata(band_data_q[63:0]),
+      .raddr(tb_raddr),
+      .ren  (tb_ren),
+      .rdata(tb_rdata_lo)
+    );
+
+    asm_ram u_ram_hi (
+      .clk  (clk),
+      .waddr(band_addr_q),
+      .wen  (band_valid_q),
+      .wdata(band_data_q[127:64]),
+      .raddr(tb_raddr),
+      .ren  (tb_ren),
+      .rdata(tb_rdata_hi)
+    );
+
+    // PENDING WINDOWS
+    // A complete window waits here until the engine and the record buffer are free. Each pair has at
+    // most one window outstanding, because the lane needs the result before its next window of that pair.
+    logic [1:0]       pend_valid;
+    logic [1:0][14:0] pend_info;
+    logic             pend_newest;
+    logic             take_pair;
+    logic             take;
+
+    assign take_pair = (pend_valid == 2'b11) ? !pend_newest : pend_valid[1];
+
+    // RECORD BUFFER
+    logic         window_open;
+    logic         window_done;
+    logic         window_empty;
+    logic         window_pair;
+    logic         window_last;
+    logic [113:0] window_ops;
+    logic [5:0]   window_count;
+    logic [1:0]   window_status;
+    logic [5:0]   window_read_adv;
+    logic [6:0]   window_ref_adv;
+    logic [2:0]   window_edits;
+
+    assign take = (pend_valid != 2'b00) && !window_open;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pend_valid  <= 2'b00;
+        pend_info   <= '0;
+        pend_newest <= 1'b0;
+      end else begin
+        if (take) begin
+          pend_valid[take_pair] <= 1'b0;
+        end
+        if (win_valid_q) begin
+          pend_valid[win_info_q[14]] <= 1'b1;
+          pend_info[win_info_q[14]]  <= win_info_q[14:0];
+          pend_newest                <= win_info_q[14];
+        end
+      end
+    end
+
+    // TRACEBACK ENGINE
+    logic [14:0] take_info;
+    logic        take_empty;
+    logic        tb_start;
+    logic        tb_busy;
+    logic        tb_op_valid;
+    logic [1:0]  tb_op;
+    logic        tb_done_valid;
+    logic [5:0]  tb_done_read_adv;
+    logic [6:0]  tb_done_ref_adv;
+    logic [2:0]  tb_done_edits;
+    logic [1:0]  tb_done_status;
+    logic        tb_clock;
+
+    assign take_info  = pend_info[take_pair];
+    assign take_empty = (take_info[13:7] == 7'd0);
+    assign tb_start   = take && !take_empty;
+
+    // The engine clock runs while it walks and for one edge after, so that its event flops return
+    // to 0, and throughout reset.
+    asm_clock_gate u_tb_clock_gate (
+      .clk        (clk),
+      .enable     (tb_start || tb_busy || tb_op_valid || tb_done_valid || !reset_n),
+      .test_enable(scan_en),
+      .gclk       (tb_clock)
+    );
+
+    asm_traceback u_traceback (
+      .clk            (tb_clock),
+      .rst_n          (reset_n),
+      .start          (tb_start),
+      .start_pair     (take_info[14]),
+      .start_k        (k),
+      .start_target   (take_info[5:0]),
+      .start_ref_bases(take_info[13:7]),
+      .busy           (tb_busy),
+      .raddr          (tb_raddr),
+      .ren            (tb_ren),
+      .rdata_lo       (tb_rdata_lo),
+      .rdata_hi       (tb_rdata_hi),
+      .op_valid       (tb_op_valid),
+      .op             (tb_op),
+      .done_valid     (tb_done_valid),
+      .done_read_adv  (tb_done_read_adv),
+      .done_ref_adv   (tb_done_ref_adv),
+      .done_edits     (tb_done_edits),
+      .done_status    (tb_done_status)
+    );
+
+    // OPERATION CAPTURE
+    logic out_busy;
+    logic move;
+
+    assign move = window_open && window_done && !out_busy;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        window_open     <= 1'b0;
+        window_done     <= 1'b0;
+        window_empty    <= 1'b0;
+        window_pair     <= 1'b0;
+        window_last     <= 1'b0;
+        window_ops      <= '0;
+        window_count    <= 6'd0;
+        window_status   <= TB_OK;
+        window_read_adv <= 6'd0;
+        window_ref_adv  <= 7'd0;
+        window_edits    <= 3'd0;
+      end else begin
+        if (take) begin
+          window_open     <= 1'b1;
+          window_done     <= take_empty;
+          window_empty    <= take_empty;
+          window_pair     <= take_info[14];
+          window_last     <= take_info[6];
+          window_ops      <= '0;
+          window_count    <= 6'd0;
+          window_status   <= TB_OK;
+          window_read_adv <= 6'd0;
+          window_ref_adv  <= 7'd0;
+          window_edits    <= 3'd0;
+        end
+        if (tb_op_valid && (window_count < 6'd57)) begin
+          window_ops[2 * window_count +: 2] <= tb_op;
+          window_count                      <= window_count + 6'd1;
+        end
+        if (tb_done_valid) begin
+          window_done     <= 1'b1;
+          window_status   <= tb_done_status;
+          window_read_adv <= tb_done_read_adv;
+          window_ref_adv  <= tb_done_ref_adv;
+          window_edits    <= tb_done_edits;
+        end
+        if (move) begin
+          window_open <= 1'b0;
+          window_done <= 1'b0;
+        end
+      end
+    end
+
+    // RESULT TO THE LANE
+    // A window with no reference left ends its job at once, without a traceback.
+    logic       lane_result_valid;
+    logic       lane_result_pair;
+    logic       lane_result_end;
+    logic [5:0] lane_result_read_adv;
+    logic [6:0] lane_result_ref_adv;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lane_result_valid    <= 1'b0;
+        lane_result_pair     <= 1'b0;
+        lane_result_end      <= 1'b0;
+        lane_result_read_adv <= 6'd0;
+        lane_result_ref_adv  <= 7'd0;
+      end else begin
+        lane_result_valid <= 1'b0;
+        if (take && take_empty) begin
+          lane_result_valid    <= 1'b1;
+          lane_result_pair     <= take_info[14];
+          lane_result_end      <= 1'b1;
+          lane_result_read_adv <= 6'd0;
+          lane_result_ref_adv  <= 7'd0;
+        end
+        if (tb_done_valid) begin
+          lane_result_valid    <= 1'b1;
+          lane_result_pair     <= window_pair;
+          lane_result_end      <= (tb_done_status != TB_OK) || window_last;
+          lane_result_read_adv <= tb_done_read_adv;
+          lane_result_ref_adv  <= tb_done_ref_adv;
+        end
+      end
+    end
+
+    assign result_valid[j]    = lane_result_valid;
+    assign result_pair[j]     = lane_result_pair;
+    assign result_end[j]      = lane_result_end;
+    assign result_read_adv[j] = lane_result_read_adv;
+    assign result_ref_adv[j]  = lane_result_ref_adv;
+
+    // JOB TOTALS
+    logic [1:0][10:0] total_edits;
+    logic [1:0][10:0] total_span;
+    logic [1:0][15:0] total_windows;
+    logic             has_window;
+    logic             job_end;
+    logic [2:0]       job_status;
+    logic [10:0]      edits_sum;
+    logic [10:0]      span_sum;
+    logic [15:0]      windows_sum;
+    logic [4:0]       ctx;
+
+    assign ctx        = {TILE_INDEX, 1'(j), window_pair};
+    assign has_window = !window_empty && (window_status != TB_UNALIGNED);
+    assign job_end    = window_empty || (window_status != TB_OK) || window_last;
+
+    always_comb begin
+      if (window_empty) begin
+        job_status = JOB_REF_END;
+      end else if (window_status == TB_UNALIGNED) begin
+        job_status = JOB_UNALIGNED;
+      end else if (window_status != TB_OK) begin
+        job_status = JOB_REF_END;
+      end else begin
+        job_status = JOB_ALIGNED;
+      end
+    end
+
+    assign edits_sum   = total_edits[window_pair] + (has_window ? 11'(window_edits) : 11'd0);
+    assign span_sum    = total_span[window_pair] + (has_window ? 11'(window_ref_adv) : 11'd0);
+    assign windows_sum = total_windows[window_pair] + (has_window ? 16'd1 : 16'd0);
+
+    // The totals of a finished job stay in place until its summary has left, which is before the
+    // next header of that context can arrive, so the summary is read straight from them.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        total_edits   <= '0;
+        total_span    <= '0;
+        total_windows <= '0;
+      end else begin
+        if (move) begin
+          total_edits[window_pair]   <= edits_sum;
+          total_span[window_pair]    <= span_sum;
+          total_windows[window_pair] <= windows_sum;
+        end
+        for (int q = 0; q < 2; q++) begin
+          if (header_seen[j][q]) begin
+            total_edits[q]   <= 11'd0;
+            total_span[q]    <= 11'd0;
+            total_windows[q] <= 16'd0;
+          end
+        end
+      end
+    end
+
+    // OUTPUT RECORDS
+    logic        out_window;
+    logic        out_second;
+    logic        out_summary;
+    logic        out_pair;
+    logic [2:0]  out_status;
+    logic [6:0]  out_bases;
+    logic [63:0] out_beat0;
+    logic [63:0] out_beat1;
+    logic [63:0] out_sum;
+
+    assign out_busy = out_window || out_summary;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        out_window  <= 1'b0;
+        out_second  <= 1'b0;
+        out_summary <= 1'b0;
+        out_pair    <= 1'b0;
+        out_status  <= JOB_ALIGNED;
+        out_bases   <= 7'd0;
+      end else if (move) begin
+        out_window  <= has_window;
+        out_second  <= 1'b0;
+        out_summary <= job_end;
+        out_pair    <= window_pair;
+        out_status  <= job_status;
+        out_bases   <= {1'b0, window_read_adv};
+      end else if (lane_pop[j]) begin
+        if (out_window) begin
+          out_second <= !out_second;
+          if (out_second) begin
+            out_window <= 1'b0;
+          end
+        end else begin
+          out_summary <= 1'b0;
+        end
+      end
+    end
+
+    // Window beats are only read while out_window is set, so they carry no reset.
+    always_ff @(posedge clk) begin
+      if (move) begin
+        out_beat0 <= {2'b01, ctx, window_count, window_last, window_ops[49:0]};
+        out_beat1 <= window_ops[113:50];
+      end
+    end
+
+    assign out_sum = {2'b10, TILE_INDEX, 1'(j), out_pair, out_status, tag[j][out_pair],
+                      total_edits[out_pair], total_span[out_pair], total_windows[out_pair]};
+
+    assign lane_valid[j]   = out_window || out_summary;
+    assign lane_data[j]    = !out_window ? out_sum : (out_second ? out_beat1 : out_beat0);
+    assign lane_last[j]    = !out_window || out_second;
+    assign lane_summary[j] = !out_window;
+    assign lane_bases[j]   = out_bases;
+    assign lane_pair[j]    = out_pair;
+    assign lane_idle[j]    = !band_valid_q && !win_valid_q && (pend_valid == 2'b00) && !window_open && !out_busy;
+
+    // REWRITE CHECK
+    // Every word that the lane writes into the half under traceback is marked, and the engine must
+    // never read a marked word.
+    logic [63:0] rewritten;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        rewritten <= '0;
+      end else begin
+        if (tb_start) begin
+          rewritten <= '0;
+        end
+        if (band_valid_q && (band_addr_q[6] == window_pair)) begin
+          rewritten[band_addr_q[5:0]] <= 1'b1;
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+      !(window_open && tb_ren && (tb_raddr[6] == window_pair) && rewritten[tb_raddr[5:0]]));
+
+  end
+
+  // RECORD ARBITER
+  // The owner changes only after the last beat of a record or while it has nothing to send, so a
+  // record's beats leave back to back and a presented beat never changes before it is taken.
+  logic owner;
+  logic accept;
+
+  assign rec_valid = lane_valid[owner];
+  assign rec_data  = lane_data[owner];
+  assign rec_last  = lane_last[owner];
+  assign accept    = rec_valid && rec_ready;
+  assign lane_pop  = {accept && owner, accept && !owner};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owner <= 1'b0;
+    end else if ((!lane_valid[owner] || (accept && rec_last)) && lane_valid[!owner]) begin
+      owner <= !owner;
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_valid <= 2'b00;
+      credit_ctx   <= '0;
+      credit_kind  <= '0;
+      end_valid    <= 2'b00;
+      end_ctx      <= '0;
+      win_inc      <= 1'b0;
+      bases_inc    <= 7'd0;
+      busy         <= 1'b0;
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        credit_valid[j] <= credit_valid_c[j];
+        credit_ctx[j]   <= {TILE_INDEX, 1'(j), credit_pair_c[j]};
+        credit_kind[j]  <= credit_kind_c[j];
+        end_valid[j]    <= lane_pop[j] && lane_summary[j];
+        end_ctx[j]      <= {TILE_INDEX, 1'(j), lane_pair[j]};
+      end
+      win_inc   <= accept && rec_last && !lane_summary[owner];
+      bases_inc <= (accept && rec_last && !lane_summary[owner]) ? lane_bases[owner] : 7'd0;
+      busy      <= tap_valid || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
+    end
+  end
+
+endmodule

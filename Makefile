@@ -1,0 +1,68 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+
+# ASAP7 KIT
+# Every level reads the slow corner for synthesis and placement. The first threshold named is the one that the
+# flow takes for taps, ties and fill.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_VTS := LVT RVT SLVT
+asap7_tag = $(patsubst %VT,%,$(1))
+asap7_liberty = $(foreach vt,$(ASAP7_VTS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call asap7_liberty,SS)
+LIBS_FF := $(call asap7_liberty,FF)
+LIBS_TT := $(call asap7_liberty,TT)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call asap7_tag,$(vt))_1x_220121a.lef)
+PRIMARY_TAG := $(call asap7_tag,$(firstword $(ASAP7_VTS)))
+TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+SITE := asap7sc7p5t
+
+# Threshold mix of a netlist by the kit's cell name endings. $(1) netlist, $(2) report, $(3) largest SLVT share
+define vt_share
+	@awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) / { n++; if ($$1 ~ /_SL$$/) s++; else if ($$1 ~ /_L$$/) l++; else r++ } \
+	  END { printf "cells %d LVT %d RVT %d SLVT %d SLVT share %.3f\n", n, l, r, s, s / n }' $(1) | tee $(2)
+	@awk -v max=$(3) '{ if ($$NF > max) { print "SLVT share " $$NF " is over " max; exit 1 } }' $(2)
+endef
+
+# Flops without a scan twin, the scan flops and clock gates themselves (only instantiated gates are wanted),
+# latches, and the platform's weak cells.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a step's inputs and the settings it reads. It is rewritten only when these
+# change, so a step reruns when the content of its inputs changes, not when a file is merely touched.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(sort $(filter-out FORCE,$^)); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "tile-synth tile-gpl tile-place tile-equiv tile-early check-floorplan-tile ci"
+
+include tools/tools.mk
+include flow/tile.mk
+-include flow/top.mk
+
+# LANDING CHECK
+# The tile's flow stops after global placement, and the checks read that stage.
+.PHONY: ci
+ci:
+	$(MAKE) -k tile-gpl tile-equiv check-floorplan-tile tile-early TILE_CHECK_STAGE=4_gpl

@@ -1,0 +1,144 @@
+# SETTINGS
+proc flow_setting {name {default "\x00"}} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    if {$default ne "\x00"} { return $default }
+    error "flow: $name is not set"
+}
+
+proc flow_hook {name} {
+    set file [file join [flow_setting FLOW_HOOK_DIR ""] $name.tcl]
+    if {[flow_setting FLOW_HOOK_DIR ""] eq "" || ![file exists $file]} { return 0 }
+    uplevel #0 [list source $file]
+    return 1
+}
+
+# DESIGN
+# A stage starts from the netlist or from the database of the stage before it, with the level's power intent.
+# Only the slow corner is loaded until the clock tree is built.
+proc flow_open {} {
+    foreach lib [flow_setting FLOW_LIBS] {
+        read_liberty $lib
+    }
+    set input [flow_setting FLOW_INPUT]
+    if {[file extension $input] eq ".odb"} {
+        read_db $input
+    } else {
+        read_lef [flow_setting FLOW_TECH_LEF]
+        foreach lef [flow_setting FLOW_CELL_LEFS] {
+            read_lef $lef
+        }
+        read_verilog $input
+        link_design [flow_setting FLOW_DESIGN]
+    }
+    # Repairs keep to the cells that synthesis was allowed.
+    set_dont_use [flow_setting FLOW_DONT_USE]
+    # The database keeps the power intent once read; a database that lacks it (one written by another
+    # tool, say) reads the UPF again.
+    if {[flow_setting FLOW_UPF ""] ne "" && [llength [[ord::get_db_block] getPowerDomains]] == 0} {
+        read_upf -file [flow_setting FLOW_UPF]
+    }
+    if {[flow_setting FLOW_UPF ""] ne "" && [llength [[ord::get_db_block] getPowerDomains]] == 0} {
+        error "flow: no power domain after reading [flow_setting FLOW_UPF]"
+    }
+    flow_hook open
+}
+
+proc flow_constraints {} {
+    read_sdc [flow_setting FLOW_SDC]
+    source [file join [flow_setting FLOW_PLATFORM_DIR] setRC.tcl]
+    if {[[ord::get_db_block] getTrackGrids] ne ""} { flow_layers }
+}
+
+proc flow_layers {} {
+    set_routing_layers -signal [flow_setting FLOW_SIGNAL_LAYERS] -clock [flow_setting FLOW_CLOCK_LAYERS]
+}
+
+# SUPPLIES
+# Cells added by a stage (taps, scan flops, buffers) join the level's supply nets here.
+proc flow_connect_supplies {} {
+    add_global_connection -net [flow_setting FLOW_POWER_NET] -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net [flow_setting FLOW_GROUND_NET] -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    flow_check_supplies
+}
+
+# CHECKS
+# check_setup must be clean: an unconstrained endpoint, a port without a delay, an unclocked register or a
+# loop stops the flow here rather than at sign-off.
+proc flow_check_constraints {report} {
+    with_output_to_variable found { check_setup -verbose }
+    set file [open $report w]
+    puts $file $found
+    close $file
+    if {[string trim $found] ne ""} {
+        puts $found
+        error "flow: check_setup is not clean, see $report"
+    }
+}
+
+# Every supply pin of every cell must sit on a supply net; a tap or a buffer added after global_connect would
+# otherwise stay unpowered without a message.
+proc flow_check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "flow: [llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
+    }
+}
+
+# OUTPUTS
+proc flow_save {stage} {
+    set build [flow_setting FLOW_BUILD]
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+proc flow_write_netlist {stage} {
+    set build [flow_setting FLOW_BUILD]
+    write_verilog -remove_cells [flow_setting FLOW_PHYSICAL_CELLS] $build/$stage.v
+}
+
+# A flat JSON object of figures for the floorplan check and the run records.
+proc flow_figures {stage figures} {
+    set pairs {}
+    dict for {key value} $figures {
+        if {[string is double -strict $value]} {
+            lappend pairs "  \"$key\": $value"
+        } else {
+            lappend pairs "  \"$key\": \"[string map {\\ \\\\ \" \\\"} $value]\""
+        }
+    }
+    set file [open [flow_setting FLOW_BUILD]/reports/$stage.json w]
+    puts $file "\{\n[join $pairs ",\n"]\n\}"
+    close $file
+}
+
+proc flow_um {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc flow_cell_area {{types CORE}} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni $types} continue
+        set area [expr {$area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc flow_core_area {} {
+    set core [[ord::get_db_block] getCoreArea]
+    expr {[flow_um [$core dx]] * [flow_um [$core dy]]}
+}
+
+file mkdir [flow_setting FLOW_BUILD]/reports

@@ -1,6 +1,6 @@
 // Lane of the tile, with window planning and ping-pong between its two pairs around the level update.
 module asm_lane #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

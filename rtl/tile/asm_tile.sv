@@ -1,6 +1,6 @@
 // Tile of two lanes with beat steering from the broadcast and registered outputs on its bus edge.
 module asm_tile #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -33,6 +33,9 @@ module asm_link_in (
   output logic         rec_last,
   input  logic         rec_sent,
 
+  input  logic [4:0]   tag_ctx,
+  output logic [15:0]  tag_value,
+
   output logic         job_idle,
   output logic         job_end,           // a summary of this unit was taken
   output logic         dropped_inc
@@ -115,6 +118,8 @@ module asm_link_in (
 
   logic                      inflight;      // summary taken, not yet on the link
   logic [4:0]                rec_ctx;
+  logic                      rec_abort;
+  logic [15:0]               rec_tag;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     localparam int LANE = c / 2;
@@ -240,21 +245,12 @@ module asm_link_in (
   end
 
   // BROADCAST DRIVER
-  always_ff @(posedge clk) begin
-    if (!rst_n || !array_rst_n) begin
-      bc_valid <= 1'b0;
-    end else begin
-      bc_valid <= |forward;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rx_valid) begin
-      bc_ctx  <= rx_ctx;
-      bc_kind <= rx_kind;
-      bc_data <= rx_data;
-    end
-  end
+  // The first slice on the broadcast path registers the bus, so it leaves here straight from the
+  // receive registers and the job table decision.
+  assign bc_valid = |forward;
+  assign bc_ctx   = rx_ctx;
+  assign bc_kind  = rx_kind;
+  assign bc_data  = rx_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,40 +262,47 @@ module asm_link_in (
 
   // CREDIT QUEUE
   // Contexts take turns from a rotating pointer. Within a context the header credit goes first.
-  logic [4:0] credit_pointer;
-  logic       credit_found;
-  logic [4:0] credit_ctx_next;
-  logic [1:0] credit_kind_next;
+  // The turn is the lowest wanted context at or above the pointer, else the lowest wanted one,
+  // found as one-hot vectors so that no index is decoded on the way to the pending counts.
+  logic [4:0]          credit_pointer;
+  logic                credit_found;
+  logic [4:0]          credit_ctx_next;
+  logic [1:0]          credit_kind_next;
+  logic [CONTEXTS-1:0] wanted_above;
+  logic [CONTEXTS-1:0] first_above;
+  logic [CONTEXTS-1:0] first_any;
+  logic [CONTEXTS-1:0] credit_turn;
+  logic [CONTEXTS-1:0] read_nonzero;
+
+  assign wanted_above = credit_wanted & ({CONTEXTS{1'b1}} << credit_pointer);
+  assign first_above  = wanted_above & (~wanted_above + CONTEXTS'(1));
+  assign first_any    = credit_wanted & (~credit_wanted + CONTEXTS'(1));
+  assign credit_turn  = (wanted_above != '0) ? first_above : first_any;
+  assign credit_found = credit_wanted != '0;
 
   always_comb begin
-    int index;
-    credit_found     = 1'b0;
-    credit_ctx_next  = '0;
-    credit_kind_next = KIND_HEADER;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      index = (int'(credit_pointer) + i) % CONTEXTS;
-      if (!credit_found && credit_wanted[index]) begin
-        credit_found    = 1'b1;
-        credit_ctx_next = 5'(index);
-        if (header_pending[index]) begin
-          credit_kind_next = KIND_HEADER;
-        end else if (read_pending[index] != '0) begin
-          credit_kind_next = KIND_READ;
-        end else begin
-          credit_kind_next = KIND_REF;
-        end
-      end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_nonzero[c] = read_pending[c] != '0;
     end
   end
 
+  assign header_taken = credit_turn & header_pending;
+  assign read_taken   = credit_turn & ~header_pending & read_nonzero;
+  assign ref_taken    = credit_turn & ~header_pending & ~read_nonzero;
+
   always_comb begin
-    header_taken = '0;
-    read_taken   = '0;
-    ref_taken    = '0;
-    if (credit_found) begin
-      header_taken[credit_ctx_next] = credit_kind_next == KIND_HEADER;
-      read_taken[credit_ctx_next]   = credit_kind_next == KIND_READ;
-      ref_taken[credit_ctx_next]    = credit_kind_next == KIND_REF;
+    credit_ctx_next = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (credit_turn[c]) begin
+        credit_ctx_next = credit_ctx_next | 5'(c);
+      end
+    end
+    if (header_taken != '0) begin
+      credit_kind_next = KIND_HEADER;
+    end else if (read_taken != '0) begin
+      credit_kind_next = KIND_READ;
+    end else begin
+      credit_kind_next = KIND_REF;
     end
   end
 
@@ -346,8 +349,9 @@ module asm_link_in (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data  <= '0;
       rec_ctx   <= '0;
+      rec_abort <= 1'b0;
+      rec_tag   <= '0;
       inflight  <= 1'b0;
       job_end   <= 1'b0;
     end else begin
@@ -355,9 +359,9 @@ module asm_link_in (
       if (want_found && !rec_valid && !inflight) begin
         rec_valid <= 1'b1;
         rec_ctx   <= want_ctx;
+        rec_abort <= want_abort[want_ctx];
+        rec_tag   <= tag[want_ctx];
         inflight  <= 1'b1;
-        rec_data  <= {2'b10, want_ctx, want_abort[want_ctx] ? STATUS_ABORTED : STATUS_BAD_HEADER,
-                      tag[want_ctx], 11'd0, 11'd0, 16'd0};
       end else if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
       end
@@ -367,11 +371,16 @@ module asm_link_in (
     end
   end
 
+  assign rec_data = {2'b10, rec_ctx, rec_abort ? STATUS_ABORTED : STATUS_BAD_HEADER, rec_tag, 38'd0};
   assign rec_last = 1'b1;
+
+  // TAG LOOKUP
+  // Slice summaries carry no tag. The output buffer takes it from here.
+  assign tag_value = tag[tag_ctx];
 
   // IDLE
   always_comb begin
-    job_idle = !rx_valid && !bc_valid && !rec_valid && !inflight && (active == '0) && (want == '0) &&
+    job_idle = !rx_valid && !rec_valid && !inflight && (active == '0) && (want == '0) &&
                (held_zero == '1);
   end
 

@@ -165,7 +165,7 @@ module asm_regs (
       array_on_q  <= 1'b0;
       k_q         <= 3'd7;
       cycles_q    <= 8'd16;
-      holdoff_q   <= 16'd64;
+      holdoff_q   <= 16'd1024;
       error_clear <= 1'b0;
       wr_error    <= 1'b0;
     end else begin

@@ -1,6 +1,7 @@
-// Always-on side of one tile: clamps, broadcast tap, band memories, traceback engines and result records.
+// Always-on side of one tile: clamps, broadcast stage, band memories, traceback engines and result records.
 module asm_slice #(
-  parameter int TILE = 0
+  parameter int TILE   = 0,
+  parameter int WINDOW = 48
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -14,6 +15,10 @@ module asm_slice #(
   input  logic [4:0]          bc_ctx,
   input  logic [1:0]          bc_kind,
   input  logic [127:0]        bc_data,
+  output logic                bc_next_valid,
+  output logic [4:0]          bc_next_ctx,
+  output logic [1:0]          bc_next_kind,
+  output logic [127:0]        bc_next_data,
 
   input  logic                scan_en,
   input  logic [1:0]          scan_in,
@@ -65,6 +70,15 @@ module asm_slice #(
 
   localparam logic [2:0] TILE_INDEX = 3'(TILE);
 
+  // RECORD SIZES
+  // The largest window is a last one of WINDOW - 17 read bases with 7 deletions. The longest read
+  // (1023 bases) takes its ordinary windows of WINDOW - 24 bases and then a last one.
+  localparam int OPS         = WINDOW - 10;
+  localparam int JOB_WINDOWS = (1023 - (WINDOW - 17) + (WINDOW - 24) - 1) / (WINDOW - 24) + 1;
+  localparam int WINDOW_BITS = $clog2(JOB_WINDOWS + 1);
+  localparam int EDIT_BITS   = $clog2(7 * JOB_WINDOWS + 1);
+  localparam int SPAN_BITS   = 10;
+
   localparam logic [1:0] KIND_HEADER = 2'd0;
 
   localparam logic [1:0] TB_OK        = 2'd0;
@@ -114,32 +128,27 @@ module asm_slice #(
 
   assign reserved_info_unused = {win_info_c[1][15], win_info_c[0][15]};
 
-  // BROADCAST TAP
-  logic         tap_valid;
-  logic [1:0]   tap_ctx;
-  logic [1:0]   tap_kind;
-  logic [127:0] tap_data;
+  // BROADCAST STAGE
+  // This register is both the slice's stage of the broadcast path and the source of the tile's
+  // inputs, through the tile filter and the input forcing alone. The fields are read only with
+  // the valid bit, so they load every cycle.
+  logic beat_here;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tap_valid <= 1'b0;
-      tap_ctx   <= 2'd0;
-      tap_kind  <= 2'd0;
+      bc_next_valid <= 1'b0;
     end else begin
-      tap_valid <= bc_valid && (bc_ctx[4:2] == TILE_INDEX);
-      if (bc_valid && (bc_ctx[4:2] == TILE_INDEX)) begin
-        tap_ctx  <= bc_ctx[1:0];
-        tap_kind <= bc_kind;
-      end
+      bc_next_valid <= bc_valid;
     end
   end
 
-  // The beat data is read only with tap_valid, so it carries no reset.
   always_ff @(posedge clk) begin
-    if (bc_valid && (bc_ctx[4:2] == TILE_INDEX)) begin
-      tap_data <= bc_data;
-    end
+    bc_next_ctx  <= bc_ctx;
+    bc_next_kind <= bc_kind;
+    bc_next_data <= bc_data;
   end
+
+  assign beat_here = bc_next_valid && (bc_next_ctx[4:2] == TILE_INDEX);
 
   // RESULTS BACK TO THE TILE
   logic [1:0]      result_valid;
@@ -151,7 +160,7 @@ module asm_slice #(
   // INPUT FORCING
   asm_clamp #(.WIDTH(133)) u_force_bcast (
     .clamp(force_en),
-    .in   ({tap_valid, tap_ctx, tap_kind, tap_data}),
+    .in   ({beat_here, bc_next_ctx[1:0], bc_next_kind, bc_next_data}),
     .out  ({tile_bcast_valid, tile_bcast_ctx, tile_bcast_kind, tile_bcast_data})
   );
 
@@ -167,28 +176,13 @@ module asm_slice #(
     .out  ({tile_scan_en, tile_scan_in})
   );
 
-  // JOB TAGS
-  logic [1:0][1:0][15:0] tag;
-  logic [1:0][1:0]       header_seen;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tag <= '0;
-    end else begin
-      for (int j = 0; j < 2; j++) begin
-        for (int q = 0; q < 2; q++) begin
-          if (header_seen[j][q]) begin
-            tag[j][q] <= tap_data[15:0];
-          end
-        end
-      end
-    end
-  end
+  // JOB STARTS
+  logic [1:0][1:0] header_seen;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       for (int q = 0; q < 2; q++) begin
-        header_seen[j][q] = tap_valid && (tap_kind == KIND_HEADER) && (tap_ctx == {1'(j), 1'(q)});
+        header_seen[j][q] = beat_here && (bc_next_kind == KIND_HEADER) && (bc_next_ctx[1:0] == {1'(j), 1'(q)});
       end
     end
   end
@@ -227,12 +221,10 @@ module asm_slice #(
     end
 
     // The word and its address reach nothing but the macro's write port, which band_valid_q guards,
-    // so they carry no reset.
+    // so they load every cycle and carry no reset.
     always_ff @(posedge clk) begin
-      if (band_valid_c[j]) begin
-        band_addr_q <= band_addr_c[j];
-        band_data_q <= band_data_c[j];
-      end
+      band_addr_q <= band_addr_c[j];
+      band_data_q <= band_data_c[j];
     end
 
     // BAND MEMORIES
@@ -273,17 +265,19 @@ module asm_slice #(
     assign take_pair = (pend_valid == 2'b11) ? !pend_newest : pend_valid[1];
 
     // RECORD BUFFER
-    logic         window_open;
-    logic         window_done;
-    logic         window_empty;
-    logic         window_pair;
-    logic         window_last;
-    logic [113:0] window_ops;
-    logic [5:0]   window_count;
-    logic [1:0]   window_status;
-    logic [5:0]   window_read_adv;
-    logic [6:0]   window_ref_adv;
-    logic [2:0]   window_edits;
+    // Each lane holds one window record, filled by the engine and sent from the same registers. The
+    // next window is taken only after the last beat of the record and of its summary have left.
+    logic             window_open;
+    logic             window_done;
+    logic             window_empty;
+    logic             window_pair;
+    logic             window_last;
+    logic [2*OPS-1:0] window_ops;
+    logic [5:0]       window_count;
+    logic [1:0]       window_status;
+    logic [5:0]       window_read_adv;
+    logic [6:0]       window_ref_adv;
+    logic [2:0]       window_edits;
 
     assign take = (pend_valid != 2'b00) && !window_open;
 
@@ -354,10 +348,14 @@ module asm_slice #(
     );
 
     // OPERATION CAPTURE
-    logic out_busy;
+    logic out_window;
+    logic out_second;
+    logic out_summary;
     logic move;
+    logic release_window;
 
-    assign move = window_open && window_done && !out_busy;
+    assign move           = window_open && window_done && !out_window && !out_summary;
+    assign release_window = lane_pop[j] && (out_window ? (out_second && !out_summary) : out_summary);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -386,7 +384,7 @@ module asm_slice #(
           window_ref_adv  <= 7'd0;
           window_edits    <= 3'd0;
         end
-        if (tb_op_valid && (window_count < 6'd57)) begin
+        if (tb_op_valid && (window_count < 6'(OPS))) begin
           window_ops[2 * window_count +: 2] <= tb_op;
           window_count                      <= window_count + 6'd1;
         end
@@ -397,7 +395,7 @@ module asm_slice #(
           window_ref_adv  <= tb_done_ref_adv;
           window_edits    <= tb_done_edits;
         end
-        if (move) begin
+        if (release_window) begin
           window_open <= 1'b0;
           window_done <= 1'b0;
         end
@@ -445,16 +443,13 @@ module asm_slice #(
     assign result_ref_adv[j]  = lane_result_ref_adv;
 
     // JOB TOTALS
-    logic [1:0][10:0] total_edits;
-    logic [1:0][10:0] total_span;
-    logic [1:0][15:0] total_windows;
-    logic             has_window;
-    logic             job_end;
-    logic [2:0]       job_status;
-    logic [10:0]      edits_sum;
-    logic [10:0]      span_sum;
-    logic [15:0]      windows_sum;
-    logic [4:0]       ctx;
+    logic [1:0][EDIT_BITS-1:0]   total_edits;
+    logic [1:0][SPAN_BITS-1:0]   total_span;
+    logic [1:0][WINDOW_BITS-1:0] total_windows;
+    logic                        has_window;
+    logic                        job_end;
+    logic [2:0]                  job_status;
+    logic [4:0]                  ctx;
 
     assign ctx        = {TILE_INDEX, 1'(j), window_pair};
     assign has_window = !window_empty && (window_status != TB_UNALIGNED);
@@ -472,10 +467,6 @@ module asm_slice #(
       end
     end
 
-    assign edits_sum   = total_edits[window_pair] + (has_window ? 11'(window_edits) : 11'd0);
-    assign span_sum    = total_span[window_pair] + (has_window ? 11'(window_ref_adv) : 11'd0);
-    assign windows_sum = total_windows[window_pair] + (has_window ? 16'd1 : 16'd0);
-
     // The totals of a finished job stay in place until its summary has left, which is before the
     // next header of that context can arrive, so the summary is read straight from them.
     always_ff @(posedge clk) begin
@@ -484,49 +475,36 @@ module asm_slice #(
         total_span    <= '0;
         total_windows <= '0;
       end else begin
-        if (move) begin
-          total_edits[window_pair]   <= edits_sum;
-          total_span[window_pair]    <= span_sum;
-          total_windows[window_pair] <= windows_sum;
+        if (move && has_window) begin
+          total_edits[window_pair]   <= total_edits[window_pair] + EDIT_BITS'(window_edits);
+          total_span[window_pair]    <= total_span[window_pair] + SPAN_BITS'(window_ref_adv);
+          total_windows[window_pair] <= total_windows[window_pair] + WINDOW_BITS'(1);
         end
         for (int q = 0; q < 2; q++) begin
           if (header_seen[j][q]) begin
-            total_edits[q]   <= 11'd0;
-            total_span[q]    <= 11'd0;
-            total_windows[q] <= 16'd0;
+            total_edits[q]   <= '0;
+            total_span[q]    <= '0;
+            total_windows[q] <= '0;
           end
         end
       end
     end
 
     // OUTPUT RECORDS
-    logic        out_window;
-    logic        out_second;
-    logic        out_summary;
-    logic        out_pair;
-    logic [2:0]  out_status;
-    logic [6:0]  out_bases;
-    logic [63:0] out_beat0;
-    logic [63:0] out_beat1;
-    logic [63:0] out_sum;
-
-    assign out_busy = out_window || out_summary;
+    logic [113:0] ops_field;
+    logic [63:0]  out_beat0;
+    logic [63:0]  out_beat1;
+    logic [63:0]  out_sum;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         out_window  <= 1'b0;
         out_second  <= 1'b0;
         out_summary <= 1'b0;
-        out_pair    <= 1'b0;
-        out_status  <= JOB_ALIGNED;
-        out_bases   <= 7'd0;
       end else if (move) begin
         out_window  <= has_window;
         out_second  <= 1'b0;
         out_summary <= job_end;
-        out_pair    <= window_pair;
-        out_status  <= job_status;
-        out_bases   <= {1'b0, window_read_adv};
       end else if (lane_pop[j]) begin
         if (out_window) begin
           out_second <= !out_second;
@@ -539,45 +517,28 @@ module asm_slice #(
       end
     end
 
-    // Window beats are only read while out_window is set, so they carry no reset.
-    always_ff @(posedge clk) begin
-      if (move) begin
-        out_beat0 <= {2'b01, ctx, window_count, window_last, window_ops[49:0]};
-        out_beat1 <= window_ops[113:50];
-      end
-    end
-
-    assign out_sum = {2'b10, TILE_INDEX, 1'(j), out_pair, out_status, tag[j][out_pair],
-                      total_edits[out_pair], total_span[out_pair], total_windows[out_pair]};
+    assign ops_field = 114'(window_ops);
+    assign out_beat0 = {2'b01, ctx, window_count, window_last, ops_field[49:0]};
+    assign out_beat1 = ops_field[113:50];
+    // The tag field is left 0 here and filled from the job table as the record is buffered.
+    assign out_sum   = {2'b10, ctx, job_status, 16'd0, 11'(total_edits[window_pair]),
+                        11'(total_span[window_pair]), 16'(total_windows[window_pair])};
 
     assign lane_valid[j]   = out_window || out_summary;
     assign lane_data[j]    = !out_window ? out_sum : (out_second ? out_beat1 : out_beat0);
     assign lane_last[j]    = !out_window || out_second;
     assign lane_summary[j] = !out_window;
-    assign lane_bases[j]   = out_bases;
-    assign lane_pair[j]    = out_pair;
-    assign lane_idle[j]    = !band_valid_q && !win_valid_q && (pend_valid == 2'b00) && !window_open && !out_busy;
+    assign lane_bases[j]   = {1'b0, window_read_adv};
+    assign lane_pair[j]    = window_pair;
+    assign lane_idle[j]    = !band_valid_q && !win_valid_q && (pend_valid == 2'b00) && !window_open;
 
-    // REWRITE CHECK
-    // Every word that the lane writes into the half under traceback is marked, and the engine must
-    // never read a marked word.
-    logic [63:0] rewritten;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        rewritten <= '0;
-      end else begin
-        if (tb_start) begin
-          rewritten <= '0;
-        end
-        if (band_valid_q && (band_addr_q[6] == window_pair)) begin
-          rewritten[band_addr_q[5:0]] <= 1'b1;
-        end
-      end
-    end
+    // RECORD CHECKS
+    // While the engine walks one pair's half, the lane must write only into the other half.
+    assert property (@(posedge clk) disable iff (!reset_n)
+      !(tb_busy && band_valid_q && (band_addr_q[6] == window_pair)));
 
     assert property (@(posedge clk) disable iff (!reset_n)
-      !(window_open && tb_ren && (tb_raddr[6] == window_pair) && rewritten[tb_raddr[5:0]]));
+      !(tb_op_valid && (window_count >= 6'(OPS))));
 
   end
 
@@ -622,7 +583,7 @@ module asm_slice #(
       end
       win_inc   <= accept && rec_last && !lane_summary[owner];
       bases_inc <= (accept && rec_last && !lane_summary[owner]) ? lane_bases[owner] : 7'd0;
-      busy      <= tap_valid || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
+      busy      <= beat_here || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
     end
   end
 

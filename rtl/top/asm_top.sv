@@ -1,5 +1,7 @@
 // Top of the approximate-match array: eight tiles on the switched rail and their always-on slices.
-module asm_top (
+module asm_top #(
+  parameter int WINDOW = 48
+) (
   input  logic         clk,
   input  logic         clk_axi,
   input  logic         rst_n,
@@ -222,6 +224,8 @@ module asm_top (
   logic [8:0][63:0]  rec_data;
   logic [8:0]        rec_last;
   logic              link_sent;
+  logic [4:0]        tag_ctx;
+  logic [15:0]       tag_value;
 
   asm_link_in u_link_in (
     .clk               (clk),
@@ -251,6 +255,8 @@ module asm_top (
     .rec_data          (rec_data[8]),
     .rec_last          (rec_last[8]),
     .rec_sent          (link_sent),
+    .tag_ctx           (tag_ctx),
+    .tag_value         (tag_value),
     .job_idle          (job_idle),
     .job_end           (link_job_end),
     .dropped_inc       (dropped_inc)
@@ -266,6 +272,8 @@ module asm_top (
     .rec_data   (rec_data),
     .rec_last   (rec_last),
     .link_sent  (link_sent),
+    .tag_ctx    (tag_ctx),
+    .tag_value  (tag_value),
     .edit_valid (edit_valid),
     .edit_ready (edit_ready),
     .edit_data  (edit_data),
@@ -273,27 +281,16 @@ module asm_top (
   );
 
   // BROADCAST PIPELINE
-  // One register stage per slice, in floorplan order from the read link pins: up the left strips
-  // (tiles 4, 2, 0), across, and down the right strips (tiles 1, 3, 5, 6, 7). Stage s feeds the
-  // slice at that position and the next stage.
+  // Each slice owns one register of the path and passes it on, in floorplan order from the read
+  // link pins: up the left strips (tiles 4, 2, 0), across, and down the right strips (tiles 1, 3,
+  // 5, 6, 7). Position s of that order drives stage s.
   logic [7:0]        stage_valid;
   logic [7:0][4:0]   stage_ctx;
   logic [7:0][1:0]   stage_kind;
   logic [7:0][127:0] stage_data;
+  logic [135:0]      broadcast_end_unused;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n || !array_rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[6:0], bc_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_ctx  <= {stage_ctx[6:0], bc_ctx};
-    stage_kind <= {stage_kind[6:0], bc_kind};
-    stage_data <= {stage_data[6:0], bc_data};
-  end
+  assign broadcast_end_unused = {stage_valid[7], stage_ctx[7], stage_kind[7], stage_data[7]};
 
   // TILE CLOCKS
   logic [7:0] tile_clk;
@@ -360,7 +357,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(0)
+    .TILE  (0),
+    .WINDOW(WINDOW)
   ) u_slice0 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -368,10 +366,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[2]),
-    .bc_ctx           (stage_ctx[2]),
-    .bc_kind          (stage_kind[2]),
-    .bc_data          (stage_data[2]),
+    .bc_valid         (stage_valid[1]),
+    .bc_ctx           (stage_ctx[1]),
+    .bc_kind          (stage_kind[1]),
+    .bc_data          (stage_data[1]),
+    .bc_next_valid    (stage_valid[2]),
+    .bc_next_ctx      (stage_ctx[2]),
+    .bc_next_kind     (stage_kind[2]),
+    .bc_next_data     (stage_data[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
     .scan_out         (scan_out[1:0]),
@@ -440,7 +442,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(1)
+    .TILE  (1),
+    .WINDOW(WINDOW)
   ) u_slice1 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -448,10 +451,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[3]),
-    .bc_ctx           (stage_ctx[3]),
-    .bc_kind          (stage_kind[3]),
-    .bc_data          (stage_data[3]),
+    .bc_valid         (stage_valid[2]),
+    .bc_ctx           (stage_ctx[2]),
+    .bc_kind          (stage_kind[2]),
+    .bc_data          (stage_data[2]),
+    .bc_next_valid    (stage_valid[3]),
+    .bc_next_ctx      (stage_ctx[3]),
+    .bc_next_kind     (stage_kind[3]),
+    .bc_next_data     (stage_data[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
     .scan_out         (scan_out[3:2]),
@@ -520,7 +527,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(2)
+    .TILE  (2),
+    .WINDOW(WINDOW)
   ) u_slice2 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -528,10 +536,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[1]),
-    .bc_ctx           (stage_ctx[1]),
-    .bc_kind          (stage_kind[1]),
-    .bc_data          (stage_data[1]),
+    .bc_valid         (stage_valid[0]),
+    .bc_ctx           (stage_ctx[0]),
+    .bc_kind          (stage_kind[0]),
+    .bc_data          (stage_data[0]),
+    .bc_next_valid    (stage_valid[1]),
+    .bc_next_ctx      (stage_ctx[1]),
+    .bc_next_kind     (stage_kind[1]),
+    .bc_next_data     (stage_data[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
     .scan_out         (scan_out[5:4]),
@@ -600,7 +612,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(3)
+    .TILE  (3),
+    .WINDOW(WINDOW)
   ) u_slice3 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -608,10 +621,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[4]),
-    .bc_ctx           (stage_ctx[4]),
-    .bc_kind          (stage_kind[4]),
-    .bc_data          (stage_data[4]),
+    .bc_valid         (stage_valid[3]),
+    .bc_ctx           (stage_ctx[3]),
+    .bc_kind          (stage_kind[3]),
+    .bc_data          (stage_data[3]),
+    .bc_next_valid    (stage_valid[4]),
+    .bc_next_ctx      (stage_ctx[4]),
+    .bc_next_kind     (stage_kind[4]),
+    .bc_next_data     (stage_data[4]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
     .scan_out         (scan_out[7:6]),
@@ -680,7 +697,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(4)
+    .TILE  (4),
+    .WINDOW(WINDOW)
   ) u_slice4 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -688,10 +706,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[0]),
-    .bc_ctx           (stage_ctx[0]),
-    .bc_kind          (stage_kind[0]),
-    .bc_data          (stage_data[0]),
+    .bc_valid         (bc_valid),
+    .bc_ctx           (bc_ctx),
+    .bc_kind          (bc_kind),
+    .bc_data          (bc_data),
+    .bc_next_valid    (stage_valid[0]),
+    .bc_next_ctx      (stage_ctx[0]),
+    .bc_next_kind     (stage_kind[0]),
+    .bc_next_data     (stage_data[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[9:8]),
     .scan_out         (scan_out[9:8]),
@@ -760,7 +782,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(5)
+    .TILE  (5),
+    .WINDOW(WINDOW)
   ) u_slice5 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -768,10 +791,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[5]),
-    .bc_ctx           (stage_ctx[5]),
-    .bc_kind          (stage_kind[5]),
-    .bc_data          (stage_data[5]),
+    .bc_valid         (stage_valid[4]),
+    .bc_ctx           (stage_ctx[4]),
+    .bc_kind          (stage_kind[4]),
+    .bc_data          (stage_data[4]),
+    .bc_next_valid    (stage_valid[5]),
+    .bc_next_ctx      (stage_ctx[5]),
+    .bc_next_kind     (stage_kind[5]),
+    .bc_next_data     (stage_data[5]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:10]),
     .scan_out         (scan_out[11:10]),
@@ -840,7 +867,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(6)
+    .TILE  (6),
+    .WINDOW(WINDOW)
   ) u_slice6 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -848,10 +876,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[6]),
-    .bc_ctx           (stage_ctx[6]),
-    .bc_kind          (stage_kind[6]),
-    .bc_data          (stage_data[6]),
+    .bc_valid         (stage_valid[5]),
+    .bc_ctx           (stage_ctx[5]),
+    .bc_kind          (stage_kind[5]),
+    .bc_data          (stage_data[5]),
+    .bc_next_valid    (stage_valid[6]),
+    .bc_next_ctx      (stage_ctx[6]),
+    .bc_next_kind     (stage_kind[6]),
+    .bc_next_data     (stage_data[6]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[13:12]),
     .scan_out         (scan_out[13:12]),
@@ -920,7 +952,8 @@ module asm_top (
   );
 
   asm_slice #(
-    .TILE(7)
+    .TILE  (7),
+    .WINDOW(WINDOW)
   ) u_slice7 (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -928,10 +961,14 @@ module asm_top (
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
-    .bc_valid         (stage_valid[7]),
-    .bc_ctx           (stage_ctx[7]),
-    .bc_kind          (stage_kind[7]),
-    .bc_data          (stage_data[7]),
+    .bc_valid         (stage_valid[6]),
+    .bc_ctx           (stage_ctx[6]),
+    .bc_kind          (stage_kind[6]),
+    .bc_data          (stage_data[6]),
+    .bc_next_valid    (stage_valid[7]),
+    .bc_next_ctx      (stage_ctx[7]),
+    .bc_next_kind     (stage_kind[7]),
+    .bc_next_data     (stage_data[7]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:14]),
     .scan_out         (scan_out[15:14]),

@@ -220,7 +220,7 @@ Offset   Name              Access  Reset         Fields
 0x018    BASES             RO      0             read bases committed
 0x01C    DROPPED           RO      0             beats dropped
 0x020    POWER_CYCLES      RW      16            [7:0] tile reset cycles with the clock running
-0x024    RAIL_HOLDOFF      RW      64            [15:0] cycles ``rail_req`` stays low before it
+0x024    RAIL_HOLDOFF      RW      1024          [15:0] cycles ``rail_req`` stays low before it
                                                  may rise
 =======  ================  ======  ============  ==================================================
 
@@ -325,8 +325,10 @@ Code   State       rail_req    clamps and   tile clock  tile    link    leaves f
 
 Holdoff: after ``rst_n`` and after a withdrawn request, ``rail_req`` stays low for at least
 RAIL_HOLDOFF cycles and then until synchronised ``rail_ack`` is low. This covers a power manager that
-acknowledges a request after it has been withdrawn. An acknowledge that rises while ``rail_req``
-is low is ignored.
+acknowledges a request after it has been withdrawn. The power manager must answer every change of
+``rail_req`` within 900 ns. RAIL_HOLDOFF resets to 1024 cycles (963 ns), so the holdoff after
+``rst_n`` already covers that response, and software needs to write it only to lengthen it. An
+acknowledge that rises while ``rail_req`` is low is ignored.
 
 Power-up. Once ``rail_ack`` is seen high, the tiles are clocked in reset with clamps and input
 forcing on for POWER_CYCLES cycles, then the clamps and forcing are released, the tile reset is

@@ -1,0 +1,47 @@
+{
+  "top": "asm_tile",
+  "files": [
+    "rtl/common/asm_ram.sv",
+    "rtl/common/asm_clock_gate.sv",
+    "rtl/common/asm_sync.sv",
+    "rtl/common/asm_clamp.sv",
+    "rtl/tile/asm_dc.sv",
+    "rtl/tile/asm_band.sv",
+    "rtl/tile/asm_pattern.sv",
+    "rtl/tile/asm_window_load.sv",
+    "rtl/tile/asm_seq_store.sv",
+    "rtl/tile/asm_lane.sv",
+    "rtl/tile/asm_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "asm_tb",
+    "instance": "dut.u_tile0",
+    "files": [
+      "rtl/macro/fakeregfile_128x64.sv",
+      "rtl/top/asm_traceback.sv",
+      "rtl/top/asm_slice.sv",
+      "rtl/top/asm_link_in.sv",
+      "rtl/top/asm_edit_out.sv",
+      "rtl/top/asm_axi_lite.sv",
+      "rtl/top/asm_regs.sv",
+      "rtl/top/asm_power_seq.sv",
+      "rtl/top/asm_top.sv",
+      "tb/asm_rail_model.sv",
+      "tb/asm_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/asm_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile.mk", "sdc": ["constraints/asm_tile.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

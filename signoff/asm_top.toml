@@ -42,3 +42,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Budgets of the ports that the specification's limits leave open, as constraints/asm_top.sdc derives them.
+[[timing.port]]
+name = "rail_req"
+modes = ["func", "array_off"]
+output_ns = [0.0, 0.4705]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "array_off"]
+input_ns = [0.0, 0.3764]
+output_ns = [0.0, 0.3764]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

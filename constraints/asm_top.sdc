@@ -1,0 +1,162 @@
+# MODE
+# func, array_off and shift are the sign-off modes. Without a mode the layout flow reads its own view: func
+# clocks with scan_en and scan_mode left free, so that shift paths also get hold repair.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func array_off shift}} {
+  error "asm_top.sdc: unknown mode $mode"
+}
+
+# CLOCKS
+# clk_axi is clk divided by two outside the block, with rising edges aligned, so both are timed together.
+if {$mode eq "shift"} {
+  set clk_period 10000
+  set axi_period 10000
+} else {
+  set clk_period 941
+  set axi_period 1882
+}
+
+# Times are in ps and loads in fF, the units of the ASAP7 Liberty.
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# PORT BUDGETS
+# In shift the tester drives and samples every port at 40% of the 10 ns period.
+if {$mode eq "shift"} {
+  set fetch_budget 4000
+  set edit_budget 4000
+  set axi_budget 4000
+  set rail_budget 4000
+  set scan_budget 4000
+} else {
+  set fetch_budget 425
+  set edit_budget 375
+  set axi_budget 940
+  set rail_budget [expr {0.5 * $clk_period}]
+  set scan_budget [expr {0.4 * $clk_period}]
+}
+# The flow times the scan ports at the functional clock, at a fifth of its period, so that the shift paths
+# through the tiles are buffered and repaired like the others.
+if {$mode eq "flow"} {
+  set scan_budget [expr {0.2 * $clk_period}]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The macro has a typical Liberty view only, so its arcs carry 10% at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# TEST STRAPS
+# scan_en and scan_mode are static within a mode: shift holds both high, the functional modes hold both low.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+} elseif {$mode ne "flow"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# ARRAY OFF
+# With the rail down the power sequencer holds the output clamps and the input forcing closed. Only these two
+# enables are held, at the sequencer registers behind them: the tile clock gate stays free, so every tile
+# clock pin stays clocked and checked. A register drives its enable through QN, which is then held low.
+if {$mode eq "array_off"} {
+  foreach register {u_power_seq.clamp_q u_power_seq.force_q} {
+    set cells [get_cells -quiet "${register}*"]
+    if {[llength $cells] != 1} {
+      error "asm_top.sdc: expected one register $register, found [llength $cells]"
+    }
+    foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+      set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin
+    }
+  }
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge [at_mean_arrival clk_axi]
+
+# READ LINK
+set fetch_in [get_ports {fetch_valid fetch_data[*] fetch_ctx[*] fetch_kind[*]}]
+set fetch_out [get_ports {fetch_ready fetch_credit_valid fetch_credit_ctx[*] fetch_credit_kind[*]}]
+set_input_delay {*}$core_edge -max $fetch_budget $fetch_in
+set_input_delay {*}$core_edge -min 0 $fetch_in
+set_output_delay {*}$core_edge -max $fetch_budget $fetch_out
+set_output_delay {*}$core_edge -min 0 $fetch_out
+
+# RESULT LINK
+set edit_in [get_ports edit_ready]
+set edit_out [get_ports {edit_valid edit_data[*] edit_last}]
+set_input_delay {*}$core_edge -max $edit_budget $edit_in
+set_input_delay {*}$core_edge -min 0 $edit_in
+set_output_delay {*}$core_edge -max $edit_budget $edit_out
+set_output_delay {*}$core_edge -min 0 $edit_out
+
+# CONTROL PORT
+set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$axi_edge -max $axi_budget $axi_in
+set_input_delay {*}$axi_edge -min 0 $axi_in
+set_output_delay {*}$axi_edge -max $axi_budget $axi_out
+set_output_delay {*}$axi_edge -min 0 $axi_out
+
+# RAIL HANDSHAKE
+# rail_req leaves a register for the chip's power manager, which samples it at its own pace.
+set_output_delay {*}$core_edge -max $rail_budget [get_ports rail_req]
+set_output_delay {*}$core_edge -min 0 [get_ports rail_req]
+# rail_ack is asynchronous and enters a two-stage synchroniser. The wire to its first stage is bounded by one
+# clk period so that the clamps close within three cycles of the pin, and hold has no meaning on this crossing.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rail_ack]
+set_false_path -hold -from [get_ports rail_ack]
+
+# RESETS
+# Both resets are asynchronous at the pins and are synchronised in their own domain before any register uses
+# them. The bound keeps the release within one cycle of the synchroniser, and hold has no meaning here.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports rst_axi_n]
+set_false_path -hold -from [get_ports rst_axi_n]
+
+# SCAN
+# Chain 19 runs in the clk_axi domain, the others in clk.
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+  lappend scan_core_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_edge -max $scan_budget [get_ports $scan_core_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports $scan_core_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $scan_core_out]
+set_input_delay {*}$axi_edge -max $scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$axi_edge -max $scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[19]}]
+# In the flow the test straps are free but static: they arrive with the clock edge, so that their fanout is
+# buffered without a feedthrough to rail_req counting as a path of the cycle.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_edge 0 [get_ports {scan_en scan_mode}]
+}
+# Outside shift the scan ports carry no data. Case analysis cannot reach the scan multiplexers inside the
+# tile's timing model, so their paths through the tile are cut in the functional modes and timed in shift.
+if {$mode in {func array_off}} {
+  set_false_path -from [get_ports scan_in[*]]
+  set_false_path -to [get_ports scan_out[*]]
+}

@@ -1,0 +1,43 @@
+# SUPPLY CONNECTIONS
+# The tiles' own supply is the switched rail. Every other cell, macros and taps included, is always on.
+add_global_connection -net VDD -inst_pattern {^(?!u_tile).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {^u_tile[0-7]$} -pin_pattern {^VDD(_SW)?$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# ALWAYS-ON GRID
+# Rails on M1 and M2 reach the straps on M5 and M6, and VDD and VSS continue on M7 over the top's cells. M8
+# and M9 hold one mesh over the whole L, tiles included, with a VDD_SW strap beside each VDD and VSS pair. The
+# tiles block M1 to M6, so the lower straps stop at their outlines.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(TOP_M7_PITCH) -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default cuts break the V6 and V8 spacing rules of the deck, so both take an explicit pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# MACROS
+# The macros' supply pins run along M4 and meet the M5 straps that cross them.
+define_pdn_grid -name rams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid rams -layers {M4 M5}
+
+# TILES
+# Over each tile M7 carries only the switched rail and ground, which drop onto the tile's M6 straps and rise
+# to the mesh. VDD therefore makes no via below M8 there.
+define_pdn_grid -name tiles -macro -cells asm_tile -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -pitch $::env(TOP_M7_PITCH) -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+pdngen
+run_hook pdn

@@ -1,0 +1,56 @@
+set pin_step $::env(TOP_PIN_STEP)
+
+proc bus_bits {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found [lsort -dictionary [lmap bterm [$::block getBTerms] {
+      set name [$bterm getName]
+      if {![string match $pattern $name]} continue
+      set name
+    }]]
+    if {![llength $found]} {
+      error "pins: no port matches $pattern"
+    }
+    lappend names {*}$found
+  }
+  return $names
+}
+
+# Lays pins one step apart along an edge, alternating between two layers that run across it.
+proc pin_row {names edge start layers} {
+  set position $start
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % 2}]]
+    switch $edge {
+      notch_top { set location [list $position $::notch_y] }
+      notch_right { set location [list $::notch_x $position] }
+      right { set location [list $::die_width $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location
+    set position [expr {$position + $::pin_step}]
+    incr index
+  }
+}
+
+# READ LINK
+# On the notch's top edge, below S5, where the broadcast starts up the left strips.
+set fetch_start [expr {2 * $ram_width + $traceback_column}]
+pin_row [bus_bits {fetch_valid fetch_kind* fetch_ctx* fetch_data* fetch_ready fetch_credit*}] notch_top $fetch_start {M5 M7}
+
+# RESULT LINK
+# On the notch's right edge, beside the shared region that holds the record arbiter.
+pin_row [bus_bits {edit_ready edit_valid edit_last edit_data*}] notch_right 4.0 {M4 M6}
+
+# CLOCK, RESETS AND TEST STRAPS
+# At the notch's inner corner, which is the centre of the L's bounding box.
+pin_row {clk rst_n scan_en scan_mode} notch_right [expr {$notch_y - 4.0}] {M4 M6}
+
+# CONTROL PORT AND RAIL
+# Low on the far right edge, below the last macro of the right strips.
+pin_row [bus_bits {clk_axi rst_axi_n rail_req rail_ack axi_aw* axi_w* axi_b* axi_ar* axi_r*}] right 4.0 {M4 M6}
+
+# SCAN
+# The pin placer puts these where their wires are shortest. Only M5 and M6 pass over the macros that line the
+# outer edges, whose obstruction covers M1 to M4.
+place_pins -hor_layers M6 -ver_layers M5

@@ -384,9 +384,15 @@ module asm_slice #(
           window_ref_adv  <= 7'd0;
           window_edits    <= 3'd0;
         end
+        // Each slot decodes its own write. A part-select written at a variable base comes out of
+        // the mutation flow's netlist writer as a shift that the simulator reads wrongly.
+        for (int slot = 0; slot < OPS; slot++) begin
+          if (tb_op_valid && (window_count == 6'(slot))) begin
+            window_ops[2 * slot +: 2] <= tb_op;
+          end
+        end
         if (tb_op_valid && (window_count < 6'(OPS))) begin
-          window_ops[2 * window_count +: 2] <= tb_op;
-          window_count                      <= window_count + 6'd1;
+          window_count <= window_count + 6'd1;
         end
         if (tb_done_valid) begin
           window_done     <= 1'b1;

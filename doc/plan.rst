@@ -11,8 +11,10 @@ control port stay on the always-on rail ``VDD``. Jobs arrive on a 128-bit read l
 leave on a 64-bit result link, and configuration sits behind AXI4-Lite. The ports, records,
 registers and sequences are specified in ``doc/interface.rst``.
 
-The window width W is 64 until trial synthesis sets it. Any even W from 48 to 64 is legal, and
-every figure below is given for W = 64 unless it is written in W.
+Trial synthesis set the window width to W = 48 (runs/001-trial-synthesis.rst). Any even W from
+48 to 64 is legal and the RTL is written for all of them. Figures below are given for W = 48
+unless they are written in W, and the plan's first figures at W = 64 are kept where they explain
+the choice.
 
 Function
 --------
@@ -27,7 +29,7 @@ per cycle, so one window takes W cycles.
 * The lane's traceback engine waits for the last word, finds the lowest level that reaches the
   window start, and walks back one step per cycle. It emits one operation a step and stops once
   the window's target of read bases is committed.
-* An ordinary window commits W-24 read bases (40 at W = 64). The next window of that pair starts
+* An ordinary window commits W-24 read bases (24 at W = 48). The next window of that pair starts
   at the committed read and reference positions. A read's last window holds at most W-17 bases
   and commits all of them.
 * Each window sends a two-beat record of its operations, and each job ends with a one-beat
@@ -109,7 +111,7 @@ tile         ``asm_dc``             level update, 8 levels of W bits
 tile         ``asm_band``           16-bit band of each level into the 128-bit word
 top          ``asm_link_in``        read link receiver, job table, broadcast, credit queue,
                                     drain of ended jobs, ABORTED summaries
-top          ``asm_slice``          one per tile: clamps, broadcast tap, band pipeline, the
+top          ``asm_slice``          one per tile: clamps, broadcast stage, band pipeline, the
                                     lanes' macros and traceback engines, record queue
 top          ``asm_traceback``      one per lane, single-cycle walk through its two macros
 top          ``asm_edit_out``       whole-record buffers and round robin onto the result link
@@ -199,7 +201,7 @@ Floorplan
 ---------
 
 The block is an L whose notch, a quarter of the bounding box at the lower left, holds the
-candidate-fetch block. Dimensions are planned and will be replaced after trial synthesis.
+candidate-fetch block. The diagram shows the plan's first dimensions; the sizes derived after trial synthesis are under Area below.
 
 ::
 
@@ -216,9 +218,11 @@ candidate-fetch block. Dimensions are planned and will be replaced after trial s
 
 * T1 to T8 are ``u_tile0`` to ``u_tile7``. T1, T3 and T5 are mirrored (MY), so every tile's bus
   edge faces its always-on strip.
-* A strip holds, from the tile outward, a logic column (clamps, band registers, broadcast tap),
-  the two macros of lane 0, the two macros of lane 1 and the outer logic column. Each lane's
-  macros face the logic column that holds its traceback engine, and no macro's pins face a tile.
+* A strip holds, from the tile outward, an edge column against the tile's bus edge (clamps, band
+  registers, broadcast stage), a column of two stacked macros, the traceback column and a second
+  column of two macros at the die edge. Both macro columns face the traceback column, so no
+  macro's pins face a tile, and the edge column's wires reach the far column over the near
+  macros on M6.
 * The read link pins sit on the notch's top edge at S5, the result link pins on the notch's right
   edge at the shared region, which also holds the record arbiter, the AXI engine, the registers
   and the power sequencer. AXI4-Lite and the rail handshake sit on the far right edge.
@@ -270,7 +274,8 @@ Throughput
 ~~~~~~~~~~
 
 Each lane commits W-24 read bases per W cycles in ordinary windows, so 16 lanes commit
-16 x 40 / 64 = 10 bases a cycle at W = 64 (10.6 Gbases/s). This is the target. A pair's
+16 x 24 / 48 = 8 bases a cycle at W = 48 (8.5 Gbases/s), and would commit 10 at W = 64. This is
+the target. A pair's
 traceback must end inside the other pair's window:
 
 =====================================================  ================
@@ -281,40 +286,58 @@ reads before the first decision                        2
 steps, W-24 read bases and up to 7 deletions           W-17
 result back to the lane                                2
 next pattern load and first select                     3
-total                                                  W-7 (57 of 64)
+total                                                  W-7 (41 of 48)
 =====================================================  ================
 
 A last window of L read bases needs L+7 steps and the same 10 cycles around them, L+17 in all,
 hence its limit of W-17 read bases. Short reads spend part of their slots in shorter last
-windows. A 150-base read takes windows of 40, 40, 40 and 30 bases, so the block commits
-150 x 16 / (4 x 64) = 9.4 bases a cycle on such reads, which is reported beside the target.
+windows. A 150-base read takes five ordinary windows of 24 bases and a last window of 30, so the
+block commits 150 x 16 / (6 x 48) = 8.3 bases a cycle on such reads, which is reported beside
+the target.
 
 Links
 ~~~~~
 
-* Read link. An ordinary window consumes at most 40 read and 47 reference bases, 1.36 beats, so
-  16 lanes use 16 x 1.36 / 64 = 34% of the link. Headers add one beat a job, about 6% more on
-  150-base reads.
-* Result link. A window record is two beats, so 16 lanes use 16 x 2 / 64 = 50%. The summary adds
-  one beat a job, 56% on 150-base reads.
+* Read link. An ordinary window consumes at most 24 read and 31 reference bases, 0.86 beats, so
+  16 lanes use 16 x 0.86 / 48 = 29% of the link (34% at W = 64). Headers add one beat a job.
+* Result link. A window record is two beats, so 16 lanes use 16 x 2 / 48 = 67% (50% at W = 64).
+  The summary adds one beat a job, 72% on 150-base reads. A record holds at most W-10 = 38
+  operations at W = 48, so the two beats always suffice.
 
-Cells (planned)
-~~~~~~~~~~~~~~~
+Cells
+~~~~~
 
-About 21,000 cells a tile and 17,000 in the top, 8 x 21,000 + 17,000 = 185,000 in all, before
-the hold padding below. Trial synthesis sets W to come nearest these counts, and the counts are
-corrected there.
+The plan held about 21,000 cells a tile and 17,000 in the top, 185,000 in all, before the hold
+padding below. Trial synthesis (runs/001-trial-synthesis.rst) gave:
 
-Area (planned)
-~~~~~~~~~~~~~~
+=====  ===============  ==========  ===========================
+W      tile             top         8 tiles and top
+=====  ===============  ==========  ===========================
+64     21,065           54,993      223,513
+48     18,501           54,993      203,001
+=====  ===============  ==========  ===========================
 
-* Tile: a rectangle at 56% starting utilisation, about 105 by 55 um (5,775 um2, 3,230 um2 of
-  cells, 0.15 um2 a cell on average). A tile row with its channel is 67.2 um, the height of two
-  stacked macros (8.36 by 33.6 um each).
-* Strip: two macro columns (16.7 um) and two logic columns, about 35 um wide.
-* L: 35 + 105 + 12 + 105 + 35 = 292 um wide and 6 x 67.2 = 403 um high. The notch is 146 by
-  202 um, a quarter of the box, and the L is about 88,300 um2.
-* The 32 macros take 9,000 um2 of the 18,800 um2 of strips.
+W = 48 comes nearest the planned total, so W is 48. The block stays about 10% over the plan
+because the top holds about three times its planned cells. Its 16 traceback engines keep a
+128-bit word each, the band pipeline registers 2,176 bits, and every flop of the scan family has
+only a QN output and so brings an inverter. The corrected size is 18,500 cells a tile and 55,000
+in the top (41,300 without buffers, inverters and ties), about 203,000 in all.
+
+Area
+~~~~
+
+The plan sized a 105 by 55 um tile, 35 um strips and a 292 by 403 um L. The floorplan scripts
+derive every size from the netlists, and at W = 48 they give:
+
+* Tile: a rectangle at 56% starting utilisation from 2,997 um2 of cells, 103.36 by 55.08 um
+  (core 101.20 by 52.92 um). A tile row with its channel is 67.0 um, just under two stacked
+  macros (8.36 by 33.6 um each, 67.2 um).
+* Strip: the far macro at the die edge, a 15.2 um traceback column, the near macro and a
+  20.0 um edge column against the tile's bus edge, 51.9 um in all. The strips are wider than
+  planned because the top's logic is.
+* L: 322.5 by 403.2 um with 11.9 um channels. The notch is 161.2 by 201.6 um, a quarter of the
+  box.
+* The 32 macros take 9,000 um2.
 
 Wiring (planned)
 ~~~~~~~~~~~~~~~~
@@ -373,6 +396,6 @@ its own, and prints:
 * ``FIGURE window_bases``: the window width W of the build.
 
 The target is aligned_bases / aligned_cycles >= 16 x (window_bases - 24) / window_bases, which is
-10 at W = 64. The run also prints the rate on 150-base reads (``job150_bases``, ``job150_cycles``,
-``job150_millibases_per_cycle``, about 9.4 bases a cycle expected) and gives the activity for the
+8 at W = 48. The run also prints the rate on 150-base reads (``job150_bases``, ``job150_cycles``,
+``job150_millibases_per_cycle``, at most 8.3 bases a cycle) and gives the activity for the
 power figures. The model's self-test runs with ``python3 model/test_asm_model.py``.

@@ -10,7 +10,7 @@ This note gives what a testbench sees at the ports. The alignment itself (recurr
 traceback and window plan) is defined in ``doc/plan.rst`` and implemented by
 ``model/asm_model.py``, which is the reference for every record.
 
-Parameters used below: ``W`` is the window width (64 until trial synthesis sets it, any even
+Parameters used below: ``W`` is the window width (48, set by trial synthesis; any even
 value from 48 to 64 is legal), ``COMMIT = W-24`` and ``LAST_MAX = W-17``.
 
 Clocks and resets

@@ -59,10 +59,23 @@ help:
 
 include tools/tools.mk
 include flow/tile.mk
--include flow/top.mk
+include flow/top.mk
+-include flow/checks.mk flow/sims.mk
 
 # LANDING CHECK
-# The tile's flow stops after global placement, and the checks read that stage.
-.PHONY: ci
+# The function checks run beside the tile's flow, which stops after global placement, and the top's
+# synthesis with its early sign-off on the netlist.
+.PHONY: ci ci-function ci-tile ci-top
 ci:
+	$(MAKE) -k -j 3 ci-function ci-tile ci-top
+
+ci-function:
+	signoff run signoff/asm_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
+	signoff run signoff/asm_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
+
+ci-tile:
 	$(MAKE) -k tile-gpl tile-equiv check-floorplan-tile tile-early TILE_CHECK_STAGE=4_gpl
+
+ci-top:
+	$(MAKE) top-synth
+	signoff run signoff/asm_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early_synth

@@ -1,0 +1,89 @@
+# Enkianthus-ASM
+
+Enkianthus-ASM is the approximate-match array of a read-mapping chip, which carries 16 of them.
+Each of its 16 alignment lanes runs the bit-parallel shift-and edit-distance recurrence over a
+window of 48 read and reference bases at error levels 0 to 7, keeps a 16-bit diagonal band of each
+level in SRAM, and walks the band back to emit edit operations. Eight tiles of two lanes sit on the
+switched rail `VDD_SW`; the top, its 32 band macros (`fakeregfile_128x64`), 16 traceback engines,
+the read and result links, AXI4-Lite configuration and the power sequencer stay on the always-on
+rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+![The top after placement: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
+
+The picture is the top after placement (`make top-picture`, scaled to 480 px), from commit 91fe758.
+
+## Targets and results
+
+Figures come from the runs named, which runs/ records; "open" rows are listed in signoff/pending or
+below. Sign-off has not been run whole yet, so nothing here is signed off.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +57.2 ps, top +18.2 ps worst setup slack after placement (ideal clocks) | 2b, 3 | dfc0041 |
+| Hold at FF | met | not yet measured with a clock tree | | |
+| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | 1ae1e9d |
+| Window width | 48 to 64 | 48 | 1 | dfc0041 |
+| Cells | about 185,000 | 203,001 at synthesis (8 x 18,501 + 54,993) | 1c | dfc0041 |
+| Top's own cells | at most 1.5 x 34,000 counted | 41,279 (without buffers, inverters and ties) | 1c | dfc0041 |
+| SLVT share | at most 32% | tile 1.2%, top 4.4% after placement | 2b, 3 | dfc0041 |
+| Tile starting utilisation | 56% | 56.0% (103.36 x 55.08 um) | 2b | dfc0041 |
+| Top outline | L with a quarter notch | 322.5 x 403.2 um, notch 161.2 x 201.6 um | 3 | dfc0041 |
+| Channels between tiles | at most 12 um | 11.9 um | 3 | dfc0041 |
+| Layers | tile M1-M6, top to M7, M8-M9 power | by the flow's settings | 2b, 3 | dfc0041 |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | not measured; the bump map has 40 sites for about 70 bumps' worth of estimated power | 3 | 91fe758 |
+| Equivalence, tile layout netlist | proved | passed (global placement netlist) | 2b | dfc0041 |
+| Sign-off | SIGNOFF PASS at both levels | not run whole; early runs of both levels pass | | |
+
+## Status
+
+Closed:
+
+* specification (doc/plan.rst, doc/interface.rst) and the review table (doc/design_review.rst);
+* Python reference model with its self-test (`python3 model/test_asm_model.py`);
+* RTL of both levels, W set to 48 by trial synthesis;
+* self-checking bench of nine runs, passing on the RTL in sign-off's bench check;
+* constraints by mode, power intent, synthesis, and both levels placed within the slack target;
+* CI (`make ci`).
+
+Open:
+
+* the mutants check (25 of 30 caught in the draw over all modules, 26 needed);
+* clock trees, routing, GDS, hand-off views and whole sign-off runs at both levels;
+* the top's floorplan check script on the L, the scan shift simulation, the four-state
+  power-sequence simulation on the final netlist and flat timing across the hierarchy;
+* IR drop and the bump count;
+* RTL freeze.
+
+## Building and testing
+
+The test command is `make ci` (CI calls it through `.ci/run`). It runs sign-off's lock, design,
+bench and mutants checks, the tile's flow to global placement with the equivalence proof of its
+netlist, the floorplan and scan rule check and the tile's early sign-off, and the top's synthesis
+with its early sign-off on the netlist.
+
+Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views`,
+`make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,
+`make top-bumps`, `make check-floorplan-tile`. Build results go to `build/`.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off, and the installed synthesis,
+layout, simulation and equivalence tools that tools/README.rst names with their versions and
+steps. Open tools do the rest: OpenROAD for pictures, KLayout for the GDS merge, Verilator for the
+bench, and Python 3.11 with the standard library for the model and scripts. The ASAP7 kit and its
+OpenROAD platform are read from `$FLOW_HOME/platforms/asap7`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | RTL: tile, top, common wrappers, and a simulation model of the band macro |
+| tb/, tests/ | bench, generated cases (tests/gen_cases.py) |
+| model/ | reference model |
+| doc/ | plan, interface, design review |
+| constraints/, upf/ | SDC by mode, power intent |
+| flow/ | layout stages of both levels and their make files |
+| tools/ | tool command lines, synthesis script, hooks |
+| scripts/ | floorplan check, bump map, macro view, picture |
+| signoff/ | sign-off configurations, locked limits, pending misses |
+| runs/ | run table and records |

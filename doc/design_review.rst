@@ -23,7 +23,7 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - high
      - One VDD and VSS mesh on M8 and M9 over the whole L, tiles included, with VDD bumps
        anywhere and vias only into each net's own domain. Bumps per net sized at about 4 mW.
-     - sign-off IR check at both levels with the bump map as sources (bump map planned)
+     - sign-off IR check at both levels with the bump map (flow/top/bumps.csv) as sources
    * - B2
      - W = 64 and a 143-base read: the last window holds 63 bases, and with 7 deletions its
        traceback runs 77 cycles, 13 past the other pair's window. The next job rewrites word 63
@@ -32,7 +32,8 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - A last window holds at most W-17 read bases. A longer tail first takes an ordinary window
        that commits W-24.
      - model self-test (every boundary length with 7 deletions in the last window); boundaries
-       run; assertion on rewritten addresses in the slice (planned)
+       run; slice assertion that the lane writes no word of the half under traceback while
+       the engine walks it, in every run
    * - B3
      - With the macros facing each other, the tile's bus edge meets the back of a macro, whose
        obstruction covers M1 to M4. Every tile signal crosses on M6, 52% of its tracks.
@@ -159,7 +160,8 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
        withdrawn request as power-good and opens the clamps on a falling rail.
      - high
      - After reset or a withdrawn request, ``rail_req`` stays low for RAIL_HOLDOFF cycles and
-       then until ``rail_ack`` is low.
+       then until ``rail_ack`` is low. RAIL_HOLDOFF resets to 1024 cycles (963 ns), longer than
+       the power manager's stated 900 ns response.
      - power run with the slow power-manager model
    * - R6
      - The second beat of a window record waits with ``edit_ready`` low when ``rail_ack`` falls.

@@ -3,7 +3,8 @@ TILE_BUILD := $(BUILD)/tile
 TILE_RTL ?= rtl/common/asm_clock_gate.sv rtl/common/asm_sync.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/asm_tile.sdc
 TILE_UPF := upf/asm_tile.upf
-TILE_COMMON_TCL := $(wildcard flow/common/*.tcl) $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+# The top's own hooks are left out, so that an edit there does not rerun the tile.
+TILE_COMMON_TCL := $(wildcard flow/common/*.tcl) $(filter-out $(PNR_HOOK_DIR)/top_%,$(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # SYNTHESIS
 # SLVT cells may be at most this share of all cells, for the chip's leakage budget.
@@ -37,6 +38,17 @@ TILE_SCAN_END_EXCLUDE := *.first[* *.first$$*
 # Setup slack in ps that repair keeps in hand for the clock tree and routes.
 TILE_SETUP_MARGIN := 10
 
+# CLOCK TREE AND ROUTING
+# Skew bound of the tree in ps. Hold is repaired at the fast corner with 5 ps kept for flat timing and the
+# rest for the difference between the flow's extraction and sign-off's.
+TILE_CORNERS := ss ff
+TILE_CTS_MAX_SKEW := 20
+TILE_HOLD_MARGIN := 15
+TILE_GRT_ADJUSTMENT := 0.25
+TILE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# Fillers of every threshold, since a gap is filled to match the implant of the cells beside it.
+TILE_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(call asap7_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call asap7_tag,$(vt)))
+
 # The stage of the layout that the checks read: CI stops after global placement.
 TILE_CHECK_STAGE ?= 5_place
 # Unknown values of the RTL may take any value in the proof only once each has been reviewed.
@@ -50,6 +62,11 @@ TILE_FLOORPLAN_SETTINGS := FLOW_TECH_LEF FLOW_CELL_LEFS FLOW_SITE FLOW_UTILISATI
 TILE_PDN_SETTINGS := FLOW_PDN_RAIL_WIDTH FLOW_PDN_M5 FLOW_PDN_M6
 TILE_GPL_SETTINGS := FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS FLOW_SCAN_END_EXCLUDE FLOW_PHYSICAL_CELLS
 TILE_PLACE_SETTINGS := FLOW_SETUP_MARGIN FLOW_PHYSICAL_CELLS
+TILE_TREE_SETTINGS := FLOW_CORNERS FLOW_LIBS_SS FLOW_LIBS_FF FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN
+TILE_CTS_SETTINGS := $(TILE_TREE_SETTINGS) FLOW_CTS_MAX_SKEW
+TILE_GRT_SETTINGS := $(TILE_TREE_SETTINGS) FLOW_GRT_ADJUSTMENT
+TILE_ROUTE_SETTINGS := $(TILE_TREE_SETTINGS) FLOW_RCX_RULES
+TILE_FINAL_SETTINGS := $(TILE_TREE_SETTINGS) FLOW_RCX_RULES FLOW_FILL_CELLS FLOW_PHYSICAL_CELLS
 
 $(TILE_BUILD)/%: export FLOW_DESIGN := $(TILE)
 $(TILE_BUILD)/%: export FLOW_BUILD := $(ROOT)/$(TILE_BUILD)
@@ -81,11 +98,19 @@ $(TILE_BUILD)/%: export FLOW_PLACE_DENSITY := $(TILE_PLACE_DENSITY)
 $(TILE_BUILD)/%: export FLOW_SCAN_CHAINS := $(TILE_SCAN_CHAINS)
 $(TILE_BUILD)/%: export FLOW_SCAN_END_EXCLUDE := $(TILE_SCAN_END_EXCLUDE)
 $(TILE_BUILD)/%: export FLOW_SETUP_MARGIN := $(TILE_SETUP_MARGIN)
+$(TILE_BUILD)/%: export FLOW_CORNERS := $(TILE_CORNERS)
+$(TILE_BUILD)/%: export FLOW_LIBS_SS := $(LIBS_SS)
+$(TILE_BUILD)/%: export FLOW_LIBS_FF := $(LIBS_FF)
+$(TILE_BUILD)/%: export FLOW_HOLD_MARGIN := $(TILE_HOLD_MARGIN)
+$(TILE_BUILD)/%: export FLOW_CTS_MAX_SKEW := $(TILE_CTS_MAX_SKEW)
+$(TILE_BUILD)/%: export FLOW_GRT_ADJUSTMENT := $(TILE_GRT_ADJUSTMENT)
+$(TILE_BUILD)/%: export FLOW_RCX_RULES := $(TILE_RCX_RULES)
+$(TILE_BUILD)/%: export FLOW_FILL_CELLS := $(TILE_FILL_CELLS)
 
 tile_settings_text = $(foreach name,$(TILE_COMMON_SETTINGS) $(1),'$(name)=$($(name))')
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-equiv tile-early \
-  check-floorplan-tile tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco \
+  tile-final tile-views tile-picture tile-signoff tile-equiv tile-early check-floorplan-tile tile-clean
 
 # SYNTHESIS
 tile-synth: $(TILE_BUILD)/synth.v
@@ -126,6 +151,12 @@ $(eval $(call tile_stage,3_scan,flow/tile/scan.tcl,$(TILE_BUILD)/2_pdn.odb))
 $(eval $(call tile_stage,4_gpl,flow/tile/gpl.tcl,$(TILE_BUILD)/3_scan.odb,$(TILE_GPL_SETTINGS)))
 $(eval $(call tile_stage,5_place,flow/tile/place.tcl,$(TILE_BUILD)/4_gpl.odb,$(TILE_PLACE_SETTINGS)))
 
+$(eval $(call tile_stage,6_cts,flow/tile/cts.tcl,$(TILE_BUILD)/5_place.odb,$(TILE_CTS_SETTINGS)))
+$(eval $(call tile_stage,7_grt,flow/tile/grt.tcl,$(TILE_BUILD)/6_cts.odb,$(TILE_GRT_SETTINGS)))
+$(eval $(call tile_stage,8_route,flow/tile/route.tcl,$(TILE_BUILD)/7_grt.odb,$(TILE_ROUTE_SETTINGS)))
+$(eval $(call tile_stage,9_eco,flow/tile/eco.tcl,$(TILE_BUILD)/8_route.odb,$(TILE_ROUTE_SETTINGS)))
+$(eval $(call tile_stage,final,flow/tile/final.tcl,$(TILE_BUILD)/9_eco.odb,$(TILE_FINAL_SETTINGS)))
+
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-pdn: $(TILE_BUILD)/2_pdn.odb
 tile-scan: $(TILE_BUILD)/3_scan.odb
@@ -134,6 +165,65 @@ tile-place: $(TILE_BUILD)/reports/5_place_vt.txt
 
 $(TILE_BUILD)/reports/5_place_vt.txt: $(TILE_BUILD)/5_place.odb
 	$(call vt_share,$(TILE_BUILD)/5_place.v,$@,$(TILE_SLVT_MAX))
+
+tile-cts: $(TILE_BUILD)/6_cts.odb
+tile-grt: $(TILE_BUILD)/7_grt.odb
+tile-route: $(TILE_BUILD)/9_eco.odb
+tile-eco: $(TILE_BUILD)/9_eco.odb
+tile-final: $(TILE_BUILD)/reports/final_vt.txt $(TILE_BUILD)/final.gds
+
+$(TILE_BUILD)/reports/final_vt.txt: $(TILE_BUILD)/final.odb
+	$(call vt_share,$(TILE_BUILD)/final.v,$@,$(TILE_SLVT_MAX))
+
+# GDS
+# The kit's cell layouts are merged into the routed DEF by the platform's layer map.
+TILE_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb flow/common/gds_merge.py
+	GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_CELLS="$(TILE_GDS_CELLS)" \
+	  GDS_DEF=$(TILE_BUILD)/final.def GDS_TOP=$(TILE) GDS_OUT=$@ \
+	  klayout -zz -r flow/common/gds_merge.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(TILE_BUILD)/logs/gds.log
+
+# VIEWS
+# The abstract and each corner's timing model are written in sessions of their own, from the routed database
+# and from constraints without the driving cell.
+TILE_VIEW_STAGE ?= final
+TILE_VIEWS := $(TILE_BUILD)/views
+
+$(TILE_VIEWS)/$(TILE).sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/%: export FLOW_INPUT := $(ROOT)/$(TILE_BUILD)/$(TILE_VIEW_STAGE).odb
+$(TILE_VIEWS)/%: export FLOW_SDC := $(ROOT)/$(TILE_VIEWS)/$(TILE).sdc
+$(TILE_VIEWS)/%: export FLOW_VIEW_FILE = $(ROOT)/$@
+
+$(TILE_VIEWS)/$(TILE).lef: private export FLOW_VIEW := lef
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/common/views.tcl
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/common/views.tcl,$(TILE_BUILD)/logs/views_lef.log)
+
+$(TILE_VIEWS)/$(TILE)_ss.lib: private export FLOW_LIBS := $(LIBS_SS)
+$(TILE_VIEWS)/$(TILE)_tt.lib: private export FLOW_LIBS := $(LIBS_TT)
+$(TILE_VIEWS)/$(TILE)_ff.lib: private export FLOW_LIBS := $(LIBS_FF)
+$(TILE_VIEWS)/$(TILE)_%.lib: export FLOW_VIEW = $*
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_VIEWS)/$(TILE).sdc flow/common/views.tcl
+	$(call pnr_run,flow/common/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+
+tile-views: $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(TILE_VIEWS)/$(TILE)$(view))
+
+# PICTURE
+tile-picture: $(TILE_BUILD)/final.png
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final.odb scripts/layout_picture.tcl
+	LEFS="$(TECH_LEF) $(CELL_LEFS)" DEF=$(TILE_BUILD)/final.def PNG=$@ RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1
+
+# SIGN-OFF
+# A whole run, kept apart from the early runs, for the top's check of its hardened blocks.
+tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.odb
+	signoff run signoff/$(TILE).toml --out $(TILE_BUILD)/signoff_run
 
 # EQUIVALENCE
 # The prover refuses paths through links, so it runs in the real folder behind build/.
@@ -158,4 +248,5 @@ check-floorplan-tile: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/*.odb $(TILE_BUILD)/*.def $(TILE_BUILD)/*.v $(TILE_BUILD)/stamps $(TILE_BUILD)/reports \
-	  $(TILE_BUILD)/logs $(TILE_BUILD)/stages $(TILE_BUILD)/equiv_*
+	  $(TILE_BUILD)/logs $(TILE_BUILD)/stages $(TILE_BUILD)/equiv_* $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.png \
+	  $(TILE_VIEWS)

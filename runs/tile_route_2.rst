@@ -17,7 +17,7 @@ Stage             WNS (ps)   hold (ps)  overflow  DRC    area (um2)   util.   SL
 
 WNS is at SS with the 5% derates and 30 ps of uncertainty, hold is the worst over SS and FF with 8 ps of
 uncertainty, and TNS was 0 throughout. Utilisation counts cells and taps over the core (5,355 um2). The
-SLVT share of the final netlist is 280 of 21,896 cells by the netlist count and 2.0% in the database.
+SLVT share of the final netlist is 441 of 22,346 cells (2.0%), against the limit of 32%.
 
 Clock insertion at the routed stage is 289 to 300 ps (late arrival at SS, derates included), 295 ps on
 average. The 1,039 registers on port paths lie within 9.0 ps of each other and 5.9 ps of their mean. The

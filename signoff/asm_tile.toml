@@ -6,6 +6,11 @@ synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
+# The tile has no macros. Its grid is fed where the top lands on the M6 straps, which are its supply pins, so
+# the drop is taken from those pins without other sources.
+[power]
+workload = "+test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/asm_tile.sdc"]
@@ -13,6 +18,14 @@ sdc = ["constraints/asm_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/asm_tile.sdc"]
+
+# An ordinary window always advances the read by the fixed commit length, and a last window ends its job, so
+# the lane takes the read advance from its own window plan. The port stays in the tile interface, and the
+# lane's assertion checks it against that length in simulation.
+[[allow]]
+what = "unread_input"
+names = ["tb_read_adv"]
+reason = "the read advance equals the commit length whenever the lane uses it; the port is checked by an assertion only"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,10 +14,20 @@ proc flow_hook {name} {
 
 # DESIGN
 # A stage starts from the netlist or from the database of the stage before it, with the level's power intent.
-# Only the slow corner is loaded until the clock tree is built.
-proc flow_open {} {
-    foreach lib [flow_setting FLOW_LIBS] {
-        read_liberty $lib
+# Only the slow corner is loaded until the clock tree is built. Later stages name their corners, each read
+# from its own FLOW_LIBS_<CORNER>, so that setup is repaired at the slow one and hold at the fast one.
+proc flow_open {{corners ""}} {
+    if {$corners eq ""} {
+        foreach lib [flow_setting FLOW_LIBS] {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [flow_setting FLOW_LIBS_[string toupper $corner]] {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     set input [flow_setting FLOW_INPUT]
     if {[file extension $input] eq ".odb"} {
@@ -43,8 +53,13 @@ proc flow_open {} {
     flow_hook open
 }
 
+# Behind a built tree the constraints are read with ::clock_tree_built set, so that port delays count from
+# the mean clock arrival at the registers, and the clocks are propagated.
 proc flow_constraints {} {
     read_sdc [flow_setting FLOW_SDC]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source [file join [flow_setting FLOW_PLATFORM_DIR] setRC.tcl]
     if {[[ord::get_db_block] getTrackGrids] ne ""} { flow_layers }
 }
@@ -95,6 +110,15 @@ proc flow_check_supplies {} {
     }
 }
 
+# Violations that the router's checker left in its report.
+proc flow_drc_count {report} {
+    if {![file exists $report]} { error "flow: no checker report $report" }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 # OUTPUTS
 proc flow_save {stage} {
     set build [flow_setting FLOW_BUILD]
@@ -134,6 +158,20 @@ proc flow_cell_area {{types CORE}} {
         set area [expr {$area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
     }
     return $area
+}
+
+# Share of SLVT among the logic cells, taps and fill aside, by the kit's name endings.
+proc flow_slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} continue
+        incr cells
+        if {$flavour eq "SL"} { incr slvt }
+    }
+    expr {$cells ? double($slvt) / $cells : 0.0}
 }
 
 proc flow_core_area {} {

@@ -6,9 +6,11 @@ flow_constraints
 set reports [flow_setting FLOW_BUILD]/reports
 
 # REPAIR
-# Slew, load and fanout first (scan_en and the reset get their buffer trees here), then setup against ideal
-# clocks with a margin for the tree and the routes still to come.
+# Each port first gets a buffer of its own, so that the level above sees one small load and a known drive
+# at every pin. Then slew, load and fanout (scan_en and the reset get their buffer trees here), then setup
+# against ideal clocks with a margin for the tree and the routes still to come.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin [flow_setting FLOW_SETUP_MARGIN]
 

@@ -394,10 +394,10 @@ module asm_lane #(
   assign busy = (|job_open) || run_valid || s1_valid || s2_valid || s3_valid || load_busy || holding;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (tb_valid && !tb_end) |-> (tb_read_adv == 6'(COMMIT)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (tb_valid && !tb_end) |-> waiting[tb_pair]);
 
 endmodule

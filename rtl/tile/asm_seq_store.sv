@@ -145,7 +145,7 @@ module asm_seq_store (
   // CHECKS
   for (genvar x = 0; x < 2; x++) begin : g_check
     for (genvar s = 0; s < 2; s++) begin : g_stream_check
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (received[x][s] - freed[x][s]) + 5'(pending[x][s]) <= 5'd3);
     end
   end

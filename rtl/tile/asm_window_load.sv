@@ -147,6 +147,6 @@ module asm_window_load #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) load_start |-> !load_offset[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_start |-> !load_offset[0]);
 
 endmodule

@@ -540,10 +540,10 @@ module asm_slice #(
 
     // RECORD CHECKS
     // While the engine walks one pair's half, the lane must write only into the other half.
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       !(tb_busy && band_valid_q && (band_addr_q[6] == window_pair)));
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       !(tb_op_valid && (window_count >= 6'(OPS))));
 
   end

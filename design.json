@@ -44,7 +44,8 @@
       "+test=reset_axi",
       "+test=power",
       "+test=rail_loss",
-      "+test=axi_burst"
+      "+test=axi_burst",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

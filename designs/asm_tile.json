@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases/*.hex"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=limits", "+test=boundaries", "+test=lanes"]
   },
   "spec": "doc/interface.rst",
   "model": "model/asm_model.py",

@@ -346,6 +346,150 @@ def axi_burst(rng):
     return case
 
 
+# LANE SWEEP
+# A fault can sit in one lane, one tile or one slice, so the sweep gives every lane the same set
+# of directed jobs, split over its two pairs.
+
+def edit_steps(ops):
+    """(op, r, p) before each operation of a window."""
+    r = 0
+    p = 0
+    steps = []
+    for op in ops:
+        steps.append((op, r, p))
+        if op != model.DELETION:
+            r += 1
+        if op != model.INSERTION:
+            p += 1
+    return steps
+
+
+def directed_job(rng, read_len, ref_len, plan, accept, k=7):
+    """Random bases around a fixed edit plan, drawn again until the model's windows pass accept."""
+    for _ in range(200):
+        ref = random_bases(rng, ref_len)
+        read = apply_edits(rng, ref, plan(ref))[:read_len]
+        result = model.run_job(read, ref, k, 0, 0, W)
+        if result["status"] in (model.ALIGNED, model.REF_END) and accept(result["windows"]):
+            return read, ref
+    raise SystemExit(f"no bases found for a directed job of {read_len} read bases")
+
+
+def band_sweep(rng, offset, kinds):
+    """|offset| indels at the window start, then the rest of the 7 edits spread over the window."""
+    shift = "ins" if offset > 0 else "del"
+    rest = 7 - abs(offset)
+    first = 2 * abs(offset) + 3
+    last = LAST_MAX - 3 - max(offset, 0) - rest
+
+    def plan(ref):
+        edits = {1 + 2 * i: shift for i in range(abs(offset))}
+        for i in range(rest):
+            edits[first + i * (last - first) // max(rest - 1, 1)] = kinds[i % len(kinds)]
+        return edits
+
+    def accept(windows):
+        steps = edit_steps(windows[0]["ops"])
+        return windows[0]["d0"] == 7 and offset in [r - p for op, r, p in steps]
+
+    return directed_job(rng, LAST_MAX, 60, plan, accept)
+
+
+def late_edits(rng, read_len, run, kinds):
+    """A run of deletions in a long last window, then edits up to its end, so that the walk still
+    has levels left when it reads the words from position 32 on."""
+    start = read_len - LAST_MAX
+    end = start + LAST_MAX + run + kinds.count("del") - kinds.count("ins")
+
+    def plan(ref):
+        edits = {start + 12 + i: "del" for i in range(run)}
+        for i, kind in enumerate(kinds):
+            edits[end - 1 - 2 * (len(kinds) - 1 - i)] = kind
+        return edits
+
+    def accept(windows):
+        level = windows[-1]["d0"]
+        for op, r, p in edit_steps(windows[-1]["ops"]):
+            if level > 0 and p >= 32:
+                return True
+            if op != model.MATCH:
+                level -= 1
+        return False
+
+    return directed_job(rng, read_len, read_len + 40, plan, accept)
+
+
+def reference_end(rng, ref_len, extra, subs):
+    """A read that runs past its reference by extra bases, so that the walk ends on insertions
+    after the reference is used up."""
+    for _ in range(200):
+        ref = random_bases(rng, ref_len)
+        edits = {position: "sub" for position in rng.sample(range(ref_len), subs)}
+        read = apply_edits(rng, ref, edits) + random_bases(rng, extra)
+        result = model.run_job(read, ref, 7, 0, 0, W)
+        steps = edit_steps(result["windows"][-1]["ops"]) if result["windows"] else []
+        if result["status"] == model.ALIGNED and any(op == model.INSERTION and p >= ref_len for op, r, p in steps):
+            return read, ref
+    raise SystemExit(f"no bases found for a reference end at {ref_len}")
+
+
+def lane_jobs(rng):
+    jobs = []
+    # every band offset, with the remaining levels taken by substitutions or by every edit kind
+    for offset in range(-6, 7):
+        jobs.append(band_sweep(rng, offset, ("sub",)))
+        jobs.append(band_sweep(rng, offset, ("ins", "sub", "del")))
+    # long last windows with their edits late, alone and after an ordinary window
+    for read_len in (LAST_MAX, COMMIT + LAST_MAX):
+        for run, kinds in ((4, ("sub",) * 3), (6, ("sub",)), (3, ("sub", "del", "sub")), (2, ("del", "sub", "ins", "sub"))):
+            jobs.append(late_edits(rng, read_len, run, kinds))
+    # reads that run past the reference end by 1 to 7 bases
+    for extra in range(1, 8):
+        jobs.append(reference_end(rng, rng.randrange(4, LAST_MAX - extra + 1), extra, min(7 - extra, 2)))
+    rng.shuffle(jobs)
+    return jobs
+
+
+def edits_at_limit(rng, read_len, k):
+    """k substitutions in the first window, so that it aligns at exactly the error limit."""
+    span = min(read_len, COMMIT)
+
+    def plan(ref):
+        return {position: "sub" for position in rng.sample(range(span), k)}
+
+    def accept(windows):
+        return windows[0]["d0"] == k
+
+    return directed_job(rng, read_len, read_len + 12, plan, accept, k)
+
+
+def lanes(rng):
+    case = Case("lanes")
+    # one last window per lane, drained while edit_ready is held low
+    case.start_phase(7)
+    for lane in range(CONTEXTS // 2):
+        ref = random_bases(rng, 60)
+        case.job(2 * lane + lane % 2, mutated_read(rng, ref, 0.05)[:LAST_MAX - lane % 8], ref)
+
+    case.start_phase(7)
+    for lane in range(CONTEXTS // 2):
+        for i, (read, ref) in enumerate(lane_jobs(rng)):
+            case.job(2 * lane + i % 2, read, ref)
+
+    # every window length at the error limit: last windows up to LAST_MAX, then ordinary windows
+    # short of W, as exact copies at K = 0 and with three edits at K = 3
+    case.start_phase(0)
+    for lane in range(CONTEXTS // 2):
+        for read_len in range(1, W):
+            ref = random_bases(rng, read_len + 12)
+            case.job(2 * lane + read_len % 2, ref[:read_len], ref)
+    case.start_phase(3)
+    for lane in range(CONTEXTS // 2):
+        for read_len in range(8, W):
+            case.job(2 * lane + read_len % 2, *edits_at_limit(rng, read_len, 3))
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--window", type=int, help="window width W (default: the RTL's)")
@@ -364,6 +508,7 @@ def main():
         power(random.Random(7)),
         traffic(random.Random(8), "rail_loss", 2, 400),
         axi_burst(random.Random(9)),
+        lanes(random.Random(10)),
     ]
     for case in cases:
         case.write(folder)

@@ -56,12 +56,14 @@ module asm_axi_lite (
   logic [31:0] w_data;
   logic [3:0]  w_strb;
   logic        wr_pending;
+  logic        wr_cut;                 // taken before a core reset, still waiting to issue
   logic        b_valid;
   logic [1:0]  b_resp;
 
   logic        ar_full;
   logic [11:2] ar_addr;
   logic        rd_pending;
+  logic        rd_cut;                 // taken before a core reset, still waiting to issue
   logic        r_valid;
   logic [31:0] r_data;
   logic [1:0]  r_resp;
@@ -142,6 +144,7 @@ module asm_axi_lite (
       w_data     <= '0;
       w_strb     <= '0;
       wr_pending <= 1'b0;
+      wr_cut     <= 1'b0;
       wr_addr    <= '0;
       wr_data    <= '0;
       wr_strb    <= '0;
@@ -158,11 +161,18 @@ module asm_axi_lite (
         w_strb <= axi_wstrb;
       end
 
-      // issue, or refuse what was taken as the hold began
+      // A write taken before a core reset may still wait behind an unanswered response when the
+      // hold begins. It is marked here and refused when it issues, so it never reaches the core.
+      if (!live && (aw_full || w_full)) begin
+        wr_cut <= 1'b1;
+      end
+
+      // issue, or refuse what was taken before the hold
       if (aw_full && w_full && !wr_pending && !b_valid) begin
         aw_full <= 1'b0;
         w_full  <= 1'b0;
-        if (live) begin
+        wr_cut  <= 1'b0;
+        if (live && !wr_cut) begin
           wr_pending <= 1'b1;
           wr_addr    <= aw_addr;
           wr_data    <= w_data;
@@ -201,6 +211,7 @@ module asm_axi_lite (
       ar_full    <= 1'b0;
       ar_addr    <= '0;
       rd_pending <= 1'b0;
+      rd_cut     <= 1'b0;
       rd_addr    <= '0;
       r_valid    <= 1'b0;
       r_data     <= '0;
@@ -211,9 +222,14 @@ module asm_axi_lite (
         ar_addr <= axi_araddr[11:2];
       end
 
+      if (!live && ar_full) begin
+        rd_cut <= 1'b1;
+      end
+
       if (ar_full && !rd_pending && !r_valid) begin
         ar_full <= 1'b0;
-        if (live) begin
+        rd_cut  <= 1'b0;
+        if (live && !rd_cut) begin
           rd_pending <= 1'b1;
           rd_addr    <= ar_addr;
         end else begin

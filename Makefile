@@ -70,7 +70,7 @@ ci:
 	$(MAKE) -k -j 3 ci-function ci-tile ci-top
 
 ci-function:
-	signoff run signoff/asm_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
+	signoff run signoff/asm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top_function
 	signoff run signoff/asm_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
 
 ci-tile:

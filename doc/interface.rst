@@ -242,9 +242,10 @@ Offset   Name              Access  Reset         Fields
 AXI4-Lite behaviour
 -------------------
 
-The engine holds one write and one read. It takes a new write address and data only after the
-previous write's response has been taken, and a new read address only after the previous read
-data has been taken. ``axi_awready`` and ``axi_wready`` may rise in either order and the engine
+The engine holds one write and one read in flight, and can take the next write address and data
+(or the next read address) while the previous response waits. That access issues to the core once
+the previous response has been taken. An access taken before the engine saw a core reset is
+answered SLVERR and never reaches the core, even when it issues after the reset. ``axi_awready`` and ``axi_wready`` may rise in either order and the engine
 takes the address and data in any order. A response follows within 8 ``clk_axi`` cycles of the
 later of the address and data handshakes, unless a reset intervenes.
 

@@ -1,0 +1,116 @@
+# SETTINGS
+# The caller sets the flat_* variables of the session and then sources this script.
+foreach name {step libs} {
+  if {![info exists flat_$name]} {
+    error "flat timing: flat_$name is not set"
+  }
+}
+
+proc need_file {path} {
+  if {$path eq "" || ![file isfile $path] || ![file readable $path]} {
+    error "flat timing: cannot read '$path'"
+  }
+}
+
+# ESTIMATED PARASITICS
+# Before a level is routed, its placed database gives estimated parasitics, written as SPEF so that the
+# flat session reads every level alike.
+if {$flat_step eq "estimate"} {
+  need_file $flat_db
+  read_db $flat_db
+  foreach lib $flat_libs {
+    need_file $lib
+    read_liberty $lib
+  }
+  source $flat_platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement -spef_file $flat_spef
+  need_file $flat_spef
+  puts "flat timing: estimated parasitics of $flat_db written to $flat_spef"
+  return
+}
+
+# LIBRARIES
+foreach lib $flat_libs {
+  need_file $lib
+  read_liberty $lib
+}
+
+# NETLISTS
+# The tile's netlist stands for every tile instance, so the top links through it rather than through
+# the tile's timing model. Only tap, fill and decap cells may lack a Liberty cell.
+need_file $flat_top_netlist
+need_file $flat_tile_netlist
+read_verilog $flat_top_netlist
+read_verilog $flat_tile_netlist
+link_design asm_top
+foreach tile $flat_tiles {
+  set cell [get_cells -quiet $tile]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "asm_tile"} {
+    error "flat timing: no tile instance $tile"
+  }
+}
+set flat_leaves [get_cells -hierarchical -filter "is_hierarchical == false" *]
+set flat_refs {}
+foreach flat_leaf $flat_leaves {
+  dict set flat_refs [get_property $flat_leaf ref_name] 1
+}
+set missing {}
+foreach ref [dict keys $flat_refs] {
+  if {[llength [get_lib_cells -quiet */$ref]] == 0 && ![regexp {^(TAPCELL|FILLER|DECAP)} $ref]} {
+    lappend missing $ref
+  }
+}
+if {[llength $missing]} {
+  error "flat timing: no Liberty cell for [join $missing {, }]"
+}
+set flat_leaf_count [llength $flat_leaves]
+puts "flat timing: $flat_leaf_count leaf instances with [llength $flat_tiles] tiles linked"
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE $flat_mode
+need_file $flat_sdc
+if {$flat_propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $flat_sdc
+if {$flat_propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# A SPEF that does not match its level is read with warnings only, so any warning while reading fails
+# the session.
+proc read_level_spef {path args} {
+  need_file $path
+  with_output_to_variable text {read_spef {*}$args $path}
+  puts -nonewline $text
+  set warnings [regexp -all -line {^\[WARNING } $text]
+  if {$warnings} {
+    error "flat timing: $warnings warnings while reading $path $args"
+  }
+}
+
+read_level_spef $flat_top_spef
+foreach tile $flat_tiles {
+  read_level_spef $flat_tile_spef -path $tile
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "flat timing: no parasitic annotation count"
+}
+
+# SLACK
+set path_delay [expr {$flat_check eq "setup" ? "max" : "min"}]
+set side [expr {$flat_check eq "setup" ? "-max" : "-min"}]
+set worst [sta::format_time [sta::worst_slack_cmd $path_delay] 4]
+set total [sta::format_time [sta::total_negative_slack_cmd $path_delay] 4]
+report_worst_slack $side -digits 4
+report_tns $side -digits 4
+report_checks -path_delay $path_delay -group_path_count 5 -format full_clock_expanded -digits 4 > $flat_paths
+
+set result [open $flat_result w]
+puts $result "mode $flat_mode corner $flat_corner check $flat_check worst_slack $worst tns $total cells $flat_leaf_count unannotated $unannotated"
+close $result
+puts "flat timing: $flat_mode $flat_corner $flat_check worst slack $worst tns $total"

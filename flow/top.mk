@@ -3,13 +3,20 @@ TOP_BUILD := $(BUILD)/top
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/asm_tile.sv
 TOP_SDC := constraints/asm_top.sdc
 TOP_UPF := upf/asm_top.upf
-TOP_SCRIPTS := $(wildcard flow/top/*.tcl) flow/common/scan.tcl flow/common/timing.tcl $(wildcard $(PNR_HOOK_DIR)/top_*.tcl)
+TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/macros.tcl flow/top/pins.tcl \
+  flow/top/pdn.tcl flow/common/scan.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
+TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/common/scan.tcl flow/common/timing.tcl \
+  $(wildcard $(PNR_HOOK_DIR)/top_place_setup.tcl $(PNR_HOOK_DIR)/top_global_place.tcl $(PNR_HOOK_DIR)/top_repair.tcl)
+TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/common/open.tcl flow/common/timing.tcl
 
 # VIEWS
 # The tile is a hardened block read through its abstract and Liberty views. Either can be pointed at a
 # stand-in on the command line while the tile is not yet placed.
 TOP_TILE_LEF ?= $(BUILD)/tile/views/asm_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/tile/views/asm_tile_ss.lib
+TOP_TILE_LIB_FF ?= $(BUILD)/tile/views/asm_tile_ff.lib
+TOP_TILE_LIB_TT ?= $(BUILD)/tile/views/asm_tile_tt.lib
+TOP_TILE_GDS ?= $(BUILD)/tile/final.gds
 TOP_RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 # A copy of the kit's typical view without its energy tables: each macro counts at the specified 1.5 mW.
 TOP_RAM_LIB := $(BUILD)/kit/fakeregfile_128x64.lib
@@ -35,8 +42,30 @@ TOP_MESH_PITCH := 12.0
 # PLACEMENT
 TOP_PLACE_DENSITY := 0.60
 
+# CLOCK TREE AND ROUTING
+# From the tree on, setup is repaired at the slow corner and hold at the fast one. The margins in ps are
+# kept for the difference between the flow's extraction and sign-off's.
+TOP_CORNERS := ss ff
+# Clock nets keep to M4 and above, where the tree was priced, so that routing does not slow its leaves.
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+TOP_LIBS_SS := $(LIBS_SS) $(TOP_RAM_LIB) $(TOP_TILE_LIB)
+TOP_LIBS_FF := $(LIBS_FF) $(TOP_RAM_LIB) $(TOP_TILE_LIB_FF)
+TOP_CTS_MAX_SKEW := 20
+# Sizes tried for the clock buffer of each macro, and the delay chain of clk_axi with the gap it may leave, in ps.
+TOP_RAM_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+TOP_AXI_CHAIN_CELL := BUFx2_ASAP7_75t_R
+TOP_AXI_CHAIN_STEP := 10
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 10
+TOP_GRT_ADJUSTMENT := 0.10
+TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(call asap7_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call asap7_tag,$(vt)))
+
 TOP_SETTINGS := TOP_COLUMN_UTILISATION TOP_SLICE_PATTERN TOP_TRACEBACK_PATTERN TOP_TILE_TOP_MARGIN TOP_BLOCK_HALO TOP_PIN_ROOM \
   TOP_PIN_STEP TOP_M7_PITCH TOP_MESH_PITCH TOP_PLACE_DENSITY TOP_TILE_LEF TOP_TILE_LIB
+TOP_TREE_SETTINGS := TOP_CORNERS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_LIBS_SS TOP_LIBS_FF TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_RCX_RULES
 
 $(TOP_BUILD)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_BUILD)/%: export TOP_FLOW := $(ROOT)/flow/top
@@ -62,10 +91,29 @@ $(TOP_BUILD)/%: export TOP_PIN_STEP := $(TOP_PIN_STEP)
 $(TOP_BUILD)/%: export TOP_M7_PITCH := $(TOP_M7_PITCH)
 $(TOP_BUILD)/%: export TOP_MESH_PITCH := $(TOP_MESH_PITCH)
 $(TOP_BUILD)/%: export TOP_PLACE_DENSITY := $(TOP_PLACE_DENSITY)
+$(TOP_BUILD)/%: export TOP_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
+$(TOP_BUILD)/%: export TOP_CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
+$(TOP_BUILD)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
+$(TOP_BUILD)/%: export TOP_RAM_CLOCK_BUFFERS := $(TOP_RAM_CLOCK_BUFFERS)
+$(TOP_BUILD)/%: export TOP_AXI_CHAIN_CELL := $(TOP_AXI_CHAIN_CELL)
+$(TOP_BUILD)/%: export TOP_AXI_CHAIN_STEP := $(TOP_AXI_CHAIN_STEP)
+$(TOP_BUILD)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
+$(TOP_BUILD)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
+$(TOP_BUILD)/%: export TOP_GRT_ADJUSTMENT := $(TOP_GRT_ADJUSTMENT)
+$(TOP_BUILD)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
+$(TOP_BUILD)/%: export TOP_PHYSICAL_CELLS := $(TAP_CELL)
+# The shared helpers write their figures under FLOW_BUILD and extract with FLOW_RCX_RULES.
+$(TOP_BUILD)/%: export FLOW_BUILD := $(ROOT)/$(TOP_BUILD)
+$(TOP_BUILD)/%: export FLOW_RCX_RULES := $(TOP_RCX_RULES)
 
-top_settings_text = $(foreach name,$(TOP_SETTINGS),'$(name)=$($(name))')
+top_settings_text = $(foreach name,$(1),'$(name)=$($(name))')
 
-.PHONY: top-synth top-vt-share top-floorplan top-place top-early top-picture top-bumps check-floorplan-top top-clean
+# The tile's views belong to the tile's own flow, which the top never runs. They enter the stamps by their
+# checksums alone, so that a new view reruns the top from the stage that reads it.
+top_view_sums = $(foreach view,$(1),'$(view)=$(firstword $(shell md5sum $(view) 2>/dev/null || echo missing))')
+
+.PHONY: top-synth top-vt-share top-floorplan top-place top-cts top-grt top-route top-final top-views top-early top-picture \
+  top-bumps top-signoff check-floorplan-top top-clean
 
 # MACRO VIEW
 $(TOP_RAM_LIB): scripts/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -104,31 +152,122 @@ top-vt-share:
 	  $(TOP_BUILD)/synth_vt.txt
 
 # LAYOUT STAGES
-$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_UPF) $(TOP_TILE_LEF) \
-  $(TOP_TILE_LIB) $(TOP_RAM_LIB) FORCE
-	$(call content_stamp,$(top_settings_text))
+$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC) $(TOP_UPF) $(TOP_RAM_LIB) FORCE
+	$(call content_stamp,$(call top_settings_text,$(TOP_SETTINGS)) $(call top_view_sums,$(TOP_TILE_LEF) $(TOP_TILE_LIB)))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sum
 	$(call pnr_run,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
 
+$(TOP_BUILD)/stamps/placed.sum: $(TOP_BUILD)/floorplan.odb $(TOP_PLACE_SCRIPTS) $(TOP_SDC) FORCE
+	$(call content_stamp,$(call top_settings_text,TOP_PLACE_DENSITY) $(call top_view_sums,$(TOP_TILE_LIB)))
+
 $(TOP_BUILD)/placed.odb: private export TOP_DB := $(ROOT)/$(TOP_BUILD)/floorplan.odb
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stamps/placed.sum
 	$(call pnr_run,flow/top/place.tcl,$(TOP_BUILD)/logs/place.log)
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
+
+# From the clock tree on, each stage starts from the database of the one before it, with both corners.
+# $(1) stage, $(2) database it starts from, $(3) its settings, $(4) other inputs
+define top_stage
+$(TOP_BUILD)/stamps/$(1).sum: flow/top/$(1).tcl $(2) $(TOP_STAGE_SCRIPTS) $(TOP_SDC) $(wildcard $(PNR_HOOK_DIR)/top_$(1)*.tcl) \
+  $(4) FORCE
+	$$(call content_stamp,$$(call top_settings_text,$(TOP_TREE_SETTINGS) $(3)) $$(call top_view_sums,$(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)))
+
+$(TOP_BUILD)/$(1).odb: private export TOP_DB := $(ROOT)/$(2)
+$(TOP_BUILD)/$(1).odb: private export TOP_CORNERS := $(TOP_CORNERS)
+$(TOP_BUILD)/$(1).odb: private export TOP_LIBS_SS := $(TOP_LIBS_SS)
+$(TOP_BUILD)/$(1).odb: private export TOP_LIBS_FF := $(TOP_LIBS_FF)
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sum
+	$$(call pnr_run,flow/top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT))
+$(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,))
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,TOP_FILL_CELLS))
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/eco.odb
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/placed.odb
 	cp $(TOP_BUILD)/placed.def $(TOP_BUILD)/early.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/early.def --out $(TOP_BUILD)/early
 
+# GDS
+# The kit's cells and the tile's own GDS are merged into the routed DEF. The macro ships no layout and stays
+# an empty cell, a black box at the checks.
+TOP_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/gds_merge.py
+	GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF)" \
+	  GDS_CELLS="$(TOP_GDS_CELLS) $(TOP_TILE_GDS)" GDS_ALLOW_EMPTY=fakeregfile_128x64 \
+	  GDS_DEF=$(TOP_BUILD)/final.def GDS_TOP=$(TOP) GDS_OUT=$@ \
+	  klayout -zz -r flow/common/gds_merge.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/logs/gds.log
+
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# The abstract and each corner's timing model are written in sessions of their own, in the functional mode,
+# from constraints without the driving cell, which a model would count into every arc from the clock port.
+# Each timing session also writes that corner's SPEF. The netlist and a flat SDC come from the final database.
+TOP_VIEWS := $(TOP_BUILD)/views
+
+$(TOP_VIEWS)/$(TOP)_model.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/%: export FLOW_DESIGN := $(TOP)
+$(TOP_VIEWS)/%: export FLOW_INPUT := $(ROOT)/$(TOP_BUILD)/final.odb
+$(TOP_VIEWS)/%: export FLOW_SDC := $(ROOT)/$(TOP_VIEWS)/$(TOP)_model.sdc
+$(TOP_VIEWS)/%: export FLOW_UPF := $(ROOT)/$(TOP_UPF)
+$(TOP_VIEWS)/%: export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
+$(TOP_VIEWS)/%: export FLOW_DONT_USE := $(DONT_USE)
+$(TOP_VIEWS)/%: export FLOW_SIGNAL_LAYERS := M2-M7
+$(TOP_VIEWS)/%: export FLOW_CLOCK_LAYERS := M2-M7
+$(TOP_VIEWS)/%: export FLOW_VIEW_FILE = $(ROOT)/$@
+$(TOP_VIEWS)/%: export SIGNOFF_MODE := func
+
+$(TOP_VIEWS)/$(TOP).lef: private export FLOW_VIEW := lef
+$(TOP_VIEWS)/$(TOP).lef: private export FLOW_LIBS := $(LIBS_SS) $(TOP_RAM_LIB) $(TOP_TILE_LIB)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_BUILD)/final.odb flow/common/views.tcl
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/common/views.tcl,$(TOP_BUILD)/logs/views_lef.log)
+
+$(TOP_VIEWS)/$(TOP)_ss.lib: private export FLOW_LIBS := $(LIBS_SS) $(TOP_RAM_LIB) $(TOP_TILE_LIB)
+$(TOP_VIEWS)/$(TOP)_tt.lib: private export FLOW_LIBS := $(LIBS_TT) $(TOP_RAM_LIB) $(TOP_TILE_LIB_TT)
+$(TOP_VIEWS)/$(TOP)_ff.lib: private export FLOW_LIBS := $(LIBS_FF) $(TOP_RAM_LIB) $(TOP_TILE_LIB_FF)
+$(TOP_VIEWS)/$(TOP)_%.lib: export FLOW_VIEW = $*
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS)/$(TOP)_model.sdc flow/common/views.tcl
+	$(call pnr_run,flow/common/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
+
+$(TOP_VIEWS)/$(TOP).sdc: private export TOP_DB := $(ROOT)/$(TOP_BUILD)/final.odb
+$(TOP_VIEWS)/$(TOP).sdc: $(TOP_BUILD)/final.odb flow/top/handoff.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/top/handoff.tcl,$(TOP_BUILD)/logs/handoff.log)
+
+top-views: $(TOP_BUILD)/final.gds $(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+  $(TOP_VIEWS)/$(TOP).sdc
+
 # PICTURE
-top-picture: $(TOP_BUILD)/placed.odb
-	LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF)" DEF=$(TOP_BUILD)/placed.def \
-	  PNG=$(TOP_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+top-picture: $(TOP_BUILD)/final.png
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb scripts/layout_picture.tcl
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF)" DEF=$(TOP_BUILD)/final.def \
+	  PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
-	@echo "picture: $(TOP_BUILD)/placed.png"
+	@echo "picture: $@"
+
+# SIGN-OFF
+# The whole run reads the tile's own whole run for its check of the levels, so the tile signs off first.
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
+	@test -f $(TILE_BUILD)/signoff_run/report.json || { echo "top-signoff: run make tile-signoff first"; exit 1; }
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(TOP_BUILD)/signoff_run
 
 # BUMPS
 # The map follows the placed grid and cell area; flow/top/bumps.csv is its committed copy.
@@ -145,4 +284,4 @@ check-floorplan-top: $(TOP_BUILD)/placed.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.v $(TOP_BUILD)/stamps $(TOP_BUILD)/reports \
-	  $(TOP_BUILD)/logs $(TOP_BUILD)/stages
+	  $(TOP_BUILD)/logs $(TOP_BUILD)/stages $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png $(TOP_VIEWS)

@@ -27,7 +27,8 @@ proc timing_clock_figures {clock file static_inputs} {
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         # Macros and hardened blocks have their own latency inside, so they are not counted with the registers.
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro]} continue
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} continue
         dict set registers [get_full_name $cell] $pin
     }
 

@@ -97,6 +97,31 @@ source $::env(TOP_FLOW)/macros.tcl
 tapcell -distance 25 -tapcell_master $::env(TOP_TAP_CELL) -endcap_master $::env(TOP_TAP_CELL) \
   -halo_width_x $::env(TOP_BLOCK_HALO) -halo_width_y $::env(TOP_BLOCK_HALO)
 
+# The column between the notch and T7 and T8 is under 6 um wide. The first global route overflowed there
+# nearly four times over, because the placer filled it with logic whose pins took the tracks that the wires
+# between the upper L and the shared region need. Its rows are removed, with their taps, so that it carries
+# wires only.
+set lowest_right_tile [tcl::mathfunc::min {*}[lmap {name slot} $tile_slots { expr {[lindex $slot 0] eq "right" ? [lindex $slot 2] : 1e9} }]]
+set column [list [expr {round($notch_x * $dbu)}] [expr {round($lowest_right_tile * $dbu)}] \
+  [expr {round($right_tile_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
+proc inside_column {box} {
+  lassign $::column x0 y0 x1 y1
+  expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
+}
+set removed_rows 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" && [inside_column [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  if {[inside_column [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "floorplan: $removed_rows rows removed beside T7 and T8"
+
 # PINS AND GRID
 source $::env(TOP_FLOW)/pins.tcl
 source $::env(TOP_FLOW)/pdn.tcl

@@ -49,6 +49,16 @@ set upper_lane [expr {$lane0_y > $lane1_y ? 0 : 1}]
 # the traceback column, the low half nearer the tile.
 set pin_room $::env(TOP_PIN_ROOM)
 set ram_count 0
+
+# The macro pins are 24 nm squares on M4 at the macro's edge. Where an M5 track crossed them, the router
+# dropped its via onto the pin and the via's landing broke the spacing to the macro's own supply pins beside
+# it, over 7,000 times in the right strips. The right strips' macros therefore stand at the same offset to
+# the M3 and M5 tracks (a period of 0.144 um) as the left strips' macros of the same orientation.
+set track_period 0.144
+proc on_phase {x reference} {
+  set phase [expr {fmod($reference, $::track_period)}]
+  expr {floor(($x - $phase) / $::track_period + 1e-9) * $::track_period + $phase}
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   lassign [band_source $inst] tile pin
@@ -68,10 +78,10 @@ foreach inst [$block getInsts] {
     }
   } else {
     if {$half == 0} {
-      set x [expr {$right_tile_x + $tile_width + $edge_column}]
+      set x [on_phase [expr {$right_tile_x + $tile_width + $edge_column}] 0]
       set orient MY
     } else {
-      set x [expr {$die_width - $ram_width}]
+      set x [on_phase [expr {$die_width - $ram_width}] [expr {$ram_width + $traceback_column}]]
       set orient R0
     }
   }

@@ -16,18 +16,45 @@ proc bus_bits {patterns} {
   return $names
 }
 
-# Lays pins one step apart along an edge, alternating between two layers that run across it.
+# The nearest track of a layer across an edge, so that every pin stands on a routing track.
+proc on_track {layer coordinate across} {
+  set grid [$::block findTrackGrid [[$::block getTech] findLayer $layer]]
+  set tracks [expr {$across eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set target [expr {round($coordinate * $::dbu)}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  expr {$best / double($::dbu)}
+}
+
+# Lays pins one step apart along an edge, alternating between two layers that run across it. Each pin is
+# drawn 0.25 um deep, its outer end on the edge. With the shortest pin, the router reached it from the die's
+# edge and its vias stood past a notch edge, which the router takes for an obstruction.
+set pin_depth 0.25
 proc pin_row {names edge start layers} {
   set position $start
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % 2}]]
+    set width [expr {[[[$::block getTech] findLayer $layer] getWidth] / double($::dbu)}]
     switch $edge {
-      notch_top { set location [list $position $::notch_y] }
-      notch_right { set location [list $::notch_x $position] }
-      right { set location [list $::die_width $position] }
+      notch_top {
+        set location [list [on_track $layer $position x] [expr {$::notch_y + $::pin_depth / 2}]]
+        set size [list $width $::pin_depth]
+      }
+      notch_right {
+        set location [list [expr {$::notch_x + $::pin_depth / 2}] [on_track $layer $position y]]
+        set size [list $::pin_depth $width]
+      }
+      right {
+        set location [list [expr {$::die_width - $::pin_depth / 2}] [on_track $layer $position y]]
+        set size [list $::pin_depth $width]
+      }
     }
-    place_pin -pin_name $name -layer $layer -location $location
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     set position [expr {$position + $::pin_step}]
     incr index
   }

@@ -2,8 +2,19 @@
 foreach lef $::env(TOP_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(TOP_LIBS) {
-  read_liberty $lib
+# From the clock tree on, a stage loads the slow and the fast corner, so that setup is repaired at one and
+# hold at the other.
+if {[info exists ::env(TOP_CORNERS)]} {
+  define_corners {*}$::env(TOP_CORNERS)
+  foreach corner $::env(TOP_CORNERS) {
+    foreach lib $::env(TOP_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -17,6 +28,9 @@ if {[info exists ::env(TOP_DB)]} {
   read_upf -file $::env(TOP_UPF)
 }
 read_sdc $::env(TOP_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -29,10 +43,12 @@ set_thread_count $::env(TOP_THREADS)
 # A hook holds the router's own commands for a stage. Without one the stage runs the plain commands alone.
 proc run_hook {stage} {
   if {![info exists ::env(TOP_HOOKS)]} {
-    return
+    return 0
   }
   set path $::env(TOP_HOOKS)/top_$stage.tcl
-  if {[file exists $path]} {
-    uplevel #0 [list source $path]
+  if {![file exists $path]} {
+    return 0
   }
+  uplevel #0 [list source $path]
+  return 1
 }

@@ -1,0 +1,230 @@
+source $::env(TOP_FLOW)/read.tcl
+source $::env(TOP_FLOW)/supplies.tcl
+source $::env(TOP_COMMON)/open.tcl
+source $::env(TOP_COMMON)/timing.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(TOP_OUT)/reports
+
+# SETTINGS
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, balanced apart from the registers that
+# write them. Their clock pins are taken off the clock before the tree is built and hung on the leaf of
+# their lane's band registers after it, so that the write inputs see no skew against their 50 ps hold.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clock_pins $inst $pin [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+if {![run_hook cts]} {
+  clock_tree_synthesis
+}
+
+# MACRO LEAVES
+# Each macro gets a clock buffer of its own beside its clock pins, driven from the branch that feeds the leaf
+# of its lane's band registers. Hung on that leaf directly, the macro's two 25 fF pins at the far end of a
+# wire came 50 to 100 ps after the registers. The buffer is sized so that the macro and its write registers
+# see the same arrival.
+proc is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The register that launches a net, found back through buffers and inverters.
+proc launching_register {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_register $driver]} {
+      return $driver
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set clock_buffers $::env(TOP_RAM_CLOCK_BUFFERS)
+set ram_buffers {}
+foreach {inst pin old_net} $macro_clock_pins {
+  if {$pin ne "wclk"} continue
+  set votes {}
+  set register_clocks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![string match {w*_in*} [[$iterm getMTerm] getName]]} continue
+    set register [launching_register [$iterm getNet]]
+    if {$register eq ""} continue
+    dict incr votes [[[$register findITerm CLK] getNet] getName]
+    lappend register_clocks [get_pins [$register getName]/CLK]
+  }
+  if {![dict size $votes]} {
+    error "cts: no register writes [$inst getName]"
+  }
+  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+  set leaf_driver [net_driver $leaf]
+  set branch ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+
+  set pin_box [[$inst findITerm wclk] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] "clkbuf_ram_[llength $ram_buffers]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set ram_net [odb::dbNet_create $block "clknet_ram_[llength $ram_buffers]"]
+  $ram_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $branch
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $ram_net
+    }
+  }
+  foreach clock_pin {rclk wclk} {
+    [$inst findITerm $clock_pin] connect $ram_net
+  }
+  lappend ram_buffers $buffer [get_pins [$inst getName]/wclk] $register_clocks
+  puts "cts: [$inst getName] beside [$leaf getName] ([dict get $votes [$leaf getName]] of [llength $register_clocks] write registers)"
+}
+
+# Every size is tried on all buffers at once, and each buffer then keeps the size that matches best.
+set best {}
+foreach master_name $clock_buffers {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach {buffer macro_pin register_pins} $ram_buffers {
+    $buffer swapMaster $master
+  }
+  estimate_parasitics -placement
+  foreach {buffer macro_pin register_pins} $ram_buffers {
+    set gap [expr {abs([get_property $macro_pin arrival_max_rise] - [mean_arrival $register_pins])}]
+    if {![dict exists $best $buffer] || $gap < [lindex [dict get $best $buffer] 1]} {
+      dict set best $buffer [list $master $gap]
+    }
+  }
+}
+set worst_gap 0.0
+dict for {buffer choice} $best {
+  $buffer swapMaster [lindex $choice 0]
+  set worst_gap [expr {max($worst_gap, [lindex $choice 1])}]
+}
+estimate_parasitics -placement
+puts [format "cts: %d macro clock buffers, worst gap to the write registers %.1f ps" [dict size $best] $worst_gap]
+
+# CLOCK_AXI DELAY
+# clk_axi is synchronous to clk, but its tree is a few levels deep while the registers of clk wait for the
+# tiles' own insertion. A chain of buffers at the clk_axi root brings its registers to the same mean arrival,
+# so that the paths between the two domains need no hold padding.
+proc clock_mean {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  mean_arrival $pins
+}
+set axi_port [$block findBTerm clk_axi]
+set axi_box [$axi_port getBBox]
+set axi_location [list [expr {[$axi_box xMin] / double($dbu) - 2.0}] [expr {[$axi_box yMin] / double($dbu)}]]
+set axi_delay_count 0
+while {[clock_mean clk_axi] < [clock_mean clk] - $::env(TOP_AXI_CHAIN_STEP)} {
+  insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $::env(TOP_AXI_CHAIN_CELL) -buffer_name clkdelay_axi \
+    -net_name clknet_delay_axi -location $axi_location
+  incr axi_delay_count
+  estimate_parasitics -placement
+  if {$axi_delay_count > 80} {
+    error "cts: clk_axi still early after $axi_delay_count delay buffers"
+  }
+}
+puts [format "cts: %d buffers delay clk_axi, mean arrival %.1f ps against %.1f ps on clk" $axi_delay_count [clock_mean clk_axi] [clock_mean clk]]
+
+# TREE KEPT
+# Repair would resize and swap the tree's buffers for skew of its own, which after global routing had
+# spread the registers over 100 ps and cost thousands of hold buffers. The tree is therefore left as built.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk(buf|delay)} [$inst getName]]} {
+    lappend tree_cells [$inst getName]
+  }
+}
+connect_top_supplies
+set_dont_touch $tree_cells
+puts "cts: [llength $tree_cells] tree cells kept"
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean arrival at the registers once the tree exists, so the constraints are
+# read again with the tree marked as built.
+set clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew_before_repair.txt
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+run_hook cts_repair
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+connect_top_supplies
+
+# REPORTS
+estimate_parasitics -placement
+set figures [timing_stage_reports cts clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
+dict set figures hold_buffers [hold_buffer_count]
+dict set figures macro_clock_buffers [dict size $best]
+dict set figures macro_clock_gap_ps $worst_gap
+dict set figures clk_axi_delay_buffers $axi_delay_count
+dict set figures cell_area_um2 [flow_cell_area]
+dict set figures slvt_share [flow_slvt_share]
+dict set figures instances [llength [$block getInsts]]
+flow_figures cts $figures
+puts "cts: $figures"
+
+# OUTPUT
+write_db $::env(TOP_OUT)/cts.odb
+write_def $::env(TOP_OUT)/cts.def

@@ -20,7 +20,7 @@ below. Sign-off has not been run whole yet, so nothing here is signed off.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +57.2 ps, top +18.2 ps worst setup slack after placement (ideal clocks) | 2b, 3 | dfc0041 |
-| Hold at FF | met | not yet measured with a clock tree | | |
+| Hold at FF | met | tile +14.9 ps in sign-off; top not routed | 4b | c6f90ca |
 | Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | 1ae1e9d |
 | Window width | 48 to 64 | 48 | 1 | dfc0041 |
 | Cells | about 185,000 | 203,001 at synthesis (8 x 18,501 + 54,993) | 1c | dfc0041 |
@@ -32,27 +32,34 @@ below. Sign-off has not been run whole yet, so nothing here is signed off.
 | Layers | tile M1-M6, top to M7, M8-M9 power | by the flow's settings | 2b, 3 | dfc0041 |
 | Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | not measured; the bump map has 40 sites for about 70 bumps' worth of estimated power | 3 | 91fe758 |
 | Equivalence, tile layout netlist | proved | passed (global placement netlist) | 2b | dfc0041 |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; early runs of both levels pass | | |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN; top not run | 4b | c6f90ca |
 
 ## Status
+
+Figures in this file come from commits up to 7d70795. Nothing is signed off.
 
 Closed:
 
 * specification (doc/plan.rst, doc/interface.rst) and the review table (doc/design_review.rst);
 * Python reference model with its self-test (`python3 model/test_asm_model.py`);
-* RTL of both levels, W set to 48 by trial synthesis;
-* self-checking bench of nine runs, passing on the RTL in sign-off's bench check;
-* constraints by mode, power intent, synthesis, and both levels placed within the slack target;
-* CI (`make ci`).
+* RTL of both levels, W set to 48 by trial synthesis, RTL frozen at 198566c (later RTL changes need a
+  report, a review finding or a failing test);
+* self-checking bench of ten runs; mutants 28 of 30 and 19 of 20, coverage 99.4% of lines and 99.3% of
+  branches;
+* both levels placed within the slack target; CI (`make ci`, 8 to 12 minutes) green;
+* the tile routed, to GDS and views: +30.2 ps setup, +15.2 ps hold, no router markers; its whole
+  sign-off run ends OPEN (setup +36.7 ps, hold +14.9 ps, IR 0.23% against 0.6%);
+* scan shift through every chain of the tile's routed and the top's placed netlist.
 
-Open:
+Open (signoff/pending):
 
-* the mutants check (25 of 30 caught in the draw over all modules, 26 needed);
-* clock trees, routing, GDS, hand-off views and whole sign-off runs at both levels;
-* the top's floorplan check script on the L, the scan shift simulation, the four-state
-  power-sequence simulation on the final netlist and flat timing across the hierarchy;
-* IR drop and the bump count;
-* RTL freeze.
+* the top's back end: global route -122.9 ps, 237 overflowing gcells, 14,378 hold buffers, and 438
+  router markers (runs/004-top-back-end.rst), so no top GDS, views, IR figure or top sign-off;
+* the tile's gatesim (slice assertions fire from random starts before reset) and its mutants draw;
+* scan_out unknown after power-up in the four-state netlist runs, and flat timing's -10.1 ps hold
+  into the macros before the top's tree;
+* no bench case yet for an AXI access taken before a core reset and issued after it;
+* the bump map has 40 sites against about 70 bumps' worth of estimated power.
 
 ## Building and testing
 

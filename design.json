@@ -4,6 +4,8 @@
     "rtl/common/asm_ram.sv",
     "rtl/common/asm_clock_gate.sv",
     "rtl/common/asm_sync.sv",
+    "rtl/common/asm_reset_sync.sv",
+    "rtl/common/asm_skid.sv",
     "rtl/common/asm_clamp.sv",
     "rtl/tile/asm_dc.sv",
     "rtl/tile/asm_band.sv",

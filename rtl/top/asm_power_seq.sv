@@ -41,7 +41,9 @@ module asm_power_seq (
   localparam logic [8:0] STEP_CHECK = 9'd2;
   localparam logic [8:0] STEP_RESET = 9'd1;
   localparam logic [8:0] STEP_STOP  = 9'd3;
-  localparam logic [8:0] STEP_DROP  = 9'd4;
+  // The slices register the tile reset and clock enable, so each acts a cycle after it is set here;
+  // the request falls a cycle after the tile clock has stopped.
+  localparam logic [8:0] STEP_DROP  = 9'd5;
 
   state_t      state;
   logic [8:0]  step;            // wide enough to count past POWER_CYCLES = 255

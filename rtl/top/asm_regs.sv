@@ -195,7 +195,27 @@ module asm_regs (
   assign rail_holdoff = holdoff_q;
 
   // COUNTERS
-  // Event counts are summed in one cycle and added in the next.
+  // The slices' events are registered as they arrive from across the array, summed in the next
+  // cycle and added in the one after.
+  logic [15:0] job_end_q;
+  logic        link_job_end_q;
+  logic [7:0]  window_inc_q;
+  logic [55:0] bases_inc_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_end_q      <= '0;
+      link_job_end_q <= 1'b0;
+      window_inc_q   <= '0;
+      bases_inc_q    <= '0;
+    end else begin
+      job_end_q      <= job_end;
+      link_job_end_q <= link_job_end;
+      window_inc_q   <= window_inc;
+      bases_inc_q    <= bases_inc;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       jobs_step    <= '0;
@@ -206,9 +226,9 @@ module asm_regs (
       bases        <= '0;
       dropped      <= '0;
     end else begin
-      jobs_step    <= 5'(ones(job_end)) + 5'(link_job_end);
-      windows_step <= 4'(ones(16'(window_inc)));
-      bases_step   <= bases_sum(bases_inc);
+      jobs_step    <= 5'(ones(job_end_q)) + 5'(link_job_end_q);
+      windows_step <= 4'(ones(16'(window_inc_q)));
+      bases_step   <= bases_sum(bases_inc_q);
       jobs         <= jobs + 32'(jobs_step);
       windows      <= windows + 32'(windows_step);
       bases        <= bases + 32'(bases_step);

@@ -10,6 +10,8 @@ module asm_slice #(
   input  logic                clamp_en,
   input  logic                force_en,
   input  logic [2:0]          k,
+  input  logic                seq_tile_rst_n,
+  input  logic                seq_tile_clk_en,
 
   input  logic                bc_valid,
   input  logic [4:0]          bc_ctx,
@@ -25,6 +27,8 @@ module asm_slice #(
   output logic [1:0]          scan_out,
 
   // TILE INPUTS
+  output logic                tile_rst_n,
+  output logic                tile_clk_en,
   output logic                tile_bcast_valid,
   output logic [1:0]          tile_bcast_ctx,
   output logic [1:0]          tile_bcast_kind,
@@ -150,6 +154,33 @@ module asm_slice #(
 
   assign beat_here = bc_next_valid && (bc_next_ctx[4:2] == TILE_INDEX);
 
+  // TILE CONTROLS
+  // The sequencer's tile reset and clock enable, and the match limit, are registered here once for
+  // each tile, so that the paths across the array end beside the slice and only short ones reach
+  // the tile and its clock gate. The reset and the enable move one cycle later together, in the
+  // order that the sequencer gives them.
+  logic       tile_rst_q;
+  logic       tile_clk_en_q;
+  logic [2:0] k_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_rst_q    <= 1'b0;
+      tile_clk_en_q <= 1'b0;
+    end else begin
+      tile_rst_q    <= seq_tile_rst_n;
+      tile_clk_en_q <= seq_tile_clk_en;
+    end
+  end
+
+  // The limit is read by the tile only at a job's start, several cycles after any write.
+  always_ff @(posedge clk) begin
+    k_q <= k;
+  end
+
+  assign tile_rst_n  = tile_rst_q;
+  assign tile_clk_en = tile_clk_en_q;
+
   // RESULTS BACK TO THE TILE
   logic [1:0]      result_valid;
   logic [1:0]      result_pair;
@@ -166,7 +197,7 @@ module asm_slice #(
 
   asm_clamp #(.WIDTH(35)) u_force_result (
     .clamp(force_en),
-    .in   ({k, result_valid, result_pair, result_end, result_read_adv, result_ref_adv}),
+    .in   ({k_q, result_valid, result_pair, result_end, result_read_adv, result_ref_adv}),
     .out  ({tile_k, tile_tb_valid, tile_tb_pair, tile_tb_end, tile_tb_read_adv, tile_tb_ref_adv})
   );
 
@@ -552,21 +583,46 @@ module asm_slice #(
   // The owner changes only after the last beat of a record or while it has nothing to send, so a
   // record's beats leave back to back and a presented beat never changes before it is taken.
   logic owner;
-  logic accept;
+  logic accept;          // a beat enters the record slice
+  logic queue_ready;
 
-  assign rec_valid = lane_valid[owner];
-  assign rec_data  = lane_data[owner];
-  assign rec_last  = lane_last[owner];
-  assign accept    = rec_valid && rec_ready;
-  assign lane_pop  = {accept && owner, accept && !owner};
+  assign accept   = lane_valid[owner] && queue_ready;
+  assign lane_pop = {accept && owner, accept && !owner};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owner <= 1'b0;
-    end else if ((!lane_valid[owner] || (accept && rec_last)) && lane_valid[!owner]) begin
+    end else if ((!lane_valid[owner] || (accept && lane_last[owner])) && lane_valid[!owner]) begin
       owner <= !owner;
     end
   end
+
+  // RECORD SLICE
+  // A register slice between the lanes and the result link arbiter, which sits across the array,
+  // so that its ready and the records' data each cross in a cycle of their own. Each beat carries
+  // what its events need, and the events are raised as the arbiter takes the beat: a summary ends
+  // its job only once it has left the slice. A rail loss empties the slice with the lanes.
+  logic       queue_valid;
+  logic       queue_summary;
+  logic       queue_lane;
+  logic       queue_pair;
+  logic [6:0] queue_bases;
+  logic       sent;
+
+  asm_skid #(.WIDTH(75)) u_record_slice (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .in_valid (lane_valid[owner]),
+    .in_ready (queue_ready),
+    .in_data  ({lane_last[owner], lane_summary[owner], owner, lane_pair[owner], lane_bases[owner],
+                lane_data[owner]}),
+    .out_valid(queue_valid),
+    .out_ready(rec_ready),
+    .out_data ({rec_last, queue_summary, queue_lane, queue_pair, queue_bases, rec_data})
+  );
+
+  assign rec_valid = queue_valid;
+  assign sent      = queue_valid && rec_ready;
 
   // EVENTS
   always_ff @(posedge clk) begin
@@ -584,11 +640,11 @@ module asm_slice #(
         credit_valid[j] <= credit_valid_c[j];
         credit_ctx[j]   <= {TILE_INDEX, 1'(j), credit_pair_c[j]};
         credit_kind[j]  <= credit_kind_c[j];
-        end_valid[j]    <= lane_pop[j] && lane_summary[j];
-        end_ctx[j]      <= {TILE_INDEX, 1'(j), lane_pair[j]};
+        end_valid[j]    <= sent && queue_summary && (queue_lane == 1'(j));
+        end_ctx[j]      <= {TILE_INDEX, 1'(j), queue_pair};
       end
-      win_inc   <= accept && rec_last && !lane_summary[owner];
-      bases_inc <= (accept && rec_last && !lane_summary[owner]) ? lane_bases[owner] : 7'd0;
+      win_inc   <= sent && rec_last && !queue_summary;
+      bases_inc <= (sent && rec_last && !queue_summary) ? queue_bases : 7'd0;
       busy      <= beat_here || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
     end
   end

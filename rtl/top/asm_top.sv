@@ -49,16 +49,19 @@ module asm_top #(
 );
 
   // RESET SYNCHRONISERS
-  logic core_rst_n;
-  logic axi_rst_n;
+  // The core reset's second stage is built once for each group of loads: 0 the configuration port,
+  // 1 the registers, 2 the sequencer, 3 the receiver, 4 the arbiter, 5 + t slice t.
+  localparam int CORE_RESETS = 13;
 
-  asm_sync #(
-    .WIDTH(1)
+  logic [CORE_RESETS-1:0] core_rst_n;
+  logic                   axi_rst_n;
+
+  asm_reset_sync #(
+    .COPIES(CORE_RESETS)
   ) u_core_reset_sync (
-    .clk  (clk),
-    .rst_n(1'b1),
-    .in   (rst_n),
-    .out  (core_rst_n)
+    .clk(clk),
+    .in (rst_n),
+    .out(core_rst_n)
   );
 
   asm_sync #(
@@ -88,7 +91,7 @@ module asm_top #(
   asm_axi_lite u_axi (
     .clk_axi       (clk_axi),
     .rst_n         (axi_rst_n),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_n[0]),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -146,7 +149,7 @@ module asm_top #(
 
   asm_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[1]),
     .axi_rst_n     (axi_rst_n),
     .axi_hold      (axi_hold),
     .core_hold     (core_hold),
@@ -191,7 +194,7 @@ module asm_top #(
 
   asm_power_seq u_power_seq (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[2]),
     .array_on    (array_on),
     .power_cycles(power_cycles),
     .rail_holdoff(rail_holdoff),
@@ -229,7 +232,7 @@ module asm_top #(
 
   asm_link_in u_link_in (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[3]),
     .array_rst_n       (array_rst_n),
     .link_open         (link_open),
     .rail_lost         (rail_lost),
@@ -265,7 +268,7 @@ module asm_top #(
   // RESULT LINK ARBITER
   asm_edit_out u_edit_out (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[4]),
     .array_rst_n(array_rst_n),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),
@@ -294,11 +297,13 @@ module asm_top #(
 
   // TILE CLOCKS
   logic [7:0] tile_clk;
+  logic [7:0] tile_clk_en_t;       // the sequencer's enable, registered in slice t
+  logic [7:0] tile_rst_n_t;        // the sequencer's tile reset, registered in slice t
 
   for (genvar t = 0; t < 8; t++) begin : g_tile_clock
     asm_clock_gate u_gate (
       .clk        (clk),
-      .enable     (tile_clk_en),
+      .enable     (tile_clk_en_t[t]),
       .test_enable(scan_en),
       .gclk       (tile_clk[t])
     );
@@ -331,7 +336,7 @@ module asm_top #(
   // TILE 0, broadcast stage 2
   asm_tile u_tile0 (
     .clk         (tile_clk[0]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[0]),
     .bcast_valid (tile_bcast_valid[0]),
     .bcast_ctx   (tile_bcast_ctx[0]),
     .bcast_kind  (tile_bcast_kind[0]),
@@ -361,11 +366,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[5]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[1]),
     .bc_ctx           (stage_ctx[1]),
     .bc_kind          (stage_kind[1]),
@@ -377,6 +384,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
     .scan_out         (scan_out[1:0]),
+    .tile_rst_n       (tile_rst_n_t[0]),
+    .tile_clk_en      (tile_clk_en_t[0]),
     .tile_bcast_valid (tile_bcast_valid[0]),
     .tile_bcast_ctx   (tile_bcast_ctx[0]),
     .tile_bcast_kind  (tile_bcast_kind[0]),
@@ -416,7 +425,7 @@ module asm_top #(
   // TILE 1, broadcast stage 3
   asm_tile u_tile1 (
     .clk         (tile_clk[1]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[1]),
     .bcast_valid (tile_bcast_valid[1]),
     .bcast_ctx   (tile_bcast_ctx[1]),
     .bcast_kind  (tile_bcast_kind[1]),
@@ -446,11 +455,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[6]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[2]),
     .bc_ctx           (stage_ctx[2]),
     .bc_kind          (stage_kind[2]),
@@ -462,6 +473,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
     .scan_out         (scan_out[3:2]),
+    .tile_rst_n       (tile_rst_n_t[1]),
+    .tile_clk_en      (tile_clk_en_t[1]),
     .tile_bcast_valid (tile_bcast_valid[1]),
     .tile_bcast_ctx   (tile_bcast_ctx[1]),
     .tile_bcast_kind  (tile_bcast_kind[1]),
@@ -501,7 +514,7 @@ module asm_top #(
   // TILE 2, broadcast stage 1
   asm_tile u_tile2 (
     .clk         (tile_clk[2]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[2]),
     .bcast_valid (tile_bcast_valid[2]),
     .bcast_ctx   (tile_bcast_ctx[2]),
     .bcast_kind  (tile_bcast_kind[2]),
@@ -531,11 +544,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[7]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[0]),
     .bc_ctx           (stage_ctx[0]),
     .bc_kind          (stage_kind[0]),
@@ -547,6 +562,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
     .scan_out         (scan_out[5:4]),
+    .tile_rst_n       (tile_rst_n_t[2]),
+    .tile_clk_en      (tile_clk_en_t[2]),
     .tile_bcast_valid (tile_bcast_valid[2]),
     .tile_bcast_ctx   (tile_bcast_ctx[2]),
     .tile_bcast_kind  (tile_bcast_kind[2]),
@@ -586,7 +603,7 @@ module asm_top #(
   // TILE 3, broadcast stage 4
   asm_tile u_tile3 (
     .clk         (tile_clk[3]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[3]),
     .bcast_valid (tile_bcast_valid[3]),
     .bcast_ctx   (tile_bcast_ctx[3]),
     .bcast_kind  (tile_bcast_kind[3]),
@@ -616,11 +633,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[8]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[3]),
     .bc_ctx           (stage_ctx[3]),
     .bc_kind          (stage_kind[3]),
@@ -632,6 +651,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
     .scan_out         (scan_out[7:6]),
+    .tile_rst_n       (tile_rst_n_t[3]),
+    .tile_clk_en      (tile_clk_en_t[3]),
     .tile_bcast_valid (tile_bcast_valid[3]),
     .tile_bcast_ctx   (tile_bcast_ctx[3]),
     .tile_bcast_kind  (tile_bcast_kind[3]),
@@ -671,7 +692,7 @@ module asm_top #(
   // TILE 4, broadcast stage 0
   asm_tile u_tile4 (
     .clk         (tile_clk[4]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[4]),
     .bcast_valid (tile_bcast_valid[4]),
     .bcast_ctx   (tile_bcast_ctx[4]),
     .bcast_kind  (tile_bcast_kind[4]),
@@ -701,11 +722,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice4 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[9]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (bc_valid),
     .bc_ctx           (bc_ctx),
     .bc_kind          (bc_kind),
@@ -717,6 +740,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[9:8]),
     .scan_out         (scan_out[9:8]),
+    .tile_rst_n       (tile_rst_n_t[4]),
+    .tile_clk_en      (tile_clk_en_t[4]),
     .tile_bcast_valid (tile_bcast_valid[4]),
     .tile_bcast_ctx   (tile_bcast_ctx[4]),
     .tile_bcast_kind  (tile_bcast_kind[4]),
@@ -756,7 +781,7 @@ module asm_top #(
   // TILE 5, broadcast stage 5
   asm_tile u_tile5 (
     .clk         (tile_clk[5]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[5]),
     .bcast_valid (tile_bcast_valid[5]),
     .bcast_ctx   (tile_bcast_ctx[5]),
     .bcast_kind  (tile_bcast_kind[5]),
@@ -786,11 +811,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice5 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[10]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[4]),
     .bc_ctx           (stage_ctx[4]),
     .bc_kind          (stage_kind[4]),
@@ -802,6 +829,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:10]),
     .scan_out         (scan_out[11:10]),
+    .tile_rst_n       (tile_rst_n_t[5]),
+    .tile_clk_en      (tile_clk_en_t[5]),
     .tile_bcast_valid (tile_bcast_valid[5]),
     .tile_bcast_ctx   (tile_bcast_ctx[5]),
     .tile_bcast_kind  (tile_bcast_kind[5]),
@@ -841,7 +870,7 @@ module asm_top #(
   // TILE 6, broadcast stage 6
   asm_tile u_tile6 (
     .clk         (tile_clk[6]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[6]),
     .bcast_valid (tile_bcast_valid[6]),
     .bcast_ctx   (tile_bcast_ctx[6]),
     .bcast_kind  (tile_bcast_kind[6]),
@@ -871,11 +900,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice6 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[11]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[5]),
     .bc_ctx           (stage_ctx[5]),
     .bc_kind          (stage_kind[5]),
@@ -887,6 +918,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[13:12]),
     .scan_out         (scan_out[13:12]),
+    .tile_rst_n       (tile_rst_n_t[6]),
+    .tile_clk_en      (tile_clk_en_t[6]),
     .tile_bcast_valid (tile_bcast_valid[6]),
     .tile_bcast_ctx   (tile_bcast_ctx[6]),
     .tile_bcast_kind  (tile_bcast_kind[6]),
@@ -926,7 +959,7 @@ module asm_top #(
   // TILE 7, broadcast stage 7
   asm_tile u_tile7 (
     .clk         (tile_clk[7]),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n_t[7]),
     .bcast_valid (tile_bcast_valid[7]),
     .bcast_ctx   (tile_bcast_ctx[7]),
     .bcast_kind  (tile_bcast_kind[7]),
@@ -956,11 +989,13 @@ module asm_top #(
     .WINDOW(WINDOW)
   ) u_slice7 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[12]),
     .array_rst_n      (array_rst_n),
     .clamp_en         (clamp_en),
     .force_en         (force_en),
     .k                (k),
+    .seq_tile_rst_n   (tile_rst_n),
+    .seq_tile_clk_en  (tile_clk_en),
     .bc_valid         (stage_valid[6]),
     .bc_ctx           (stage_ctx[6]),
     .bc_kind          (stage_kind[6]),
@@ -972,6 +1007,8 @@ module asm_top #(
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:14]),
     .scan_out         (scan_out[15:14]),
+    .tile_rst_n       (tile_rst_n_t[7]),
+    .tile_clk_en      (tile_clk_en_t[7]),
     .tile_bcast_valid (tile_bcast_valid[7]),
     .tile_bcast_ctx   (tile_bcast_ctx[7]),
     .tile_bcast_kind  (tile_bcast_kind[7]),

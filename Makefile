@@ -79,3 +79,17 @@ ci-tile:
 ci-top:
 	$(MAKE) top-synth
 	signoff run signoff/asm_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early_synth
+
+# WHOLE SIGN-OFF
+# From a clean checkout: both levels to GDS, their pictures and hand-off views, the tile's whole sign-off run
+# (which the top's check of its blocks reads), the top's, and then the project's own checks on the final
+# databases. The steps run in this order; the own checks all run even where one fails, and make then fails.
+.PHONY: signoff signoff-own
+signoff:
+	$(MAKE) tile-final tile-views tile-picture
+	$(MAKE) tile-signoff
+	$(MAKE) top-final top-views top-picture
+	$(MAKE) top-signoff
+	$(MAKE) -k signoff-own
+
+signoff-own: scan-shift-tile scan-shift-top power-sim xcheck flat-timing measure check-floorplan-top-latest

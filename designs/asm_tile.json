@@ -21,6 +21,8 @@
     "instance": "dut.u_tile0",
     "files": [
       "rtl/macro/fakeregfile_128x64.sv",
+      "rtl/common/asm_reset_sync.sv",
+      "rtl/common/asm_skid.sv",
       "rtl/top/asm_traceback.sv",
       "rtl/top/asm_slice.sv",
       "rtl/top/asm_link_in.sv",

@@ -122,6 +122,10 @@ both         ``asm_ram``,           wrappers of the macro, the clock gate, the t
              ``asm_clock_gate``,    synchroniser and the clamp gate
              ``asm_sync``,
              ``asm_clamp``
+top          ``asm_reset_sync``     the core reset's synchroniser, its second stage built once
+                                    for each group of loads
+top          ``asm_skid``           full-rate register slice between a slice's lanes and the
+                                    result link arbiter
 ===========  =====================  ========================================================
 
 Pipeline and loops
@@ -399,3 +403,20 @@ The target is aligned_bases / aligned_cycles >= 16 x (window_bases - 24) / windo
 8 at W = 48. The run also prints the rate on 150-base reads (``job150_bases``, ``job150_cycles``,
 ``job150_millibases_per_cycle``, at most 8.3 bases a cycle) and gives the activity for the
 power figures. The model's self-test runs with ``python3 model/test_asm_model.py``.
+
+RTL freeze
+----------
+
+The RTL was frozen at 198566c, once the first full pass had run at both levels. From then on an RTL
+change needs a reason from a report, a review finding or a failing test, and names it here.
+
+=======  ====================================  ===============================================================
+Commit   Reason                                Change
+=======  ====================================  ===============================================================
+a47efcc  top global route, runs/004: setup     ``asm_skid`` between each slice's lanes and ``asm_edit_out``,
+         misses of -80.9 to -122.9 ps on       the slice events raised as the arbiter takes a beat; tile
+         paths that cross the L in one cycle   reset, tile clock enable and ``k`` registered in each slice;
+                                               the core reset's second stage once for each group of loads;
+                                               the counters' inputs registered on arrival; ``rail_req``
+                                               falls one step later in DOWN
+=======  ====================================  ===============================================================

@@ -32,7 +32,7 @@ TOP_TRACEBACK_PATTERN := u_traceback
 TOP_TILE_TOP_MARGIN := 0
 TOP_BLOCK_HALO := 0.5
 # Band in front of the macro pins kept free for hold buffers, in um.
-TOP_PIN_ROOM := 2.0
+TOP_PIN_ROOM := 3.0
 TOP_PIN_STEP := 0.384
 
 # POWER GRID
@@ -57,6 +57,9 @@ TOP_RAM_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 TOP_AXI_CHAIN_CELL := BUFx2_ASAP7_75t_R
 TOP_AXI_CHAIN_STEP := 10
+# Cell and largest count of the delay between each tile's clock gate and its clock pin.
+TOP_TILE_DELAY_CELL := BUFx2_ASAP7_75t_R
+TOP_TILE_DELAY_MAX := 12
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 TOP_GRT_ADJUSTMENT := 0.10
@@ -97,6 +100,8 @@ $(TOP_BUILD)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
 $(TOP_BUILD)/%: export TOP_RAM_CLOCK_BUFFERS := $(TOP_RAM_CLOCK_BUFFERS)
 $(TOP_BUILD)/%: export TOP_AXI_CHAIN_CELL := $(TOP_AXI_CHAIN_CELL)
 $(TOP_BUILD)/%: export TOP_AXI_CHAIN_STEP := $(TOP_AXI_CHAIN_STEP)
+$(TOP_BUILD)/%: export TOP_TILE_DELAY_CELL := $(TOP_TILE_DELAY_CELL)
+$(TOP_BUILD)/%: export TOP_TILE_DELAY_MAX := $(TOP_TILE_DELAY_MAX)
 $(TOP_BUILD)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 $(TOP_BUILD)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(TOP_BUILD)/%: export TOP_GRT_ADJUSTMENT := $(TOP_GRT_ADJUSTMENT)
@@ -183,7 +188,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sum
 	$$(call pnr_run,flow/top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
 endef
 
-$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP \
+  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,))

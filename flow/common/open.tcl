@@ -119,6 +119,19 @@ proc flow_drc_count {report} {
     return $count
 }
 
+# Nets named in a checker report, without the report's escapes.
+proc flow_drc_nets {report} {
+    if {![file exists $report]} { error "flow: no checker report $report" }
+    set file [open $report]
+    set names {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        set name [string map {\\ ""} $name]
+        if {[lsearch -exact $names $name] < 0} { lappend names $name }
+    }
+    close $file
+    return $names
+}
+
 # OUTPUTS
 proc flow_save {stage} {
     set build [flow_setting FLOW_BUILD]

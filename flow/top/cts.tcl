@@ -201,6 +201,89 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt
 
+# TILE CLOCK DELAY
+# The tiles' own trees speed up more than the top's from the slow to the fast corner, so at the fast corner the
+# tiles' outputs reach the band registers early, which cost about 9,000 hold buffers on the first top.
+# Buffers between each tile's clock gate and its clock pin delay the tile while the worst hold from the tile at
+# the fast corner is short of the margin, as long as setup both ways at the slow corner keeps its margin and
+# hold into the tile at the fast corner keeps its margin or stays above the hold from the tile; a buffer that
+# breaks one of these is taken out again. The slacks are read with the tree's latencies propagated.
+proc tile_worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc tile_slacks {tile} {
+  set clock_pin [get_pins $tile/clk]
+  set inputs [get_pins -of_objects [get_cells $tile] -filter "direction == input"]
+  dict create \
+    hold_from [tile_worst_slack -from $clock_pin -path_delay min -corner ff] \
+    hold_into [tile_worst_slack -to $inputs -path_delay min -corner ff] \
+    setup_from [tile_worst_slack -from $clock_pin -path_delay max -corner ss] \
+    setup_into [tile_worst_slack -to $inputs -path_delay max -corner ss]
+}
+
+set tile_delay_cell $::env(TOP_TILE_DELAY_CELL)
+set tile_delay_max $::env(TOP_TILE_DELAY_MAX)
+set tile_delays {}
+set tile_delay_cells {}
+foreach tile_inst [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "asm_tile"} continue
+    $inst getName
+  }]] {
+  set count 0
+  set slacks [tile_slacks $tile_inst]
+  puts "cts: $tile_inst before delay $slacks"
+  while {$count < $tile_delay_max && [dict get $slacks hold_from] < $::env(TOP_HOLD_MARGIN)} {
+    set pin_iterm [[$block findInst $tile_inst] findITerm clk]
+    set old_net [$pin_iterm getNet]
+    set pin_box [$pin_iterm getBBox]
+    set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tile_delay_cell] "clkdelay_${tile_inst}_$count"]
+    $buffer setLocation [expr {[$pin_box xMin]}] [expr {[$pin_box yMin]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block "clknet_delay_${tile_inst}_$count"]
+    $new_net setSigType CLOCK
+    $pin_iterm disconnect
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $old_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $new_net
+      }
+    }
+    $pin_iterm connect $new_net
+    estimate_parasitics -placement
+    set next [tile_slacks $tile_inst]
+    set worse_hold [expr {min([dict get $next hold_from], [dict get $next hold_into]) <= \
+      min([dict get $slacks hold_from], [dict get $slacks hold_into])}]
+    if {[dict get $next hold_into] < $::env(TOP_HOLD_MARGIN) && $worse_hold \
+        || [dict get $next setup_from] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_from] < [dict get $slacks setup_from] \
+        || [dict get $next setup_into] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_into] < [dict get $slacks setup_into]} {
+      $pin_iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      $pin_iterm connect $old_net
+      estimate_parasitics -placement
+      puts "cts: $tile_inst delay buffer [expr {$count + 1}] taken out again: $next"
+      break
+    }
+    lappend tile_delay_cells [$buffer getName]
+    set slacks $next
+    incr count
+  }
+  dict set tile_delays $tile_inst $count
+  puts "cts: $tile_inst $count delay buffers, $slacks"
+}
+# Kept as built, like the tree, once their supplies are connected.
+if {[llength $tile_delay_cells]} {
+  connect_top_supplies
+  set_dont_touch $tile_delay_cells
+}
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
@@ -219,6 +302,7 @@ dict set figures hold_buffers [hold_buffer_count]
 dict set figures macro_clock_buffers [dict size $best]
 dict set figures macro_clock_gap_ps $worst_gap
 dict set figures clk_axi_delay_buffers $axi_delay_count
+dict set figures tile_clock_delay_buffers $tile_delays
 dict set figures cell_area_um2 [flow_cell_area]
 dict set figures slvt_share [flow_slvt_share]
 dict set figures instances [llength [$block getInsts]]

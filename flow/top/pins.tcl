@@ -32,8 +32,12 @@ proc on_track {layer coordinate across} {
 
 # Lays pins one step apart along an edge, alternating between two layers that run across it. Each pin is
 # drawn 0.25 um deep, its outer end on the edge. With the shortest pin, the router reached it from the die's
-# edge and its vias stood past a notch edge, which the router takes for an obstruction.
+# edge and its vias stood past a notch edge, which the router takes for an obstruction. On the notch's
+# edges it also counted each pin's outer end as a short and an end-of-line space against the area outside the
+# die (432 markers on the first routed top), so those pins stand 0.1 um inside the edge, more than the
+# end-of-line space of M4 to M7.
 set pin_depth 0.25
+set notch_inset 0.1
 proc pin_row {names edge start layers} {
   set position $start
   set index 0
@@ -42,11 +46,11 @@ proc pin_row {names edge start layers} {
     set width [expr {[[[$::block getTech] findLayer $layer] getWidth] / double($::dbu)}]
     switch $edge {
       notch_top {
-        set location [list [on_track $layer $position x] [expr {$::notch_y + $::pin_depth / 2}]]
+        set location [list [on_track $layer $position x] [expr {$::notch_y + $::notch_inset + $::pin_depth / 2}]]
         set size [list $width $::pin_depth]
       }
       notch_right {
-        set location [list [expr {$::notch_x + $::pin_depth / 2}] [on_track $layer $position y]]
+        set location [list [expr {$::notch_x + $::notch_inset + $::pin_depth / 2}] [on_track $layer $position y]]
         set size [list $::pin_depth $width]
       }
       right {

@@ -6,16 +6,21 @@ uncertainty; "ideal" marks runs before the clock tree. Area is the placed cell a
 macros and tiles. Records with the reports' lines are beside this file.
 
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
+Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DRC    Area um2    Record
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 1a   69f41bd   both   synthesis, W = 64   n/a       n/a    n/a      n/a       n/a    n/a         001-trial-synthesis.rst
 1b   dfc0041   top    synthesis           n/a       n/a    n/a      n/a       n/a    n/a         001-trial-synthesis.rst
 2a   98b83e3   tile   placement, W = 64   +63.1     0      +6.1     n/a       n/a    n/a         002-tile-placement.rst
 2b   dfc0041   tile   placement, W = 48   +57.2     0      +2.3     n/a       n/a    3,513       002-tile-placement.rst
 3    dfc0041   top    placement           +18.2     0      +1.7     n/a       n/a    10,288      003-top-placement.rst
-===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 4a   c6f90ca   tile   route, ECO, final   +30.2     0      +15.2    0         0      3,789       tile_route_2.rst
 4b   c6f90ca   tile   whole sign-off      +36.7     0      +14.9    n/a       0      3,791       tile_signoff_1.rst
 5a   7d70795   top    clock tree          +11.9     0      +10.0    n/a       n/a    11,138      004-top-back-end.rst
 5b   7d70795   top    global route        -122.9    -9338  +10.1    237       n/a    12,261      004-top-back-end.rst
 5c   7d70795   top    detailed route      n/a       n/a    n/a      n/a       438    n/a         004-top-back-end.rst
-Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DRC    Area um2    Record
+6a   3d4e3a7*  top    global route, A     -50.0     -1689  +10.4    3         n/a    n/a         005-top-back-end-2.rst
+6b   3d4e3a7*  top    global route, B     -16.3     -46    +10.2    6         n/a    12,161      005-top-back-end-2.rst
+6c   3d4e3a7   top    detailed route, C   n/a       n/a    n/a      n/a       14     n/a         005-top-back-end-2.rst
+===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
+
+\* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.

@@ -19,7 +19,7 @@ below. Sign-off has not been run whole yet, so nothing here is signed off.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +57.2 ps, top +18.2 ps worst setup slack after placement (ideal clocks) | 2b, 3 | dfc0041 |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps in sign-off; top +22.6 ps placed, -16.3 ps (TNS -46 ps) at global route | 4b, 6b | c6f90ca, 3d4e3a7 |
 | Hold at FF | met | tile +14.9 ps in sign-off; top not routed | 4b | c6f90ca |
 | Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | 1ae1e9d |
 | Window width | 48 to 64 | 48 | 1 | dfc0041 |
@@ -27,7 +27,7 @@ below. Sign-off has not been run whole yet, so nothing here is signed off.
 | Top's own cells | at most 1.5 x 34,000 counted | 41,279 (without buffers, inverters and ties) | 1c | dfc0041 |
 | SLVT share | at most 32% | tile 1.2%, top 4.4% after placement | 2b, 3 | dfc0041 |
 | Tile starting utilisation | 56% | 56.0% (103.36 x 55.08 um) | 2b | dfc0041 |
-| Top outline | L with a quarter notch | 322.5 x 403.2 um, notch 161.2 x 201.6 um | 3 | dfc0041 |
+| Top outline | L with a quarter notch | 332.0 x 403.2 um, notch 166.0 x 201.6 um (322.5 wide before the RTL change of a47efcc) | 6b | 3d4e3a7 |
 | Channels between tiles | at most 12 um | 11.9 um | 3 | dfc0041 |
 | Layers | tile M1-M6, top to M7, M8-M9 power | by the flow's settings | 2b, 3 | dfc0041 |
 | Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | not measured; the bump map has 40 sites for about 70 bumps' worth of estimated power | 3 | 91fe758 |
@@ -36,7 +36,7 @@ below. Sign-off has not been run whole yet, so nothing here is signed off.
 
 ## Status
 
-Figures in this file come from commits up to 7d70795. Nothing is signed off.
+Figures in this file come from commits up to 3d4e3a7. Nothing is signed off.
 
 Closed:
 
@@ -49,12 +49,19 @@ Closed:
 * both levels placed within the slack target; CI (`make ci`, 8 to 12 minutes) green;
 * the tile routed, to GDS and views: +30.2 ps setup, +15.2 ps hold, no router markers; its whole
   sign-off run ends OPEN (setup +36.7 ps, hold +14.9 ps, IR 0.23% against 0.6%);
-* scan shift through every chain of the tile's routed and the top's placed netlist.
+* scan shift through every chain of the tile's routed and the top's placed netlist;
+* RTL frozen at 198566c; one change since, a47efcc, from the top's global-route report (doc/plan.rst,
+  RTL freeze): paths that crossed the L in one cycle now end in registers. The bench's 14 items,
+  coverage (99.1% of lines, 98.6% of branches) and the mutants (90%) pass on it.
 
 Open (signoff/pending):
 
-* the top's back end: global route -122.9 ps, 237 overflowing gcells, 14,378 hold buffers, and 438
-  router markers (runs/004-top-back-end.rst), so no top GDS, views, IR figure or top sign-off;
+* the top's back end, second pass (runs/005-top-back-end-2.rst): global route -16.3 ps, TNS -46 ps,
+  6 overflowing gcells, 10,565 hold buffers; detailed route leaves 14 markers, two of them shorts of
+  scan_in[4] and scan_in[5] with a VDD strap, which extraction refuses. So there is still no routed
+  top timing, ECO, GDS, views, IR figure or top sign-off, and `make signoff` stops at the top's route;
+* the top's floorplan rules fail the aspect (1.214 against 1.250) since the die widened with the
+  slices, and the supply pin layer;
 * the tile's gatesim (slice assertions fire from random starts before reset) and its mutants draw;
 * scan_out unknown after power-up in the four-state netlist runs, and flat timing's -10.1 ps hold
   into the macros before the top's tree;
@@ -67,6 +74,9 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs sign-off'
 bench and mutants checks, the tile's flow to global placement with the equivalence proof of its
 netlist, the floorplan and scan rule check and the tile's early sign-off, and the top's synthesis
 with its early sign-off on the netlist.
+
+`make signoff` runs both levels to GDS and views, the tile's and the top's whole sign-off runs and
+the project's own checks, in that order; today it stops at the top's detailed route.
 
 Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views`,
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,

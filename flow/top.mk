@@ -3,7 +3,7 @@ TOP_BUILD := $(BUILD)/top
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/asm_tile.sv
 TOP_SDC := constraints/asm_top.sdc
 TOP_UPF := upf/asm_top.upf
-TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/macros.tcl flow/top/pins.tcl \
+TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/macros.tcl flow/top/straps.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/common/scan.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
 TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/common/scan.tcl flow/common/timing.tcl \
   $(wildcard $(PNR_HOOK_DIR)/top_place_setup.tcl $(PNR_HOOK_DIR)/top_global_place.tcl $(PNR_HOOK_DIR)/top_repair.tcl)

@@ -67,10 +67,14 @@ set edge_column [snap [expr {$edge_column + $site_width}] $site_width]
 set strip_width [expr {2 * $ram_width + $traceback_column + $edge_column}]
 
 # Tile columns meet at a channel as wide as the row channel, and the L's notch is a quarter of the box.
+# Slices stack from the top edge down. The lowest macros of both columns stand one pin grid above the die's
+# bottom and the notch's top edge: a macro's first pin lies 48 nm above its lower edge, and where that edge
+# was the die's own, the router marked the wire on it as a spacing fault against the area outside the die.
+set outline_gap $pin_grid
 set die_width [snap [expr {2 * $strip_width + 2 * $tile_width + $channel}] 0.002]
-set die_height [expr {6 * $slice_pitch}]
+set die_height [expr {6 * $slice_pitch + $outline_gap}]
 set notch_x [expr {$die_width / 2}]
-set notch_y [expr {$die_height / 2}]
+set notch_y [expr {3 * $slice_pitch}]
 set tile_top_margin [snap $::env(TOP_TILE_TOP_MARGIN) $pin_grid]
 
 puts [format "floorplan: tile %.3f x %.3f, macro %.3f x %.3f" $tile_width $tile_height $ram_width $ram_height]
@@ -123,6 +127,7 @@ foreach row [$block getRows] {
 puts "floorplan: $removed_rows rows removed beside T7 and T8"
 
 # PINS AND GRID
+source $::env(TOP_FLOW)/straps.tcl
 source $::env(TOP_FLOW)/pins.tcl
 source $::env(TOP_FLOW)/pdn.tcl
 

@@ -13,8 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+foreach layer {M5 M6} {
+  dict with ::top_straps $layer {
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -nets {VDD VSS}
+  }
+}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(TOP_M7_PITCH) -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}

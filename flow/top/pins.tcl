@@ -38,12 +38,21 @@ proc on_track {layer coordinate across} {
 # end-of-line space of M4 to M7.
 set pin_depth 0.25
 set notch_inset 0.1
+# Space kept between a pin and the nearest supply strap of its layer, over the end-of-line space of M5 and M6.
+set strap_clearance 0.1
 proc pin_row {names edge start layers} {
   set position $start
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % 2}]]
     set width [expr {[[[$::block getTech] findLayer $layer] getWidth] / double($::dbu)}]
+    # A pin whose track passes under a strap of its layer moves on by steps until it is clear.
+    set across [expr {$edge eq "notch_top" ? "x" : "y"}]
+    while {1} {
+      set centre [on_track $layer $position $across]
+      if {![under_strap $layer [expr {$centre - $width / 2}] [expr {$centre + $width / 2}] $::strap_clearance]} break
+      set position [expr {$position + $::pin_step}]
+    }
     switch $edge {
       notch_top {
         set location [list [on_track $layer $position x] [expr {$::notch_y + $::notch_inset + $::pin_depth / 2}]]
@@ -83,5 +92,27 @@ pin_row [bus_bits {clk_axi rst_axi_n rail_req rail_ack axi_aw* axi_w* axi_b* axi
 
 # SCAN
 # The pin placer puts these where their wires are shortest. Only M5 and M6 pass over the macros that line the
-# outer edges, whose obstruction covers M1 to M4.
-place_pins -hor_layers M6 -ver_layers M5
+# outer edges, whose obstruction covers M1 to M4. The straps of both layers reach the die's edges, and the
+# placer does not see them, since the grid is laid after the pins: it is kept off their spans (on the second
+# routed top, two scan inputs stood under a VDD strap on M5).
+# The placer keeps pin centres out of an excluded span, so each span is widened by a whole pin width.
+proc scan_clearance {layer} {
+  expr {$::strap_clearance + [[[$::block getTech] findLayer $layer] getWidth] / double($::dbu)}
+}
+set scan_exclusions [concat \
+  [strap_exclusions top M5 $die_width [scan_clearance M5]] [strap_exclusions bottom M5 $die_width [scan_clearance M5]] \
+  [strap_exclusions left M6 $die_height [scan_clearance M6]] [strap_exclusions right M6 $die_height [scan_clearance M6]]]
+place_pins -hor_layers M6 -ver_layers M5 {*}$scan_exclusions
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set vertical [expr {[[$box getTechLayer] getDirection] eq "VERTICAL"}]
+      set low [expr {($vertical ? [$box xMin] : [$box yMin]) / double($dbu)}]
+      set high [expr {($vertical ? [$box xMax] : [$box yMax]) / double($dbu)}]
+      if {[under_strap $layer $low $high $strap_clearance]} {
+        error "pins: [$bterm getName] on $layer at [format %.3f $low] lies under a supply strap"
+      }
+    }
+  }
+}

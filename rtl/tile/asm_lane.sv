@@ -394,10 +394,21 @@ module asm_lane #(
   assign busy = (|job_open) || run_valid || s1_valid || s2_valid || s3_valid || load_busy || holding;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state means nothing before the first reset, so the checks wait for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (tb_valid && !tb_end) |-> (tb_read_adv == 6'(COMMIT)));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (tb_valid && !tb_end) |-> waiting[tb_pair]);
+`endif
 
 endmodule

@@ -143,11 +143,22 @@ module asm_seq_store (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // A random start state means nothing before the first reset, so the checks wait for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar x = 0; x < 2; x++) begin : g_check
     for (genvar s = 0; s < 2; s++) begin : g_stream_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         (received[x][s] - freed[x][s]) + 5'(pending[x][s]) <= 5'd3);
     end
   end
+`endif
 
 endmodule

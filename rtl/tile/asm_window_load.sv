@@ -147,6 +147,17 @@ module asm_window_load #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_start |-> !load_offset[0]);
+`ifndef SYNTHESIS
+  // A random start state means nothing before the first reset, so the checks wait for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) load_start |-> !load_offset[0]);
+`endif
 
 endmodule

@@ -218,6 +218,18 @@ module asm_slice #(
     end
   end
 
+  // CHECK ENABLE
+`ifndef SYNTHESIS
+  // A random start state means nothing before the first reset, so the lanes' checks wait for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`endif
+
   // LANES
   logic [1:0]       lane_valid;
   logic [1:0][63:0] lane_data;
@@ -571,11 +583,13 @@ module asm_slice #(
 
     // RECORD CHECKS
     // While the engine walks one pair's half, the lane must write only into the other half.
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       !(tb_busy && band_valid_q && (band_addr_q[6] == window_pair)));
 
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       !(tb_op_valid && (window_count >= 6'(OPS))));
+`endif
 
   end
 

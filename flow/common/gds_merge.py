@@ -1,13 +1,20 @@
 import os
 import re
+import sys
 
 import klayout.db as db
+
+
+# KLayout's script runner ends with status 0 on SystemExit and drops its message, so a fault leaves here.
+def fail(message):
+    print(f"gds_merge: {message}", file=sys.stderr, flush=True)
+    os._exit(1)
 
 
 def setting(name):
     value = os.environ.get(name)
     if not value:
-        raise SystemExit(f"gds_merge: {name} is not set")
+        fail(f"{name} is not set")
     return value
 
 
@@ -17,12 +24,14 @@ technology = db.Technology()
 technology.load(setting("GDS_TECH"))
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = setting("GDS_LEFS").split()
+# The reader takes relative LEF and layout paths from the DEF's folder, and a LEF that it does not find
+# only gives a dummy macro with a warning: every path is made absolute here.
+config.lef_files = [os.path.abspath(path) for path in setting("GDS_LEFS").split()]
 config.read_lef_with_def = False
 
 # Cells keep their kit layouts as instances: the DEF reader takes each macro's layout from the cell GDS in
 # place of its LEF abstract, and an unknown cell stops the merge.
-config.macro_layout_files = setting("GDS_CELLS").split()
+config.macro_layout_files = [os.path.abspath(path) for path in setting("GDS_CELLS").split()]
 config.macro_resolution_mode = 0
 
 # MERGE
@@ -30,13 +39,7 @@ layout = db.Layout()
 layout.read(setting("GDS_DEF"), options)
 top = layout.top_cell()
 if top.name != setting("GDS_TOP"):
-    raise SystemExit(f"gds_merge: top cell {top.name}, expected {setting('GDS_TOP')}")
-
-kit_cells = set()
-for path in config.macro_layout_files:
-    library = db.Layout()
-    library.read(path)
-    kit_cells.update(cell.name for cell in library.each_cell())
+    fail(f"top cell {top.name}, expected {setting('GDS_TOP')}")
 
 # Black boxes, such as a memory that ships no layout, may stay empty where GDS_ALLOW_EMPTY names them.
 allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY") or "(?!)")
@@ -45,11 +48,10 @@ for instance in top.each_inst():
     cell = instance.cell
     if allow_empty.fullmatch(cell.name):
         continue
-    if cell.is_ghost_cell() or (cell.name not in kit_cells and not cell.name.startswith("VIA")
-                                and cell.bbox().empty()):
+    if cell.is_ghost_cell() or (not cell.name.startswith("VIA") and cell.bbox().empty()):
         missing.add(cell.name)
 if missing:
-    raise SystemExit(f"gds_merge: no layout for {len(missing)} cells, such as {sorted(missing)[:5]}")
+    fail(f"no layout for {len(missing)} cells, such as {sorted(missing)[:5]}")
 
 # No time stamps, so that the same DEF always gives the same file and its checksum.
 save = db.SaveLayoutOptions()

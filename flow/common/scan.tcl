@@ -137,6 +137,21 @@ proc scan_release_output {block bterm} {
     set old [$bterm getNet]
     if {$old eq "NULL"} return
     $bterm disconnect
+    # Synthesis may buffer the constant on its way to the port. A buffer that only the port read would be
+    # left driving nothing beside the chain's end, which the netlist checks count as a second driver.
+    while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set driver [lindex [$old getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} break
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $input
+        if {$old eq "NULL"} return
+    }
     # A constant that only this port read goes with its tie cell.
     foreach iterm [$old getITerms] {
         set inst [$iterm getInst]
@@ -179,4 +194,39 @@ proc scan_stitch {chains scan_in_format scan_out_format end_exclude {first 0}} {
     }
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
+}
+
+# SCAN OUTPUT GATES
+# Each scan output shows its chain only while the mode port is high. A chain may end on a register without
+# reset, and the four-state power-up runs then saw unknown values at the ports in functional mode. The gate
+# starts beside its port, and detailed placement legalises it.
+proc scan_gate_outputs {pattern mode_port cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "scan: no cell $cell" }
+    set mode_net [scan_port_net $block $mode_port]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match [string map {[ \\[ ] \\]} $pattern] $name] || [$bterm getIoType] ne "OUTPUT"} continue
+        set chain_net [$bterm getNet]
+        if {$chain_net eq "NULL"} { error "scan: port $name has no driver" }
+        $bterm disconnect
+        set port_net [odb::dbNet_create $block "scan_out_gated_$count"]
+        $bterm connect $port_net
+        set gate [odb::dbInst_create $block $master "scan_out_gate_$count"]
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect $mode_net
+        [$gate findITerm Y] connect $port_net
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr count
+    }
+    if {$count == 0} { error "scan: no output matches $pattern" }
+    puts "scan: $count scan outputs gated by $mode_port"
+    return $count
 }

@@ -19,8 +19,10 @@ foreach layer {M5 M6} {
   }
 }
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(TOP_M7_PITCH) -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
+# The mesh straps are as wide as they can be without two-cut vias (1.8 um), and three of them share a pitch
+# with the 1.0 um that wide metal needs between them.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch $::env(TOP_MESH_PITCH) -offset 2.0 -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -44,3 +46,36 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
 run_hook pdn
+
+# SUPPLY PINS
+# The bumps land on M9 alone. pdngen also made pins where M6 and M8 straps meet the die's edge, which would
+# invite a side connection that the package does not have, so only the M9 pins are kept.
+set removed_pins 0
+foreach net {VDD VDD_SW VSS} {
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    error "pdn: no supply port $net"
+  }
+  foreach bpin [$bterm getBPins] {
+    set kept {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        incr removed_pins
+      }
+    }
+    if {[llength $kept] == [llength [$bpin getBoxes]]} continue
+    odb::dbBPin_destroy $bpin
+    if {![llength $kept]} continue
+    set pin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+      odb::dbBox_create $pin {*}$shape
+    }
+    $pin setPlacementStatus FIRM
+  }
+  if {![llength [$bterm getBPins]]} {
+    error "pdn: $net has no pin on M9"
+  }
+}
+puts "pdn: $removed_pins supply pin shapes off M9 removed"

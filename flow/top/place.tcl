@@ -10,6 +10,37 @@ run_hook place_setup
 
 # PORTS AND TIES
 buffer_ports
+
+# Setup repair took out the buffer of the core reset, which is timed by a maximum delay alone, and sign-off
+# then found the port meeting its synchroniser directly. The buffers of such inputs are kept.
+foreach port {rst_n rst_axi_n rail_ack} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+# Any input other than a clock that still reaches a cell other than a buffer gets one beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk clk_axi}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_$name -net_name ${name}_buffered \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  incr port_buffers
+}
+puts "place: $port_buffers inputs buffered after buffer_ports"
 foreach tie $::env(TOP_TIE_PORTS) {
   repair_tie_fanout -separation 2.0 $tie
 }
@@ -54,6 +85,7 @@ foreach inst [scan_flops] {
 set end_exclude {*.first[* *.first$*}
 scan_stitch [scan_order $core_flops 3] {scan_in[%d]} {scan_out[%d]} $end_exclude 16
 scan_stitch [scan_order $axi_flops 1] {scan_in[%d]} {scan_out[%d]} $end_exclude 19
+scan_gate_outputs {scan_out[*]} scan_mode AND2x2_ASAP7_75t_R
 
 # REPAIR
 estimate_parasitics -placement

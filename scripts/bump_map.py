@@ -101,7 +101,11 @@ def sites(polygon):
     xs = [x for x, _ in polygon]
     ys = [y for _, y in polygon]
     best = []
-    # The package grid may start anywhere, so the offset that fits most pads wins; ties take the smaller one.
+    best_gap = None
+    # The package grid may start anywhere, so the offset that fits most pads wins. Among those, the one whose
+    # farthest outline corner is nearest a pad wins, since the corners are where the drop is largest (the
+    # first signed-off top, with the grid against the lower left, dropped most at its upper corners); ties
+    # then take the smaller offset.
     for offset_x in range(int(BUMP_PITCH)):
         for offset_y in range(int(BUMP_PITCH)):
             found = []
@@ -113,8 +117,12 @@ def sites(polygon):
                         found.append((x, y))
                     y += BUMP_PITCH
                 x += BUMP_PITCH
-            if len(found) > len(best):
+            if not found:
+                continue
+            gap = max(min(math.dist(corner, site) for site in found) for corner in polygon)
+            if len(found) > len(best) or (len(found) == len(best) and gap < best_gap - 1e-9):
                 best = found
+                best_gap = gap
     return best
 
 

@@ -11,9 +11,9 @@ gds = "build/top/final.gds"
 # Feed points of the bump map (flow/top/bumps.csv): three points a bump along the M9 strap under each 16 um
 # pad, so that the pad's width counts as it does in the package.
 [power]
-sources.VDD = [["M9", 302.0, 3.0], ["M9", 302.0, 10.0], ["M9", 302.0, 17.0], ["M9", 314.0, 3.0], ["M9", 314.0, 10.0], ["M9", 314.0, 17.0], ["M9", 206.0, 53.0], ["M9", 206.0, 60.0], ["M9", 206.0, 67.0], ["M9", 302.0, 103.0], ["M9", 302.0, 110.0], ["M9", 302.0, 117.0], ["M9", 314.0, 103.0], ["M9", 314.0, 110.0], ["M9", 314.0, 117.0], ["M9", 50.0, 203.0], ["M9", 50.0, 210.0], ["M9", 50.0, 217.0], ["M9", 62.0, 203.0], ["M9", 62.0, 210.0], ["M9", 62.0, 217.0], ["M9", 206.0, 203.0], ["M9", 206.0, 210.0], ["M9", 206.0, 217.0], ["M9", 302.0, 203.0], ["M9", 302.0, 210.0], ["M9", 302.0, 217.0], ["M9", 314.0, 203.0], ["M9", 314.0, 210.0], ["M9", 314.0, 217.0], ["M9", 254.0, 253.0], ["M9", 254.0, 260.0], ["M9", 254.0, 267.0], ["M9", 266.0, 253.0], ["M9", 266.0, 260.0], ["M9", 266.0, 267.0], ["M9", 2.0, 303.0], ["M9", 2.0, 310.0], ["M9", 2.0, 317.0], ["M9", 14.0, 303.0], ["M9", 14.0, 310.0], ["M9", 14.0, 317.0], ["M9", 158.0, 303.0], ["M9", 158.0, 310.0], ["M9", 158.0, 317.0], ["M9", 110.0, 353.0], ["M9", 110.0, 360.0], ["M9", 110.0, 367.0], ["M9", 302.0, 353.0], ["M9", 302.0, 360.0], ["M9", 302.0, 367.0], ["M9", 314.0, 353.0], ["M9", 314.0, 360.0], ["M9", 314.0, 367.0]]
-sources.VDD_SW = [["M9", 202.0, 103.0], ["M9", 202.0, 110.0], ["M9", 202.0, 117.0], ["M9", 214.0, 103.0], ["M9", 214.0, 110.0], ["M9", 214.0, 117.0], ["M9", 250.0, 103.0], ["M9", 250.0, 110.0], ["M9", 250.0, 117.0], ["M9", 262.0, 103.0], ["M9", 262.0, 110.0], ["M9", 262.0, 117.0], ["M9", 202.0, 153.0], ["M9", 202.0, 160.0], ["M9", 202.0, 167.0], ["M9", 214.0, 153.0], ["M9", 214.0, 160.0], ["M9", 214.0, 167.0], ["M9", 250.0, 153.0], ["M9", 250.0, 160.0], ["M9", 250.0, 167.0], ["M9", 262.0, 153.0], ["M9", 262.0, 160.0], ["M9", 262.0, 167.0], ["M9", 106.0, 253.0], ["M9", 106.0, 260.0], ["M9", 106.0, 267.0], ["M9", 202.0, 253.0], ["M9", 202.0, 260.0], ["M9", 202.0, 267.0], ["M9", 214.0, 253.0], ["M9", 214.0, 260.0], ["M9", 214.0, 267.0], ["M9", 250.0, 303.0], ["M9", 250.0, 310.0], ["M9", 250.0, 317.0], ["M9", 262.0, 303.0], ["M9", 262.0, 310.0], ["M9", 262.0, 317.0], ["M9", 58.0, 353.0], ["M9", 58.0, 360.0], ["M9", 58.0, 367.0], ["M9", 202.0, 353.0], ["M9", 202.0, 360.0], ["M9", 202.0, 367.0], ["M9", 214.0, 353.0], ["M9", 214.0, 360.0], ["M9", 214.0, 367.0]]
-sources.VSS = [["M9", 210.0, 3.0], ["M9", 210.0, 10.0], ["M9", 210.0, 17.0], ["M9", 258.0, 3.0], ["M9", 258.0, 10.0], ["M9", 258.0, 17.0], ["M9", 258.0, 53.0], ["M9", 258.0, 60.0], ["M9", 258.0, 67.0], ["M9", 306.0, 53.0], ["M9", 306.0, 60.0], ["M9", 306.0, 67.0], ["M9", 306.0, 153.0], ["M9", 306.0, 160.0], ["M9", 306.0, 167.0], ["M9", 6.0, 203.0], ["M9", 6.0, 210.0], ["M9", 6.0, 217.0], ["M9", 102.0, 203.0], ["M9", 102.0, 210.0], ["M9", 102.0, 217.0], ["M9", 114.0, 203.0], ["M9", 114.0, 210.0], ["M9", 114.0, 217.0], ["M9", 150.0, 203.0], ["M9", 150.0, 210.0], ["M9", 150.0, 217.0], ["M9", 162.0, 203.0], ["M9", 162.0, 210.0], ["M9", 162.0, 217.0], ["M9", 258.0, 203.0], ["M9", 258.0, 210.0], ["M9", 258.0, 217.0], ["M9", 6.0, 253.0], ["M9", 6.0, 260.0], ["M9", 6.0, 267.0], ["M9", 54.0, 253.0], ["M9", 54.0, 260.0], ["M9", 54.0, 267.0], ["M9", 66.0, 253.0], ["M9", 66.0, 260.0], ["M9", 66.0, 267.0], ["M9", 150.0, 253.0], ["M9", 150.0, 260.0], ["M9", 150.0, 267.0], ["M9", 162.0, 253.0], ["M9", 162.0, 260.0], ["M9", 162.0, 267.0], ["M9", 306.0, 253.0], ["M9", 306.0, 260.0], ["M9", 306.0, 267.0], ["M9", 54.0, 303.0], ["M9", 54.0, 310.0], ["M9", 54.0, 317.0], ["M9", 66.0, 303.0], ["M9", 66.0, 310.0], ["M9", 66.0, 317.0], ["M9", 102.0, 303.0], ["M9", 102.0, 310.0], ["M9", 102.0, 317.0], ["M9", 114.0, 303.0], ["M9", 114.0, 310.0], ["M9", 114.0, 317.0], ["M9", 210.0, 303.0], ["M9", 210.0, 310.0], ["M9", 210.0, 317.0], ["M9", 306.0, 303.0], ["M9", 306.0, 310.0], ["M9", 306.0, 317.0], ["M9", 6.0, 353.0], ["M9", 6.0, 360.0], ["M9", 6.0, 367.0], ["M9", 150.0, 353.0], ["M9", 150.0, 360.0], ["M9", 150.0, 367.0], ["M9", 162.0, 353.0], ["M9", 162.0, 360.0], ["M9", 162.0, 367.0], ["M9", 258.0, 353.0], ["M9", 258.0, 360.0], ["M9", 258.0, 367.0]]
+sources.VDD = [["M9", 308.0, 9.0], ["M9", 308.0, 16.0], ["M9", 308.0, 23.0], ["M9", 200.0, 59.0], ["M9", 200.0, 66.0], ["M9", 200.0, 73.0], ["M9", 209.0, 59.0], ["M9", 209.0, 66.0], ["M9", 209.0, 73.0], ["M9", 308.0, 109.0], ["M9", 308.0, 116.0], ["M9", 308.0, 123.0], ["M9", 56.0, 209.0], ["M9", 56.0, 216.0], ["M9", 56.0, 223.0], ["M9", 65.0, 209.0], ["M9", 65.0, 216.0], ["M9", 65.0, 223.0], ["M9", 200.0, 209.0], ["M9", 200.0, 216.0], ["M9", 200.0, 223.0], ["M9", 209.0, 209.0], ["M9", 209.0, 216.0], ["M9", 209.0, 223.0], ["M9", 308.0, 209.0], ["M9", 308.0, 216.0], ["M9", 308.0, 223.0], ["M9", 2.0, 259.0], ["M9", 2.0, 266.0], ["M9", 2.0, 273.0], ["M9", 11.0, 259.0], ["M9", 11.0, 266.0], ["M9", 11.0, 273.0], ["M9", 2.0, 309.0], ["M9", 2.0, 316.0], ["M9", 2.0, 323.0], ["M9", 11.0, 309.0], ["M9", 11.0, 316.0], ["M9", 11.0, 323.0], ["M9", 101.0, 359.0], ["M9", 101.0, 366.0], ["M9", 101.0, 373.0], ["M9", 110.0, 359.0], ["M9", 110.0, 366.0], ["M9", 110.0, 373.0], ["M9", 200.0, 359.0], ["M9", 200.0, 366.0], ["M9", 200.0, 373.0], ["M9", 209.0, 359.0], ["M9", 209.0, 366.0], ["M9", 209.0, 373.0], ["M9", 308.0, 359.0], ["M9", 308.0, 366.0], ["M9", 308.0, 373.0]]
+sources.VDD_SW = [["M9", 251.0, 109.0], ["M9", 251.0, 116.0], ["M9", 251.0, 123.0], ["M9", 260.0, 109.0], ["M9", 260.0, 116.0], ["M9", 260.0, 123.0], ["M9", 206.0, 159.0], ["M9", 206.0, 166.0], ["M9", 206.0, 173.0], ["M9", 215.0, 159.0], ["M9", 215.0, 166.0], ["M9", 215.0, 173.0], ["M9", 107.0, 209.0], ["M9", 107.0, 216.0], ["M9", 107.0, 223.0], ["M9", 116.0, 209.0], ["M9", 116.0, 216.0], ["M9", 116.0, 223.0], ["M9", 251.0, 209.0], ["M9", 251.0, 216.0], ["M9", 251.0, 223.0], ["M9", 260.0, 209.0], ["M9", 260.0, 216.0], ["M9", 260.0, 223.0], ["M9", 53.0, 259.0], ["M9", 53.0, 266.0], ["M9", 53.0, 273.0], ["M9", 62.0, 259.0], ["M9", 62.0, 266.0], ["M9", 62.0, 273.0], ["M9", 206.0, 259.0], ["M9", 206.0, 266.0], ["M9", 206.0, 273.0], ["M9", 215.0, 259.0], ["M9", 215.0, 266.0], ["M9", 215.0, 273.0], ["M9", 152.0, 309.0], ["M9", 152.0, 316.0], ["M9", 152.0, 323.0], ["M9", 161.0, 309.0], ["M9", 161.0, 316.0], ["M9", 161.0, 323.0], ["M9", 251.0, 309.0], ["M9", 251.0, 316.0], ["M9", 251.0, 323.0], ["M9", 260.0, 309.0], ["M9", 260.0, 316.0], ["M9", 260.0, 323.0], ["M9", 53.0, 359.0], ["M9", 53.0, 366.0], ["M9", 53.0, 373.0], ["M9", 62.0, 359.0], ["M9", 62.0, 366.0], ["M9", 62.0, 373.0]]
+sources.VSS = [["M9", 203.0, 9.0], ["M9", 203.0, 16.0], ["M9", 203.0, 23.0], ["M9", 212.0, 9.0], ["M9", 212.0, 16.0], ["M9", 212.0, 23.0], ["M9", 257.0, 9.0], ["M9", 257.0, 16.0], ["M9", 257.0, 23.0], ["M9", 266.0, 9.0], ["M9", 266.0, 16.0], ["M9", 266.0, 23.0], ["M9", 257.0, 59.0], ["M9", 257.0, 66.0], ["M9", 257.0, 73.0], ["M9", 266.0, 59.0], ["M9", 266.0, 66.0], ["M9", 266.0, 73.0], ["M9", 302.0, 59.0], ["M9", 302.0, 66.0], ["M9", 302.0, 73.0], ["M9", 311.0, 59.0], ["M9", 311.0, 66.0], ["M9", 311.0, 73.0], ["M9", 203.0, 109.0], ["M9", 203.0, 116.0], ["M9", 203.0, 123.0], ["M9", 212.0, 109.0], ["M9", 212.0, 116.0], ["M9", 212.0, 123.0], ["M9", 257.0, 159.0], ["M9", 257.0, 166.0], ["M9", 257.0, 173.0], ["M9", 266.0, 159.0], ["M9", 266.0, 166.0], ["M9", 266.0, 173.0], ["M9", 302.0, 159.0], ["M9", 302.0, 166.0], ["M9", 302.0, 173.0], ["M9", 311.0, 159.0], ["M9", 311.0, 166.0], ["M9", 311.0, 173.0], ["M9", 5.0, 209.0], ["M9", 5.0, 216.0], ["M9", 5.0, 223.0], ["M9", 14.0, 209.0], ["M9", 14.0, 216.0], ["M9", 14.0, 223.0], ["M9", 158.0, 209.0], ["M9", 158.0, 216.0], ["M9", 158.0, 223.0], ["M9", 104.0, 259.0], ["M9", 104.0, 266.0], ["M9", 104.0, 273.0], ["M9", 113.0, 259.0], ["M9", 113.0, 266.0], ["M9", 113.0, 273.0], ["M9", 158.0, 259.0], ["M9", 158.0, 266.0], ["M9", 158.0, 273.0], ["M9", 257.0, 259.0], ["M9", 257.0, 266.0], ["M9", 257.0, 273.0], ["M9", 266.0, 259.0], ["M9", 266.0, 266.0], ["M9", 266.0, 273.0], ["M9", 302.0, 259.0], ["M9", 302.0, 266.0], ["M9", 302.0, 273.0], ["M9", 311.0, 259.0], ["M9", 311.0, 266.0], ["M9", 311.0, 273.0], ["M9", 50.0, 309.0], ["M9", 50.0, 316.0], ["M9", 50.0, 323.0], ["M9", 59.0, 309.0], ["M9", 59.0, 316.0], ["M9", 59.0, 323.0], ["M9", 104.0, 309.0], ["M9", 104.0, 316.0], ["M9", 104.0, 323.0], ["M9", 113.0, 309.0], ["M9", 113.0, 316.0], ["M9", 113.0, 323.0], ["M9", 203.0, 309.0], ["M9", 203.0, 316.0], ["M9", 203.0, 323.0], ["M9", 212.0, 309.0], ["M9", 212.0, 316.0], ["M9", 212.0, 323.0], ["M9", 302.0, 309.0], ["M9", 302.0, 316.0], ["M9", 302.0, 323.0], ["M9", 311.0, 309.0], ["M9", 311.0, 316.0], ["M9", 311.0, 323.0], ["M9", 5.0, 359.0], ["M9", 5.0, 366.0], ["M9", 5.0, 373.0], ["M9", 14.0, 359.0], ["M9", 14.0, 366.0], ["M9", 14.0, 373.0], ["M9", 158.0, 359.0], ["M9", 158.0, 366.0], ["M9", 158.0, 373.0], ["M9", 257.0, 359.0], ["M9", 257.0, 366.0], ["M9", 257.0, 373.0], ["M9", 266.0, 359.0], ["M9", 266.0, 366.0], ["M9", 266.0, 373.0]]
 
 [[mode]]
 name = "func"
@@ -44,6 +44,39 @@ report = "build/tile/signoff_run/report.json"
 scheme = "synchroniser"
 from = ["rail_ack"]
 reason = "power-good from the board regulator's power manager, asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+modes = ["func", "array_off"]
+reason = "core reset, asserted and released asynchronously; two stages release it on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_axi_reset_sync.first"]
+modes = ["func", "array_off"]
+reason = "control port reset, asserted and released asynchronously; two stages release it on clk_axi"
+
+# In the functional modes scan_en is 0 and every scan flop takes its functional input, so the scan inputs
+# that the tiles' chains start from are read by nothing.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are ignored while scan_en is 0 in the functional modes"
+
+# No writable field lies above bit 15 (doc/interface.rst, register map), so the upper half of the write data
+# and its strobes are read by nothing, and the two low address bits are ignored by the map.
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]",
+  "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+  "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word-aligned and no writable field lies above bit 15 (doc/interface.rst, register map)"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -218,18 +218,6 @@ module asm_slice #(
     end
   end
 
-  // CHECK ENABLE
-`ifndef SYNTHESIS
-  // A random start state means nothing before the first reset, so the lanes' checks wait for one.
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   // LANES
   logic [1:0]       lane_valid;
   logic [1:0][63:0] lane_data;
@@ -582,8 +570,17 @@ module asm_slice #(
     assign lane_idle[j]    = !band_valid_q && !win_valid_q && (pend_valid == 2'b00) && !window_open;
 
     // RECORD CHECKS
-    // While the engine walks one pair's half, the lane must write only into the other half.
 `ifndef SYNTHESIS
+    // A random start state means nothing before the first reset, so the checks wait for one.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    // While the engine walks one pair's half, the lane must write only into the other half.
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       !(tb_busy && band_valid_q && (band_addr_q[6] == window_pair)));
 

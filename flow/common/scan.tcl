@@ -209,11 +209,15 @@ proc scan_gate_outputs {pattern mode_port cell} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {![string match [string map {[ \\[ ] \\]} $pattern] $name] || [$bterm getIoType] ne "OUTPUT"} continue
-        set chain_net [$bterm getNet]
-        if {$chain_net eq "NULL"} { error "scan: port $name has no driver" }
-        $bterm disconnect
-        set port_net [odb::dbNet_create $block "scan_out_gated_$count"]
-        $bterm connect $port_net
+        # The port keeps its net, so that the netlist and the parasitics name it alike; the chain's end
+        # moves to a net of its own.
+        set port_net [$bterm getNet]
+        if {$port_net eq "NULL"} { error "scan: port $name has no driver" }
+        set chain_net [odb::dbNet_create $block "scan_chain_end_$count"]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $chain_net
+        }
         set gate [odb::dbInst_create $block $master "scan_out_gate_$count"]
         [$gate findITerm A] connect $chain_net
         [$gate findITerm B] connect $mode_net

@@ -989,6 +989,9 @@ def check_scan_top(report, rules, design, macros, settings, mode):
         flops = []
         while True:
             found = terminals(net, 0) if net else []
+            if not found and net:
+                # The scan output gate stands between a chain's last flop and its port.
+                found = [item for item in terminals(net, 1) if item[0] == "port"]
             if len(found) != 1:
                 problems.append(f"chain {chain} after {len(flops)} flops reaches {found[:2] or 'nothing'}")
                 break

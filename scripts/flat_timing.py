@@ -19,6 +19,7 @@ def read_result(path):
             "check": fields["check"],
             "slack": float(fields["worst_slack"]),
             "tns": float(fields["tns"]),
+            "reg_slack": float(fields["reg_slack"]),
             "cells": int(fields["cells"]),
             "unannotated": int(fields["unannotated"]),
         }, None
@@ -64,13 +65,13 @@ def main():
             rows.append(result)
     own = own_figures(args.own)
 
-    lines = [f"{'mode':<10} {'corner':<6} {'check':<6} {'flat ps':>9} {'tns ps':>9} {'own ps':>9} "
+    lines = [f"{'mode':<10} {'corner':<6} {'check':<6} {'flat ps':>9} {'tns ps':>9} {'reg ps':>9} {'own ps':>9} "
              f"{'cells':>7} {'unannotated':>11}"]
     for row in rows:
         key = (row["mode"], row["corner"], row["check"])
         own_text = f"{own[key]:9.1f}" if key in own else f"{'-':>9}"
         lines.append(f"{row['mode']:<10} {row['corner']:<6} {row['check']:<6} {row['slack']:9.1f} "
-                     f"{row['tns']:9.1f} {own_text} {row['cells']:7d} {row['unannotated']:11d}")
+                     f"{row['tns']:9.1f} {row['reg_slack']:9.1f} {own_text} {row['cells']:7d} {row['unannotated']:11d}")
         if row["slack"] < 0:
             problems.append(f"{row['mode']} {row['corner']} {row['check']} slack {row['slack']:.1f} ps")
     lines.append(f"own figures: {args.own if own else 'none found'}")

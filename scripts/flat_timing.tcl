@@ -110,7 +110,18 @@ report_worst_slack $side -digits 4
 report_tns $side -digits 4
 report_checks -path_delay $path_delay -group_path_count 5 -format full_clock_expanded -digits 4 > $flat_paths
 
+# REGISTER TO REGISTER
+# A port budget is taken against the register nearest the mean clock arrival of the session. In the flat
+# netlist most registers are the tiles', which sit later on the tree than the top's, so the port paths move
+# with the reference; paths between registers do not depend on it.
+set reg_paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+if {![llength $reg_paths]} {
+  error "flat timing: no path between registers"
+}
+set reg_worst [sta::format_time [[lindex $reg_paths 0] slack] 4]
+
 set result [open $flat_result w]
-puts $result "mode $flat_mode corner $flat_corner check $flat_check worst_slack $worst tns $total cells $flat_leaf_count unannotated $unannotated"
+puts $result "mode $flat_mode corner $flat_corner check $flat_check worst_slack $worst tns $total reg_slack $reg_worst cells $flat_leaf_count unannotated $unannotated"
 close $result
-puts "flat timing: $flat_mode $flat_corner $flat_check worst slack $worst tns $total"
+puts "flat timing: $flat_mode $flat_corner $flat_check worst slack $worst tns $total between registers $reg_worst"

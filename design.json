@@ -7,6 +7,7 @@
     "rtl/common/asm_reset_sync.sv",
     "rtl/common/asm_skid.sv",
     "rtl/common/asm_clamp.sv",
+    "rtl/common/asm_check_arm.sv",
     "rtl/tile/asm_dc.sv",
     "rtl/tile/asm_band.sv",
     "rtl/tile/asm_pattern.sv",

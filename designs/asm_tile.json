@@ -5,6 +5,7 @@
     "rtl/common/asm_clock_gate.sv",
     "rtl/common/asm_sync.sv",
     "rtl/common/asm_clamp.sv",
+    "rtl/common/asm_check_arm.sv",
     "rtl/tile/asm_dc.sv",
     "rtl/tile/asm_band.sv",
     "rtl/tile/asm_pattern.sv",

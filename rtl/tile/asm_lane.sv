@@ -395,14 +395,13 @@ module asm_lane #(
 
   // CHECKS
 `ifndef SYNTHESIS
-  // A random start state means nothing before the first reset, so the checks wait for one.
-  logic checks_armed = 1'b0;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  asm_check_arm u_check_arm (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (tb_valid && !tb_end) |-> (tb_read_adv == 6'(COMMIT)));

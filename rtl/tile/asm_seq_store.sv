@@ -144,14 +144,13 @@ module asm_seq_store (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // A random start state means nothing before the first reset, so the checks wait for one.
-  logic checks_armed = 1'b0;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  asm_check_arm u_check_arm (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
 
   for (genvar x = 0; x < 2; x++) begin : g_check
     for (genvar s = 0; s < 2; s++) begin : g_stream_check

@@ -571,14 +571,13 @@ module asm_slice #(
 
     // RECORD CHECKS
 `ifndef SYNTHESIS
-    // A random start state means nothing before the first reset, so the checks wait for one.
-    logic checks_armed = 1'b0;
+    logic checks_armed;
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        checks_armed <= 1'b1;
-      end
-    end
+    asm_check_arm u_check_arm (
+      .clk  (clk),
+      .rst_n(reset_n),
+      .armed(checks_armed)
+    );
 
     // While the engine walks one pair's half, the lane must write only into the other half.
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)

@@ -199,38 +199,63 @@ proc scan_stitch {chains scan_in_format scan_out_format end_exclude {first 0}} {
 # SCAN OUTPUT GATES
 # Each scan output shows its chain only while the mode port is high. A chain may end on a register without
 # reset, and the four-state power-up runs then saw unknown values at the ports in functional mode. The gate
-# starts beside its port, and detailed placement legalises it.
-proc scan_gate_outputs {pattern mode_port cell} {
+# goes ahead of the port's buffer, and where the port has none, a buffer follows the gate. New cells start
+# beside their port, and detailed placement legalises them.
+proc scan_place_at_port {inst bterm} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc scan_gate_outputs {pattern mode_port cell buffer_cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
-    if {$master eq "NULL"} { error "scan: no cell $cell" }
+    set buffer_master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL" || $buffer_master eq "NULL"} { error "scan: no cell $cell or $buffer_cell" }
     set mode_net [scan_port_net $block $mode_port]
     set count 0
+    set buffers 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {![string match [string map {[ \\[ ] \\]} $pattern] $name] || [$bterm getIoType] ne "OUTPUT"} continue
-        # The port keeps its net, so that the netlist and the parasitics name it alike; the chain's end
-        # moves to a net of its own.
         set port_net [$bterm getNet]
         if {$port_net eq "NULL"} { error "scan: port $name has no driver" }
-        set chain_net [odb::dbNet_create $block "scan_chain_end_$count"]
-        foreach iterm [$port_net getITerms] {
-            $iterm disconnect
-            $iterm connect $chain_net
-        }
+        set gated_net [odb::dbNet_create $block "scan_out_gated_$count"]
         set gate [odb::dbInst_create $block $master "scan_out_gate_$count"]
-        [$gate findITerm A] connect $chain_net
         [$gate findITerm B] connect $mode_net
-        [$gate findITerm Y] connect $port_net
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
+        [$gate findITerm Y] connect $gated_net
+        set drivers [$port_net getITerms]
+        set driver [lindex $drivers 0]
+        if {[llength $drivers] == 1 && [$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            # The port's own buffer stays on the port's net, and the gate takes its input.
+            set input [[$driver getInst] findITerm A]
+            [$gate findITerm A] connect [$input getNet]
+            $input disconnect
+            $input connect $gated_net
+        } else {
+            # The port keeps its net, so that the netlist and the parasitics name it alike; the chain's
+            # end moves to a net of its own, and a new buffer drives the port.
+            set chain_net [odb::dbNet_create $block "scan_chain_end_$count"]
+            foreach iterm $drivers {
+                $iterm disconnect
+                $iterm connect $chain_net
+            }
+            [$gate findITerm A] connect $chain_net
+            set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$count"]
+            [$buffer findITerm A] connect $gated_net
+            [$buffer findITerm Y] connect $port_net
+            scan_place_at_port $buffer $bterm
+            incr buffers
+        }
+        scan_place_at_port $gate $bterm
         incr count
     }
     if {$count == 0} { error "scan: no output matches $pattern" }
-    puts "scan: $count scan outputs gated by $mode_port"
+    puts "scan: $count scan outputs gated by $mode_port, $buffers of them with a new port buffer"
     return $count
 }

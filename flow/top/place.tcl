@@ -85,7 +85,7 @@ foreach inst [scan_flops] {
 set end_exclude {*.first[* *.first$*}
 scan_stitch [scan_order $core_flops 3] {scan_in[%d]} {scan_out[%d]} $end_exclude 16
 scan_stitch [scan_order $axi_flops 1] {scan_in[%d]} {scan_out[%d]} $end_exclude 19
-scan_gate_outputs {scan_out[*]} scan_mode AND2x2_ASAP7_75t_R
+scan_gate_outputs {scan_out[*]} scan_mode AND2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # REPAIR
 estimate_parasitics -placement

@@ -154,9 +154,9 @@ set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[19]}]
 if {$mode eq "flow"} {
   set_input_delay {*}$core_edge 0 [get_ports {scan_en scan_mode}]
 }
-# Outside shift the scan ports carry no data. Case analysis cannot reach the scan multiplexers inside the
+# Outside shift the scan inputs carry no data. Case analysis cannot reach the scan multiplexers inside the
 # tile's timing model, so their paths through the tile are cut in the functional modes and timed in shift.
+# The scan outputs need no such cut: each passes an AND with scan_mode, which holds them at 0 there.
 if {$mode in {func array_off}} {
   set_false_path -from [get_ports scan_in[*]]
-  set_false_path -to [get_ports scan_out[*]]
 }

@@ -6,7 +6,7 @@ through it. Each fault below was shown with a failing case and has its fix in th
 ``doc/interface.rst``. Rows B are budgets, O ordinary operation and L limits and mode changes.
 R1 to R6 came from a second pass over the plan. No requirement was eased.
 
-Runs named below are testbench runs, and "planned" marks a check that does not exist yet.
+Runs named below are testbench runs unless a record in runs/ is named.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,7 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - One VDD and VSS mesh on M8 and M9 over the whole L, tiles included, with VDD bumps
        anywhere and vias only into each net's own domain. Bumps per net sized at about 4 mW.
      - sign-off IR check at both levels with the bump map (flow/top/bumps.csv) as sources
+       (runs/006-signoff-both-levels.rst)
    * - B2
      - W = 64 and a 143-base read: the last window holds 63 bases, and with 7 deletions its
        traceback runs 77 cycles, 13 past the other pair's window. The next job rewrites word 63
@@ -40,8 +41,8 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - medium
      - A logic column lies against the bus edge and every macro's pins face a logic column.
        Only the far lane's buses cross a macro on M6, at most 40% of its tracks (17% planned).
-     - top global route without overflow; floorplan check (``scripts/check_floorplan.py``) of
-       pin sides and keep-outs
+     - top global route and detailed route (runs/006-signoff-both-levels.rst); floorplan check
+       (``scripts/check_floorplan.py``) of pin sides and keep-outs
    * - B4
      - At FF a scan flop gives 35 to 50 ps clock-to-output against 50 ps of macro hold plus
        8 ps uncertainty. All 2,304 write inputs miss by 8 to 23 ps, and the 2,300 to 4,600 hold
@@ -49,8 +50,9 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - medium
      - The top's layout budget holds the padding and room beside the macro pins. A lane's
        macros and slice registers share one clock leaf.
-     - hold at FF in every mode in the top's sign-off timing; cell count after repair recorded
-       in runs/
+     - hold at FF in every mode in the top's sign-off timing, and the slice-register and tile
+       arrivals of ``make measure-clock``; hold buffers after repair recorded in
+       runs/006-signoff-both-levels.rst
    * - O1
      - A substitution at read 10 in a window at level 2: level 2 is set at the next cell because
        level 1 is, so a match-first walk emits a match and loses the substitution.
@@ -85,7 +87,8 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - medium
      - ``scan_mode`` forces ``rail_req`` high, the clamps open and the forcing off. The array is
        on before ``scan_mode`` is set.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through every chain of the final netlists with ``scan_mode`` high
+       (``make scan-shift-tile scan-shift-top``, runs/006-signoff-both-levels.rst)
    * - L2
      - ``rst_n`` alone with the array on: ``rail_req`` drops and the rail starts to fall. A
        power-up write right after the reset sees ``rail_ack`` still high and opens the clamps
@@ -118,7 +121,8 @@ Runs named below are testbench runs, and "planned" marks a check that does not e
      - ``rail_ack`` is a synchroniser crossing with a maximum delay that ignores clock latency
        and no hold check, ``rail_req`` has an output delay. In array_off only the clamp and
        forcing enables are held, and the tile clock gate stays free, with the reason written.
-     - early sign-off and full timing in func, array_off and shift at the top
+     - early sign-off, and the top's whole sign-off timing in func, array_off and shift
+       (runs/006-signoff-both-levels.rst)
    * - R1
      - Power-down is asked with the array idle, and a header is taken in the cycle the link
        closes. Its beats wait at the feeder for ``fetch_ready`` while the sequencer waits for

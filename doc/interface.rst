@@ -456,5 +456,7 @@ Scan
 In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift both clocks run at 10 ns. Each
 tile has two chains, which pass the clamps to ``scan_in``/``scan_out`` bits 2t and 2t+1. The core
 domain has three chains and the AXI domain one. No chain crosses a power or clock domain or ends on
-the first stage of a synchroniser. ``scan_out`` is tied to 0 in the RTL, and the chains are
-stitched after placement.
+the first stage of a synchroniser. ``scan_out`` bits 16 to 19 are tied to 0 in the RTL, and the
+chains are stitched after placement. Every ``scan_out`` bit passes an AND with ``scan_mode`` ahead of its
+port buffer, so it is 0 in functional mode, also from power-up, when chains that end on registers
+without reset would otherwise show unknown values.

@@ -126,6 +126,7 @@ top          ``asm_reset_sync``     the core reset's synchroniser, its second st
                                     for each group of loads
 top          ``asm_skid``           full-rate register slice between a slice's lanes and the
                                     result link arbiter
+both         ``asm_check_arm``      simulation only: arms the assertions at the first reset
 ===========  =====================  ========================================================
 
 Pipeline and loops
@@ -419,4 +420,11 @@ a47efcc  top global route, runs/004: setup     ``asm_skid`` between each slice's
                                                the core reset's second stage once for each group of loads;
                                                the counters' inputs registered on arrival; ``rail_req``
                                                falls one step later in DOWN
+2c76287  whole sign-off runs, runs/006: the    the assertions of ``asm_slice``, ``asm_lane``,
+         netlist simulations fail at random    ``asm_seq_store`` and ``asm_window_load`` are armed by the
+         starts before reset has acted (tile   first reset, in simulation only; the netlists are unchanged
+         2 of 10 items, top 20 of 20)
+88cabd9  top sign-off, runs/006: a             the slice's arming register moves into each lane's block of
+         simulation-only block without         checks; the arming is then one module, ``asm_check_arm``
+         assertions (asm_slice.sv:222)
 =======  ====================================  ===============================================================

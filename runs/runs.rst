@@ -21,6 +21,9 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 6a   3d4e3a7*  top    global route, A     -50.0     -1689  +10.4    3         n/a    n/a         005-top-back-end-2.rst
 6b   3d4e3a7*  top    global route, B     -16.3     -46    +10.2    6         n/a    12,161      005-top-back-end-2.rst
 6c   3d4e3a7   top    detailed route, C   n/a       n/a    n/a      n/a       14     n/a         005-top-back-end-2.rst
+7a   ddfa836   tile   whole sign-off      +36.7     0      +14.9    n/a       0      3,791       006-signoff-both-levels.rst
+7b   920ff13   top    route, ECO, final   -6.6      -7     +10.2    5         0      12,299      006-signoff-both-levels.rst
+7c   b1b0f2c   top    whole sign-off      +6.6      0      +10.6    n/a       0      12,391      006-signoff-both-levels.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.

@@ -8,65 +8,63 @@ switched rail `VDD_SW`; the top, its 32 band macros (`fakeregfile_128x64`), 16 t
 the read and result links, AXI4-Lite configuration and the power sequencer stay on the always-on
 rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
-![The top after placement: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
+![The routed top: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
 
-The picture is the top after placement (`make top-picture`, scaled to 480 px), from commit 91fe758.
+The picture is the routed top of commit 920ff13, drawn by `scripts/layout_picture.tcl` at 0.69 um a
+pixel; doc/images/asm_tile.png shows the routed tile at 0.215 um a pixel.
 
 ## Targets and results
 
-Figures come from the runs named, which runs/ records; "open" rows are listed in signoff/pending or
-below. Sign-off has not been run whole yet, so nothing here is signed off.
+Figures come from the runs named, which runs/ records (runs/006-signoff-both-levels.rst for the last
+whole sign-off of both levels); "open" rows are listed in signoff/pending and below.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps in sign-off; top +22.6 ps placed, -16.3 ps (TNS -46 ps) at global route | 4b, 6b | c6f90ca, 3d4e3a7 |
-| Hold at FF | met | tile +14.9 ps in sign-off; top not routed | 4b | c6f90ca |
-| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | 1ae1e9d |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +6.6 ps in sign-off | 7a, 7c | ddfa836, b1b0f2c |
+| Hold at FF | met | tile +14.9 ps, top +10.6 ps in sign-off | 7a, 7c | ddfa836, b1b0f2c |
+| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | 920ff13 |
 | Window width | 48 to 64 | 48 | 1 | dfc0041 |
-| Cells | about 185,000 | 203,001 at synthesis (8 x 18,501 + 54,993) | 1c | dfc0041 |
-| Top's own cells | at most 1.5 x 34,000 counted | 41,279 (without buffers, inverters and ties) | 1c | dfc0041 |
-| SLVT share | at most 32% | tile 1.2%, top 4.4% after placement | 2b, 3 | dfc0041 |
-| Tile starting utilisation | 56% | 56.0% (103.36 x 55.08 um) | 2b | dfc0041 |
-| Top outline | L with a quarter notch | 332.0 x 403.2 um, notch 166.0 x 201.6 um (322.5 wide before the RTL change of a47efcc) | 6b | 3d4e3a7 |
-| Channels between tiles | at most 12 um | 11.9 um | 3 | dfc0041 |
-| Layers | tile M1-M6, top to M7, M8-M9 power | by the flow's settings | 2b, 3 | dfc0041 |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | not measured; the bump map has 40 sites for about 70 bumps' worth of estimated power | 3 | 91fe758 |
-| Equivalence, tile layout netlist | proved | passed (global placement netlist) | 2b | dfc0041 |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN; top not run | 4b | c6f90ca |
+| Cells | about 185,000 | 206,917 at synthesis (8 x 18,501 + 58,909) | 7a, 7c | 920ff13 |
+| Top's own cells | at most 1.5 x 34,000 counted | 58,869 without buffers and ties: open | 7c | 920ff13 |
+| SLVT share | at most 32% | tile 2.0%, top 7.3%, every copy 3.8% (routed) | 7c | 920ff13 |
+| Tile starting utilisation | 56% | 56.0% (103.356 x 55.08 um, 5,692.8 um2); 71.3% routed | 7a | ddfa836 |
+| Top outline | L with a quarter notch | 332.0 x 403.392 um, notch 166.0 x 201.6 um | 7c | 920ff13 |
+| Channels between tiles | at most 12 um | 11.928 um | 7c | 920ff13 |
+| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7, supply pins on M9 only | 7c | 920ff13 |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 2.50%, VSS 2.00%, VDD_SW under 1.8%: open | 7a, 7c | ddfa836, b1b0f2c |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (size and ir pending) | 7a, 7c | ddfa836, b1b0f2c |
 
 ## Status
 
-Figures in this file come from commits up to 3d4e3a7. Nothing is signed off.
+Figures in this file come from commits up to b1b0f2c; the top's layout is the same from 920ff13 on. The tile is signed off; the top is not.
 
 Closed:
 
-* specification (doc/plan.rst, doc/interface.rst) and the review table (doc/design_review.rst);
+* specification (doc/plan.rst, doc/interface.rst) and the review table (doc/design_review.rst),
+  whose findings each name the run or test that covers them;
 * Python reference model with its self-test (`python3 model/test_asm_model.py`);
-* RTL of both levels, W set to 48 by trial synthesis, RTL frozen at 198566c (later RTL changes need a
-  report, a review finding or a failing test);
-* self-checking bench of ten runs; mutants 28 of 30 and 19 of 20, coverage 99.4% of lines and 99.3% of
-  branches;
-* both levels placed within the slack target; CI (`make ci`, 8 to 12 minutes) green;
-* the tile routed, to GDS and views: +30.2 ps setup, +15.2 ps hold, no router markers; its whole
-  sign-off run ends OPEN (setup +36.7 ps, hold +14.9 ps, IR 0.23% against 0.6%);
-* scan shift through every chain of the tile's routed and the top's placed netlist;
-* RTL frozen at 198566c; one change since, a47efcc, from the top's global-route report (doc/plan.rst,
-  RTL freeze): paths that crossed the L in one cycle now end in registers. The bench's 14 items,
-  coverage (99.1% of lines, 98.6% of branches) and the mutants (90%) pass on it.
+* RTL of both levels, frozen (doc/plan.rst, RTL freeze): every change since 198566c names the report
+  that called for it. Coverage is 99.1% of lines and 98.6% of branches at the top, 100% and 98.7% at
+  the tile; mutants 90% at both levels;
+* the tile: routed, GDS, LEF, Liberty per corner (one session each, from an SDC without the driving
+  cell), netlist, SPEF and SDC; its whole sign-off run is SIGNOFF PASS;
+* the top: scan (four chains of its own, sixteen through the tiles), clock tree with the tiles'
+  insertion balanced against the slice registers, global and detailed route with no marker, the ECO
+  stage on the routed database, fill, GDS, views and picture, all by `make`;
+* the top's whole sign-off run: every check but size and ir passes, slack, hold, electrical, DRC and LVS
+  included, in func, array_off and shift at SS, TT and FF; its verdict is SIGNOFF OPEN;
+* own checks on the final netlists: scan shift through every chain of both levels, the four-state
+  power sequence and unknown-value runs, flat timing across the hierarchy with each tile's netlist and
+  parasitics (setup +4.5 ps, hold +10.5 ps), SLVT share, utilisation, channels and the clock at the tile boundary (`make signoff-own`).
 
 Open (signoff/pending):
 
-* the top's back end, second pass (runs/005-top-back-end-2.rst): global route -16.3 ps, TNS -46 ps,
-  6 overflowing gcells, 10,565 hold buffers; detailed route leaves 14 markers, two of them shorts of
-  scan_in[4] and scan_in[5] with a VDD strap, which extraction refuses. So there is still no routed
-  top timing, ECO, GDS, views, IR figure or top sign-off, and `make signoff` stops at the top's route;
-* the top's floorplan rules fail the aspect (1.214 against 1.250) since the die widened with the
-  slices, and the supply pin layer;
-* the tile's gatesim (slice assertions fire from random starts before reset) and its mutants draw;
-* scan_out unknown after power-up in the four-state netlist runs, and flat timing's -10.1 ps hold
-  into the macros before the top's tree;
-* no bench case yet for an AXI access taken before a core reset and issued after it;
-* the bump map has 40 sites against about 70 bumps' worth of estimated power.
+* the top's synthesised cell count, 58,869 against at most 51,000;
+* the top's static drop, VDD 2.50% and VSS 2.00% against 1.8%: each macro strip has one column of
+  50 um bump sites, alternating VDD and VSS, and the grid gives the L 40 sites in all;
+* the top's floorplan rules: the aspect (1.215 against 1.250) and the hold-buffer room before the macro
+  pins once routed;
+* no bench case yet for an AXI access taken before a core reset and issued after it.
 
 ## Building and testing
 
@@ -76,7 +74,8 @@ netlist, the floorplan and scan rule check and the tile's early sign-off, and th
 with its early sign-off on the netlist.
 
 `make signoff` runs both levels to GDS and views, the tile's and the top's whole sign-off runs and
-the project's own checks, in that order; today it stops at the top's detailed route.
+the project's own checks, in that order. It takes about an hour and a quarter here and ends with an
+error while the top's open items stand.
 
 Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views`,
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,

@@ -120,13 +120,13 @@ module asm_axi_lite (
       rd_toggle    <= 1'b0;
       rd_done_seen <= 1'b0;
     end else begin
-      if (live && aw_full && w_full && !wr_pending && !b_valid) begin
+      if (live && !wr_cut && aw_full && w_full && !wr_pending && !b_valid) begin
         wr_toggle <= !wr_toggle;
       end
       if (live && wr_pending && (wr_done_toggle != wr_done_seen)) begin
         wr_done_seen <= wr_done_toggle;
       end
-      if (live && ar_full && !rd_pending && !r_valid) begin
+      if (live && !rd_cut && ar_full && !rd_pending && !r_valid) begin
         rd_toggle <= !rd_toggle;
       end
       if (live && rd_pending && (rd_done_toggle != rd_done_seen)) begin

@@ -113,7 +113,7 @@ reason = "Once the reference is used up, a cell on the walk allows an insertion 
 
 [[coverage.exclude]]
 module = "asm_slice"
-text = ["end else if (window_status != TB_OK) begin"]
+text = ["end else if (tb_done_status != TB_OK) begin"]
 reason = "The traceback never ends a window with REF_END (see asm_traceback above). A job ends as REF_END only through a window with M = 0, which takes the window_empty branch."
 
 [[coverage.exclude]]

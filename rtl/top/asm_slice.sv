@@ -1,7 +1,8 @@
 // Always-on side of one tile: clamps, broadcast stage, band memories, traceback engines and result records.
 module asm_slice #(
-  parameter int TILE   = 0,
-  parameter int WINDOW = 48
+  parameter int TILE           = 0,
+  parameter int WINDOW         = 48,
+  parameter bit BCAST_INVERTED = 1'b0  // bc_data is the complement of the link's data
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -135,8 +136,11 @@ module asm_slice #(
   // BROADCAST STAGE
   // This register is both the slice's stage of the broadcast path and the source of the tile's
   // inputs, through the tile filter and the input forcing alone. The fields are read only with
-  // the valid bit, so they load every cycle.
-  logic beat_here;
+  // the valid bit, so they load every cycle. Each stage stores the complement of the data word it
+  // receives: the kit's scan flops have only an inverted output, so the chain of stages then needs
+  // no inverter, and only every other slice needs one for its tile.
+  logic         beat_here;
+  logic [127:0] bcast_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -149,8 +153,10 @@ module asm_slice #(
   always_ff @(posedge clk) begin
     bc_next_ctx  <= bc_ctx;
     bc_next_kind <= bc_kind;
-    bc_next_data <= bc_data;
+    bc_next_data <= ~bc_data;
   end
+
+  assign bcast_data = BCAST_INVERTED ? bc_next_data : ~bc_next_data;
 
   assign beat_here = bc_next_valid && (bc_next_ctx[4:2] == TILE_INDEX);
 
@@ -191,7 +197,7 @@ module asm_slice #(
   // INPUT FORCING
   asm_clamp #(.WIDTH(133)) u_force_bcast (
     .clamp(force_en),
-    .in   ({beat_here, bc_next_ctx[1:0], bc_next_kind, bc_next_data}),
+    .in   ({beat_here, bc_next_ctx[1:0], bc_next_kind, bcast_data}),
     .out  ({tile_bcast_valid, tile_bcast_ctx, tile_bcast_kind, tile_bcast_data})
   );
 
@@ -235,18 +241,18 @@ module asm_slice #(
     logic [6:0]   band_addr_q;
     logic [127:0] band_data_q;
     logic         win_valid_q;
-    logic [14:0]  win_info_q;
+    logic         win_pair_q;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         band_valid_q <= 1'b0;
         win_valid_q  <= 1'b0;
-        win_info_q   <= 15'd0;
+        win_pair_q   <= 1'b0;
       end else begin
         band_valid_q <= band_valid_c[j];
         win_valid_q  <= win_valid_c[j];
         if (win_valid_c[j]) begin
-          win_info_q <= win_info_c[j][14:0];
+          win_pair_q <= win_info_c[j][14];
         end
       end
     end
@@ -287,6 +293,8 @@ module asm_slice #(
     // PENDING WINDOWS
     // A complete window waits here until the engine and the record buffer are free. Each pair has at
     // most one window outstanding, because the lane needs the result before its next window of that pair.
+    // The information is stored a cycle ahead of the valid bit. Its slot is free by then, because
+    // the pair's previous window was taken before its result went back to the lane.
     logic [1:0]       pend_valid;
     logic [1:0][14:0] pend_info;
     logic             pend_newest;
@@ -298,6 +306,8 @@ module asm_slice #(
     // RECORD BUFFER
     // Each lane holds one window record, filled by the engine and sent from the same registers. The
     // next window is taken only after the last beat of the record and of its summary have left.
+    // The engine's result registers hold until its next window ends, which is after that, so the
+    // record reads status, advances and edits from them.
     logic             window_open;
     logic             window_done;
     logic             window_empty;
@@ -305,10 +315,6 @@ module asm_slice #(
     logic             window_last;
     logic [2*OPS-1:0] window_ops;
     logic [5:0]       window_count;
-    logic [1:0]       window_status;
-    logic [5:0]       window_read_adv;
-    logic [6:0]       window_ref_adv;
-    logic [2:0]       window_edits;
 
     assign take = (pend_valid != 2'b00) && !window_open;
 
@@ -321,10 +327,12 @@ module asm_slice #(
         if (take) begin
           pend_valid[take_pair] <= 1'b0;
         end
+        if (win_valid_c[j]) begin
+          pend_info[win_info_c[j][14]] <= win_info_c[j][14:0];
+        end
         if (win_valid_q) begin
-          pend_valid[win_info_q[14]] <= 1'b1;
-          pend_info[win_info_q[14]]  <= win_info_q[14:0];
-          pend_newest                <= win_info_q[14];
+          pend_valid[win_pair_q] <= 1'b1;
+          pend_newest            <= win_pair_q;
         end
       end
     end
@@ -397,10 +405,6 @@ module asm_slice #(
         window_last     <= 1'b0;
         window_ops      <= '0;
         window_count    <= 6'd0;
-        window_status   <= TB_OK;
-        window_read_adv <= 6'd0;
-        window_ref_adv  <= 7'd0;
-        window_edits    <= 3'd0;
       end else begin
         if (take) begin
           window_open     <= 1'b1;
@@ -410,10 +414,6 @@ module asm_slice #(
           window_last     <= take_info[6];
           window_ops      <= '0;
           window_count    <= 6'd0;
-          window_status   <= TB_OK;
-          window_read_adv <= 6'd0;
-          window_ref_adv  <= 7'd0;
-          window_edits    <= 3'd0;
         end
         // Each slot decodes its own write. A part-select written at a variable base comes out of
         // the mutation flow's netlist writer as a shift that the simulator reads wrongly.
@@ -426,11 +426,7 @@ module asm_slice #(
           window_count <= window_count + 6'd1;
         end
         if (tb_done_valid) begin
-          window_done     <= 1'b1;
-          window_status   <= tb_done_status;
-          window_read_adv <= tb_done_read_adv;
-          window_ref_adv  <= tb_done_ref_adv;
-          window_edits    <= tb_done_edits;
+          window_done <= 1'b1;
         end
         if (release_window) begin
           window_open <= 1'b0;
@@ -489,15 +485,15 @@ module asm_slice #(
     logic [4:0]                  ctx;
 
     assign ctx        = {TILE_INDEX, 1'(j), window_pair};
-    assign has_window = !window_empty && (window_status != TB_UNALIGNED);
-    assign job_end    = window_empty || (window_status != TB_OK) || window_last;
+    assign has_window = !window_empty && (tb_done_status != TB_UNALIGNED);
+    assign job_end    = window_empty || (tb_done_status != TB_OK) || window_last;
 
     always_comb begin
       if (window_empty) begin
         job_status = JOB_REF_END;
-      end else if (window_status == TB_UNALIGNED) begin
+      end else if (tb_done_status == TB_UNALIGNED) begin
         job_status = JOB_UNALIGNED;
-      end else if (window_status != TB_OK) begin
+      end else if (tb_done_status != TB_OK) begin
         job_status = JOB_REF_END;
       end else begin
         job_status = JOB_ALIGNED;
@@ -513,8 +509,8 @@ module asm_slice #(
         total_windows <= '0;
       end else begin
         if (move && has_window) begin
-          total_edits[window_pair]   <= total_edits[window_pair] + EDIT_BITS'(window_edits);
-          total_span[window_pair]    <= total_span[window_pair] + SPAN_BITS'(window_ref_adv);
+          total_edits[window_pair]   <= total_edits[window_pair] + EDIT_BITS'(tb_done_edits);
+          total_span[window_pair]    <= total_span[window_pair] + SPAN_BITS'(tb_done_ref_adv);
           total_windows[window_pair] <= total_windows[window_pair] + WINDOW_BITS'(1);
         end
         for (int q = 0; q < 2; q++) begin
@@ -565,7 +561,7 @@ module asm_slice #(
     assign lane_data[j]    = !out_window ? out_sum : (out_second ? out_beat1 : out_beat0);
     assign lane_last[j]    = !out_window || out_second;
     assign lane_summary[j] = !out_window;
-    assign lane_bases[j]   = {1'b0, window_read_adv};
+    assign lane_bases[j]   = {1'b0, tb_done_read_adv};
     assign lane_pair[j]    = window_pair;
     assign lane_idle[j]    = !band_valid_q && !win_valid_q && (pend_valid == 2'b00) && !window_open;
 
@@ -635,28 +631,42 @@ module asm_slice #(
   assign sent      = queue_valid && rec_ready;
 
   // EVENTS
+  // Only the pair bit of each context is registered, because the tile and lane bits are constants.
+  logic [1:0] credit_pair_q;
+  logic [1:0] end_pair_q;
+  logic [5:0] bases_q;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credit_valid <= 2'b00;
-      credit_ctx   <= '0;
-      credit_kind  <= '0;
-      end_valid    <= 2'b00;
-      end_ctx      <= '0;
-      win_inc      <= 1'b0;
-      bases_inc    <= 7'd0;
-      busy         <= 1'b0;
+      credit_valid  <= 2'b00;
+      credit_pair_q <= 2'b00;
+      credit_kind   <= '0;
+      end_valid     <= 2'b00;
+      end_pair_q    <= 2'b00;
+      win_inc       <= 1'b0;
+      bases_q       <= 6'd0;
+      busy          <= 1'b0;
     end else begin
       for (int j = 0; j < 2; j++) begin
-        credit_valid[j] <= credit_valid_c[j];
-        credit_ctx[j]   <= {TILE_INDEX, 1'(j), credit_pair_c[j]};
-        credit_kind[j]  <= credit_kind_c[j];
-        end_valid[j]    <= sent && queue_summary && (queue_lane == 1'(j));
-        end_ctx[j]      <= {TILE_INDEX, 1'(j), queue_pair};
+        credit_valid[j]  <= credit_valid_c[j];
+        credit_pair_q[j] <= credit_pair_c[j];
+        credit_kind[j]   <= credit_kind_c[j];
+        end_valid[j]     <= sent && queue_summary && (queue_lane == 1'(j));
+        end_pair_q[j]    <= queue_pair;
       end
-      win_inc   <= sent && rec_last && !queue_summary;
-      bases_inc <= (sent && rec_last && !queue_summary) ? queue_bases : 7'd0;
-      busy      <= beat_here || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
+      win_inc <= sent && rec_last && !queue_summary;
+      bases_q <= (sent && rec_last && !queue_summary) ? queue_bases[5:0] : 6'd0;
+      busy    <= beat_here || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
     end
   end
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      credit_ctx[j] = {TILE_INDEX, 1'(j), credit_pair_q[j]};
+      end_ctx[j]    = {TILE_INDEX, 1'(j), end_pair_q[j]};
+    end
+  end
+
+  assign bases_inc = {1'b0, bases_q};
 
 endmodule

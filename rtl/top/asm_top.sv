@@ -290,7 +290,7 @@ module asm_top #(
   logic [7:0]        stage_valid;
   logic [7:0][4:0]   stage_ctx;
   logic [7:0][1:0]   stage_kind;
-  logic [7:0][127:0] stage_data;
+  logic [7:0][127:0] stage_data;     // complement of the link's data at stages 0, 2, 4 and 6
   logic [135:0]      broadcast_end_unused;
 
   assign broadcast_end_unused = {stage_valid[7], stage_ctx[7], stage_kind[7], stage_data[7]};
@@ -362,8 +362,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (0),
-    .WINDOW(WINDOW)
+    .TILE          (0),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b0)
   ) u_slice0 (
     .clk              (clk),
     .rst_n            (core_rst_n[5]),
@@ -451,8 +452,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (1),
-    .WINDOW(WINDOW)
+    .TILE          (1),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b1)
   ) u_slice1 (
     .clk              (clk),
     .rst_n            (core_rst_n[6]),
@@ -540,8 +542,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (2),
-    .WINDOW(WINDOW)
+    .TILE          (2),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b1)
   ) u_slice2 (
     .clk              (clk),
     .rst_n            (core_rst_n[7]),
@@ -629,8 +632,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (3),
-    .WINDOW(WINDOW)
+    .TILE          (3),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b0)
   ) u_slice3 (
     .clk              (clk),
     .rst_n            (core_rst_n[8]),
@@ -718,8 +722,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (4),
-    .WINDOW(WINDOW)
+    .TILE          (4),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b0)
   ) u_slice4 (
     .clk              (clk),
     .rst_n            (core_rst_n[9]),
@@ -807,8 +812,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (5),
-    .WINDOW(WINDOW)
+    .TILE          (5),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b1)
   ) u_slice5 (
     .clk              (clk),
     .rst_n            (core_rst_n[10]),
@@ -896,8 +902,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (6),
-    .WINDOW(WINDOW)
+    .TILE          (6),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b0)
   ) u_slice6 (
     .clk              (clk),
     .rst_n            (core_rst_n[11]),
@@ -985,8 +992,9 @@ module asm_top #(
   );
 
   asm_slice #(
-    .TILE  (7),
-    .WINDOW(WINDOW)
+    .TILE          (7),
+    .WINDOW        (WINDOW),
+    .BCAST_INVERTED(1'b1)
   ) u_slice7 (
     .clk              (clk),
     .rst_n            (core_rst_n[12]),

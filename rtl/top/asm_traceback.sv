@@ -70,12 +70,15 @@ module asm_traceback (
   assign offset_ins = {offset[14:0], 1'b0};
   assign offset_del = {1'b0, offset[15:1]};
 
+  // Each edit lowers d by one and moves o by at most one, so |o| <= 7 - d. Level l = d - 1 is
+  // therefore read only at offsets -6 + l .. 6 - l, and the selects leave out the bits outside.
+  // Word p then keeps 49 of its 128 bits.
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       for (int b = 0; b < 16; b++) begin
-        select_sub[16 * l + b] = below[l] & offset[b];
-        select_ins[16 * l + b] = below[l] & offset_ins[b];
-        select_del[16 * l + b] = below[l] & offset_del[b];
+        select_sub[16 * l + b] = below[l] & offset[b] & (b >= 2 + l) & (b <= 14 - l);
+        select_ins[16 * l + b] = below[l] & offset_ins[b] & (b >= 3 + l) & (b <= 15 - l);
+        select_del[16 * l + b] = below[l] & offset_del[b] & (b >= 1 + l) & (b <= 13 - l);
       end
     end
   end
@@ -307,5 +310,32 @@ module asm_traceback (
   end
 
   assign busy = (state != IDLE);
+
+  // WALK CHECKS
+`ifndef SYNTHESIS
+  logic        checks_armed;
+  logic [15:0] reach;
+
+  asm_check_arm u_check_arm (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
+  always_comb begin
+    reach = '0;
+    for (int l = 0; l < 8; l++) begin
+      for (int b = 2 + l; b <= 14 - l; b++) begin
+        if (below[l]) begin
+          reach[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The selects leave out the offsets outside |o| <= 7 - d, so the walk must never reach one.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    !(walking && level_pos && ((offset & ~reach) != '0)));
+`endif
 
 endmodule

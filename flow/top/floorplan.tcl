@@ -63,6 +63,19 @@ set traceback_column [expr {($traceback_area + $hold_area) / ($slice_pitch * $co
 set edge_column [expr {($slice_area - $traceback_area) / ($slice_pitch * $column_utilisation)}]
 # Both macros of a row face the traceback column, and each keeps a band free before its pins.
 set traceback_column [snap [expr {$traceback_column + 2 * $::env(TOP_PIN_ROOM) + $site_width}] $site_width]
+
+# The near macros' pins lie along their edge at the traceback column. Where an M5 track crossed those pins,
+# the router's via broke the spacing to the macro's supply pins (a 13.8 um column left 2,165 markers in a
+# line there), so the column grows by sites until that edge lies 26 nm past the period of the M3 and M5
+# tracks, where the layouts of runs 4 to 6 had it.
+set track_period 0.144
+proc track_phase {x} {
+  set phase [expr {fmod($x, $::track_period)}]
+  expr {$phase < 0 ? $phase + $::track_period : $phase}
+}
+while {abs([track_phase [expr {$ram_width + $traceback_column}]] - 0.026) > 1e-6} {
+  set traceback_column [expr {$traceback_column + $site_width}]
+}
 set edge_column [snap [expr {$edge_column + $site_width}] $site_width]
 set strip_width [expr {2 * $ram_width + $traceback_column + $edge_column}]
 

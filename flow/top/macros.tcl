@@ -53,8 +53,7 @@ set ram_count 0
 # The macro pins are 24 nm squares on M4 at the macro's edge. Where an M5 track crossed them, the router
 # dropped its via onto the pin and the via's landing broke the spacing to the macro's own supply pins beside
 # it, over 7,000 times in the right strips. The right strips' macros therefore stand at the same offset to
-# the M3 and M5 tracks (a period of 0.144 um) as the left strips' macros of the same orientation.
-set track_period 0.144
+# the M3 and M5 tracks (track_period, see floorplan.tcl) as the left strips' macros of the same orientation.
 proc on_phase {x reference} {
   set phase [expr {fmod($reference, $::track_period)}]
   expr {floor(($x - $phase) / $::track_period + 1e-9) * $::track_period + $phase}

@@ -5,15 +5,32 @@ import os
 import re
 import sys
 
+# The solver's vector products run faster on one thread than on many at this size.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+import numpy  # noqa: E402
+
 BUMP_PITCH = 50.0
 PAD = 16.0
 LAYER = "M9"
 MACRO_MW = 1.5
 MW_PER_BUMP = 4.0
-# Until the workload's power is measured, logic is assumed to draw 2.5 mW per 1,000 um2 of placed cell
-# area at 1.0625 GHz (about 1.4 W/mm2 of core at 56% utilisation), and the tile to fill its outline to 56%.
+# Power of the workload as the whole sign-off run of runs/006 measured it: the top's logic drew 27.8 mW on
+# 11,076 um2 of cells (2.5 mW per 1,000 um2) and each tile 4.44 mW.
 LOGIC_MW_PER_UM2 = 2.5e-3
-TILE_UTILISATION = 0.56
+TILE_MW = 4.44
+# Model of the M8 and M9 mesh for choosing the map: the straps of each net, smeared over 18 um (a whole
+# number of both strap pitches), on a 3 um grid at 0.401 ohm a square. The cells' own drop below M8 is
+# left out, and the straps of M5 to M7 count as a uniform 0.05 um of width per um in both directions for every
+# net, which also joins strap ends that pdngen trims at their last via. On the first signed-off top this
+# model gave 17.3, 6.5 and 12.3 mV where the sign-off run measured 17.5, 8.8 and 14.0 mV on VDD, VDD_SW and
+# VSS, and its figures are scaled by those ratios.
+CALIBRATION = {"VDD": 17.5 / 17.3, "VDD_SW": 8.8 / 6.5, "VSS": 14.0 / 12.3}
+GRID_STEP = 3.0
+SMEAR = 18.0
+MESH_OHMS = 0.401
+LOWER_WIDTH_PER_UM = 0.05
+VOLTS = 0.7
 
 
 # VIEWS
@@ -53,20 +70,25 @@ def read_def(path):
         components.append((words[1], words[2], x, y, orient))
 
     straps = {}
+    mesh = {"M8": {}, "M9": {}}
     if "\nSPECIALNETS" in text:
         special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
         for net_text in special.split("\n    - ")[1:]:
             net = net_text.split()[0]
-            for width, x1, y1, x2, y2 in re.findall(
-                    r"(?:ROUTED|NEW)\s+" + LAYER + r"\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+            for layer, width, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW)\s+(M8|M9)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
                     r"\(\s*(\S+)\s+(\S+)\s*\)", net_text):
                 x2 = x1 if x2 == "*" else x2
                 y2 = y1 if y2 == "*" else y2
-                if x1 != x2:
-                    continue
-                low, high = sorted((float(y1) / units, float(y2) / units))
-                straps.setdefault(net, []).append((float(x1) / units, low, high))
-    return die, components, straps
+                x1, y1, x2, y2 = (float(value) / units for value in (x1, y1, x2, y2))
+                if layer == "M9" and x1 == x2:
+                    low, high = sorted((y1, y2))
+                    straps.setdefault(net, []).append((x1, low, high))
+                    mesh["M9"].setdefault(net, []).append((x1, low, high, float(width) / units))
+                elif layer == "M8" and y1 == y2:
+                    low, high = sorted((x1, x2))
+                    mesh["M8"].setdefault(net, []).append((y1, low, high, float(width) / units))
+    return die, components, straps, mesh
 
 
 # GEOMETRY
@@ -127,62 +149,202 @@ def sites(polygon):
 
 
 # POWER
-def estimate(components, sizes, tiles):
-    rams = sum(1 for _, cell, *_ in components if cell == "fakeregfile_128x64")
-    cell_area = 0.0
+def cell_area(components, sizes):
+    area = 0.0
     for _, cell, *_ in components:
         if cell in ("asm_tile", "fakeregfile_128x64") or cell.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         if cell not in sizes:
             sys.exit(f"bump_map: no LEF size for {cell}")
         width, height = sizes[cell]
-        cell_area += width * height
-    tile_area = sum((x1 - x0) * (y1 - y0) for _, x0, y0, x1, y1 in tiles)
-    return {
-        "VDD": rams * MACRO_MW + cell_area * LOGIC_MW_PER_UM2,
-        "VDD_SW": tile_area * TILE_UTILISATION * LOGIC_MW_PER_UM2,
-        "rams": rams,
-        "top_cell_area": cell_area,
-        "tile_area": tile_area,
-    }
+        area += width * height
+    return area
 
 
-def quotas(power, count):
-    # VSS returns the current of both rails, so it takes half of the sites, and the rails share the rest in
-    # proportion to their power.
-    total = power["VDD"] + power["VDD_SW"]
-    ground = count // 2
-    switched = max(1, round((count - ground) * power["VDD_SW"] / total))
-    return {"VSS": ground, "VDD_SW": switched, "VDD": count - ground - switched}
+def loads(components, sizes, tiles):
+    # Points of load in mW for each rail. The ground returns both.
+    always_on = []
+    for name, cell, x, y, orient in components:
+        if cell == "asm_tile" or cell.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        width, height = sizes[cell]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        power = MACRO_MW if cell == "fakeregfile_128x64" else width * height * LOGIC_MW_PER_UM2
+        always_on.append((x + width / 2, y + height / 2, power))
+    switched = []
+    for _, x0, y0, x1, y1 in tiles:
+        columns = max(1, round((x1 - x0) / GRID_STEP))
+        rows = max(1, round((y1 - y0) / GRID_STEP))
+        for column in range(columns):
+            for row in range(rows):
+                switched.append((x0 + (column + 0.5) * (x1 - x0) / columns, y0 + (row + 0.5) * (y1 - y0) / rows,
+                                 TILE_MW / (columns * rows)))
+    return {"VDD": always_on, "VDD_SW": switched, "VSS": always_on + switched}
 
 
 def over(boxes, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for _, x0, y0, x1, y1 in boxes)
 
 
-def assign(free, wanted, tiles):
-    # The switched rail feeds only the tiles, so its bumps take sites over them first. Then the other two
-    # nets take turns, each taking the free site farthest from its own bumps, so that every rail is spread.
-    chosen = {net: [] for net in wanted}
-    free = list(free)
+class Mesh:
+    def __init__(self, polygon, straps):
+        xs = [x for x, _ in polygon]
+        ys = [y for _, y in polygon]
+        self.x0, self.y0 = min(xs), min(ys)
+        self.columns = int(math.floor((max(xs) - self.x0) / GRID_STEP)) + 1
+        self.rows = int(math.floor((max(ys) - self.y0) / GRID_STEP)) + 1
+        self.inside = numpy.zeros((self.columns, self.rows), dtype=bool)
+        for column in range(self.columns):
+            for row in range(self.rows):
+                x, y = self.point(column, row)
+                self.inside[column, row] = inside(polygon, min(x, max(xs) - 0.01), min(y, max(ys) - 0.01))
+        self.straps = straps
+        self.links = {}
 
-    def take(net, allowed):
-        if not allowed:
-            sys.exit(f"bump_map: no site left for {net}")
-        site = max(allowed, key=lambda site: (min((math.dist(site, other) for other in chosen[net]), default=1e9),
-                                              -site[1], site[0]))
+    def point(self, column, row):
+        return self.x0 + column * GRID_STEP, self.y0 + row * GRID_STEP
+
+    def node(self, x, y):
+        column = min(self.columns - 1, max(0, int(round((x - self.x0) / GRID_STEP))))
+        row = min(self.rows - 1, max(0, int(round((y - self.y0) / GRID_STEP))))
+        return column, row
+
+    def conductances(self, net):
+        # Links along x run on M8 and links along y on M9. Each takes the width of its net's straps whose
+        # centre lies within half the smear of the link and whose length covers it.
+        if net in self.links:
+            return self.links[net]
+        xs = self.x0 + GRID_STEP * numpy.arange(self.columns)
+        ys = self.y0 + GRID_STEP * numpy.arange(self.rows)
+        links_x = numpy.meshgrid(xs[:-1] + GRID_STEP / 2, ys, indexing="ij")
+        links_y = numpy.meshgrid(xs, ys[:-1] + GRID_STEP / 2, indexing="ij")
+        along_x = self.smear(self.straps["M8"].get(net, []), *links_x)
+        along_y = self.smear(self.straps["M9"].get(net, []), *links_y, vertical=True)
+        along_x = (along_x / SMEAR + LOWER_WIDTH_PER_UM) * (self.inside[:-1] & self.inside[1:]) / MESH_OHMS
+        along_y = (along_y / SMEAR + LOWER_WIDTH_PER_UM) * (self.inside[:, :-1] & self.inside[:, 1:]) / MESH_OHMS
+        degree = numpy.zeros((self.columns, self.rows))
+        degree[:-1] += along_x
+        degree[1:] += along_x
+        degree[:, :-1] += along_y
+        degree[:, 1:] += along_y
+        self.links[net] = (along_x, along_y, degree)
+        return self.links[net]
+
+    @staticmethod
+    def smear(straps, x, y, vertical=False):
+        along, across = (y, x) if vertical else (x, y)
+        widths = numpy.zeros_like(x)
+        for centre, low, high, width in straps:
+            widths += width * ((along >= low) & (along <= high) & (numpy.abs(across - centre) < SMEAR / 2))
+        return widths
+
+    def currents(self, points):
+        amps = numpy.zeros((self.columns, self.rows))
+        for x, y, power in points:
+            amps[self.node(x, y)] += power * 1e-3 / VOLTS
+        return amps * self.inside
+
+    @staticmethod
+    def apply(volts, free, along_x, along_y):
+        result = numpy.zeros_like(volts)
+        step = along_x * (volts[1:] - volts[:-1])
+        result[:-1] -= step
+        result[1:] += step
+        step = along_y * (volts[:, 1:] - volts[:, :-1])
+        result[:, :-1] -= step
+        result[:, 1:] += step
+        return result * free
+
+    def worst_drop(self, net, amps, fixed):
+        # Conjugate gradients on the free nodes, with the feed points held at the ideal supply.
+        along_x, along_y, degree = self.conductances(net)
+        free = self.inside & ~fixed & (degree > 0)
+        scale = 1.0 / numpy.where(free, degree, 1.0)
+        right = amps * free
+        volts = numpy.zeros_like(right)
+        residual = right.copy()
+        step = residual * scale
+        direction = step.copy()
+        product = numpy.vdot(residual, step)
+        limit = 1e-10 * numpy.vdot(right, right)
+        for _ in range(20000):
+            image = self.apply(direction, free, along_x, along_y)
+            alpha = product / numpy.vdot(direction, image)
+            volts += alpha * direction
+            residual -= alpha * image
+            if numpy.vdot(residual, residual) < limit:
+                return float(volts.max())
+            step = residual * scale
+            next_product = numpy.vdot(residual, step)
+            direction = step + (next_product / product) * direction
+            product = next_product
+        sys.exit("bump_map: the mesh model did not converge")
+
+
+def assign(free, loads_by_net, straps, mesh):
+    # Each net takes a share of the sites in proportion to its current, the ground that of both rails, so
+    # that every bump carries about the same current, as in the run that the model was scaled to. The
+    # sites are first dealt by turns, each net taking the free site farthest from its own bumps. Swaps of
+    # two sites between nets are then kept while they lower the worst drop of the three nets in the mesh
+    # model, and after that their sum. Each swap is judged on the two nets that it changes.
+    nets = ("VDD", "VDD_SW", "VSS")
+    current = {net: sum(power for *_, power in loads_by_net[net]) for net in nets}
+    exact = {net: len(free) * current[net] / sum(current.values()) for net in nets}
+    wanted = {net: max(1, int(exact[net])) for net in nets}
+    for net in sorted(nets, key=lambda n: exact[n] - int(exact[n]), reverse=True)[:len(free) - sum(wanted.values())]:
+        wanted[net] += 1
+    chosen = {net: [] for net in nets}
+    left = list(free)
+    while left:
+        net = min(nets, key=lambda n: (len(chosen[n]) / wanted[n], n))
+        site = max(left, key=lambda site: (min((math.dist(site, other) for other in chosen[net]), default=1e9),
+                                           -site[1], site[0]))
         chosen[net].append(site)
-        free.remove(site)
+        left.remove(site)
 
-    over_tiles = [site for site in free if over(tiles, *site)]
-    if len(over_tiles) < wanted["VDD_SW"]:
-        sys.exit(f"bump_map: {len(over_tiles)} sites over the tiles, {wanted['VDD_SW']} wanted for VDD_SW")
-    while len(chosen["VDD_SW"]) < wanted["VDD_SW"]:
-        take("VDD_SW", [site for site in free if site in over_tiles])
-    while any(len(chosen[net]) < wanted[net] for net in ("VDD", "VSS")):
-        net = min(("VDD", "VSS"), key=lambda n: len(chosen[n]) / max(wanted[n], 1))
-        take(net, free)
-    return chosen
+    amps = {net: mesh.currents(loads_by_net[net]) for net in nets}
+    fixed_of = {}
+
+    def fixed(net, sites):
+        mask = numpy.zeros_like(mesh.inside)
+        for site in sites:
+            if (net, site) not in fixed_of:
+                fixed_of[(net, site)] = [mesh.node(x, y) for x, y in feed_points(straps, net, *site)]
+            for node in fixed_of[(net, site)]:
+                mask[node] = True
+        return mask
+
+    solved = {}
+
+    def drop(net, sites):
+        key = (net, frozenset(sites))
+        if key not in solved:
+            solved[key] = CALIBRATION[net] * mesh.worst_drop(net, amps[net], fixed(net, sites))
+        return solved[key]
+
+    def rate(drops):
+        return (max(drops.values()), sum(drops.values()))
+
+    drops = {net: drop(net, chosen[net]) for net in nets}
+    better = True
+    while better:
+        better = False
+        owner = {site: net for net in nets for site in chosen[net]}
+        for first in sorted(owner):
+            for second in sorted(owner):
+                a, b = owner[first], owner[second]
+                if first >= second or a == b:
+                    continue
+                trial = {a: [s for s in chosen[a] if s != first] + [second],
+                         b: [s for s in chosen[b] if s != second] + [first]}
+                trial_drops = dict(drops, **{n: drop(n, trial[n]) for n in trial})
+                if rate(trial_drops) < rate(drops):
+                    chosen.update(trial)
+                    drops = trial_drops
+                    owner[first], owner[second] = b, a
+                    better = True
+    return chosen, drops
 
 
 def feed_points(straps, net, x, y):
@@ -206,7 +368,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    polygon, components, straps = read_def(args.def_file)
+    polygon, components, straps, mesh_straps = read_def(args.def_file)
     tiles = rectangles(components, sizes, "asm_tile")
     if len(tiles) != 8:
         sys.exit(f"bump_map: found {len(tiles)} tiles, expected 8")
@@ -214,10 +376,9 @@ def main():
         if not straps.get(net):
             sys.exit(f"bump_map: no {LAYER} straps of {net} in {args.def_file}")
 
-    power = estimate(components, sizes, tiles)
+    loads_by_net = loads(components, sizes, tiles)
     free = sites(polygon)
-    wanted = quotas(power, len(free))
-    chosen = assign(free, wanted, tiles)
+    chosen, drops = assign(free, loads_by_net, straps, Mesh(polygon, mesh_straps))
 
     rows = []
     sources = {}
@@ -230,16 +391,18 @@ def main():
             rows.append((net, x, y, "tile" if over(tiles, x, y) else "always-on", len(points)))
     rows.sort(key=lambda row: (-row[2], row[1]))
 
-    need = {"VDD": power["VDD"], "VDD_SW": power["VDD_SW"], "VSS": power["VDD"] + power["VDD_SW"]}
     summary = []
     for net in ("VDD", "VDD_SW", "VSS"):
+        power = sum(p for *_, p in loads_by_net[net])
         count = len(chosen[net])
-        summary.append(f"{net}: {need[net]:.1f} mW on {count} bumps, {need[net] / count:.2f} mW a bump "
-                       f"({math.ceil(need[net] / MW_PER_BUMP)} bumps at {MW_PER_BUMP:.0f} mW)")
+        summary.append(f"{net}: {power:.1f} mW on {count} bumps, {power / count:.2f} mW a bump "
+                       f"({math.ceil(power / MW_PER_BUMP)} bumps at {MW_PER_BUMP:.0f} mW), "
+                       f"{drops[net] * 1000:.1f} mV in the mesh model")
+    rams = sum(1 for _, cell, *_ in components if cell == "fakeregfile_128x64")
     header = [f"# Generated by scripts/bump_map.py from {args.def_file}; do not edit.",
               f"# {len(free)} sites on the {BUMP_PITCH:.0f} um grid, {PAD:.0f} um pads, feed points on {LAYER}.",
-              f"# Power is an estimate until the workload is measured: {power['rams']} macros at {MACRO_MW} mW, "
-              f"logic at {LOGIC_MW_PER_UM2 * 1000:.1f} mW per 1000 um2 of cells.",
+              f"# Power: {rams} macros at {MACRO_MW} mW, logic at {LOGIC_MW_PER_UM2 * 1000:.1f} mW per 1000 um2 "
+              f"of cells ({cell_area(components, sizes):.0f} um2), {TILE_MW} mW a tile.",
               *[f"# {line}" for line in summary]]
     table = ["bump,net,x_um,y_um,over,feed_points"]
     table += [f"B{index},{net},{x:.3f},{y:.3f},{where},{points}" for index, (net, x, y, where, points) in enumerate(rows)]

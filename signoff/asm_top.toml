@@ -8,12 +8,12 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
-# Feed points of the bump map (flow/top/bumps.csv): three points a bump along the M9 strap under each 16 um
-# pad, so that the pad's width counts as it does in the package.
+# Feed points of the bump map (flow/top/bumps.csv): three points along each M9 strap of the bump's net
+# under its 16 um pad, so that the pad's width counts as it does in the package.
 [power]
-sources.VDD = [["M9", 308.0, 9.0], ["M9", 308.0, 16.0], ["M9", 308.0, 23.0], ["M9", 200.0, 59.0], ["M9", 200.0, 66.0], ["M9", 200.0, 73.0], ["M9", 209.0, 59.0], ["M9", 209.0, 66.0], ["M9", 209.0, 73.0], ["M9", 308.0, 109.0], ["M9", 308.0, 116.0], ["M9", 308.0, 123.0], ["M9", 56.0, 209.0], ["M9", 56.0, 216.0], ["M9", 56.0, 223.0], ["M9", 65.0, 209.0], ["M9", 65.0, 216.0], ["M9", 65.0, 223.0], ["M9", 200.0, 209.0], ["M9", 200.0, 216.0], ["M9", 200.0, 223.0], ["M9", 209.0, 209.0], ["M9", 209.0, 216.0], ["M9", 209.0, 223.0], ["M9", 308.0, 209.0], ["M9", 308.0, 216.0], ["M9", 308.0, 223.0], ["M9", 2.0, 259.0], ["M9", 2.0, 266.0], ["M9", 2.0, 273.0], ["M9", 11.0, 259.0], ["M9", 11.0, 266.0], ["M9", 11.0, 273.0], ["M9", 2.0, 309.0], ["M9", 2.0, 316.0], ["M9", 2.0, 323.0], ["M9", 11.0, 309.0], ["M9", 11.0, 316.0], ["M9", 11.0, 323.0], ["M9", 101.0, 359.0], ["M9", 101.0, 366.0], ["M9", 101.0, 373.0], ["M9", 110.0, 359.0], ["M9", 110.0, 366.0], ["M9", 110.0, 373.0], ["M9", 200.0, 359.0], ["M9", 200.0, 366.0], ["M9", 200.0, 373.0], ["M9", 209.0, 359.0], ["M9", 209.0, 366.0], ["M9", 209.0, 373.0], ["M9", 308.0, 359.0], ["M9", 308.0, 366.0], ["M9", 308.0, 373.0]]
-sources.VDD_SW = [["M9", 251.0, 109.0], ["M9", 251.0, 116.0], ["M9", 251.0, 123.0], ["M9", 260.0, 109.0], ["M9", 260.0, 116.0], ["M9", 260.0, 123.0], ["M9", 206.0, 159.0], ["M9", 206.0, 166.0], ["M9", 206.0, 173.0], ["M9", 215.0, 159.0], ["M9", 215.0, 166.0], ["M9", 215.0, 173.0], ["M9", 107.0, 209.0], ["M9", 107.0, 216.0], ["M9", 107.0, 223.0], ["M9", 116.0, 209.0], ["M9", 116.0, 216.0], ["M9", 116.0, 223.0], ["M9", 251.0, 209.0], ["M9", 251.0, 216.0], ["M9", 251.0, 223.0], ["M9", 260.0, 209.0], ["M9", 260.0, 216.0], ["M9", 260.0, 223.0], ["M9", 53.0, 259.0], ["M9", 53.0, 266.0], ["M9", 53.0, 273.0], ["M9", 62.0, 259.0], ["M9", 62.0, 266.0], ["M9", 62.0, 273.0], ["M9", 206.0, 259.0], ["M9", 206.0, 266.0], ["M9", 206.0, 273.0], ["M9", 215.0, 259.0], ["M9", 215.0, 266.0], ["M9", 215.0, 273.0], ["M9", 152.0, 309.0], ["M9", 152.0, 316.0], ["M9", 152.0, 323.0], ["M9", 161.0, 309.0], ["M9", 161.0, 316.0], ["M9", 161.0, 323.0], ["M9", 251.0, 309.0], ["M9", 251.0, 316.0], ["M9", 251.0, 323.0], ["M9", 260.0, 309.0], ["M9", 260.0, 316.0], ["M9", 260.0, 323.0], ["M9", 53.0, 359.0], ["M9", 53.0, 366.0], ["M9", 53.0, 373.0], ["M9", 62.0, 359.0], ["M9", 62.0, 366.0], ["M9", 62.0, 373.0]]
-sources.VSS = [["M9", 203.0, 9.0], ["M9", 203.0, 16.0], ["M9", 203.0, 23.0], ["M9", 212.0, 9.0], ["M9", 212.0, 16.0], ["M9", 212.0, 23.0], ["M9", 257.0, 9.0], ["M9", 257.0, 16.0], ["M9", 257.0, 23.0], ["M9", 266.0, 9.0], ["M9", 266.0, 16.0], ["M9", 266.0, 23.0], ["M9", 257.0, 59.0], ["M9", 257.0, 66.0], ["M9", 257.0, 73.0], ["M9", 266.0, 59.0], ["M9", 266.0, 66.0], ["M9", 266.0, 73.0], ["M9", 302.0, 59.0], ["M9", 302.0, 66.0], ["M9", 302.0, 73.0], ["M9", 311.0, 59.0], ["M9", 311.0, 66.0], ["M9", 311.0, 73.0], ["M9", 203.0, 109.0], ["M9", 203.0, 116.0], ["M9", 203.0, 123.0], ["M9", 212.0, 109.0], ["M9", 212.0, 116.0], ["M9", 212.0, 123.0], ["M9", 257.0, 159.0], ["M9", 257.0, 166.0], ["M9", 257.0, 173.0], ["M9", 266.0, 159.0], ["M9", 266.0, 166.0], ["M9", 266.0, 173.0], ["M9", 302.0, 159.0], ["M9", 302.0, 166.0], ["M9", 302.0, 173.0], ["M9", 311.0, 159.0], ["M9", 311.0, 166.0], ["M9", 311.0, 173.0], ["M9", 5.0, 209.0], ["M9", 5.0, 216.0], ["M9", 5.0, 223.0], ["M9", 14.0, 209.0], ["M9", 14.0, 216.0], ["M9", 14.0, 223.0], ["M9", 158.0, 209.0], ["M9", 158.0, 216.0], ["M9", 158.0, 223.0], ["M9", 104.0, 259.0], ["M9", 104.0, 266.0], ["M9", 104.0, 273.0], ["M9", 113.0, 259.0], ["M9", 113.0, 266.0], ["M9", 113.0, 273.0], ["M9", 158.0, 259.0], ["M9", 158.0, 266.0], ["M9", 158.0, 273.0], ["M9", 257.0, 259.0], ["M9", 257.0, 266.0], ["M9", 257.0, 273.0], ["M9", 266.0, 259.0], ["M9", 266.0, 266.0], ["M9", 266.0, 273.0], ["M9", 302.0, 259.0], ["M9", 302.0, 266.0], ["M9", 302.0, 273.0], ["M9", 311.0, 259.0], ["M9", 311.0, 266.0], ["M9", 311.0, 273.0], ["M9", 50.0, 309.0], ["M9", 50.0, 316.0], ["M9", 50.0, 323.0], ["M9", 59.0, 309.0], ["M9", 59.0, 316.0], ["M9", 59.0, 323.0], ["M9", 104.0, 309.0], ["M9", 104.0, 316.0], ["M9", 104.0, 323.0], ["M9", 113.0, 309.0], ["M9", 113.0, 316.0], ["M9", 113.0, 323.0], ["M9", 203.0, 309.0], ["M9", 203.0, 316.0], ["M9", 203.0, 323.0], ["M9", 212.0, 309.0], ["M9", 212.0, 316.0], ["M9", 212.0, 323.0], ["M9", 302.0, 309.0], ["M9", 302.0, 316.0], ["M9", 302.0, 323.0], ["M9", 311.0, 309.0], ["M9", 311.0, 316.0], ["M9", 311.0, 323.0], ["M9", 5.0, 359.0], ["M9", 5.0, 366.0], ["M9", 5.0, 373.0], ["M9", 14.0, 359.0], ["M9", 14.0, 366.0], ["M9", 14.0, 373.0], ["M9", 158.0, 359.0], ["M9", 158.0, 366.0], ["M9", 158.0, 373.0], ["M9", 257.0, 359.0], ["M9", 257.0, 366.0], ["M9", 257.0, 373.0], ["M9", 266.0, 359.0], ["M9", 266.0, 366.0], ["M9", 266.0, 373.0]]
+sources.VDD = [["M9", 303.8, 103.0], ["M9", 303.8, 110.0], ["M9", 303.8, 117.0], ["M9", 309.8, 103.0], ["M9", 309.8, 110.0], ["M9", 309.8, 117.0], ["M9", 315.8, 103.0], ["M9", 315.8, 110.0], ["M9", 315.8, 117.0], ["M9", 50.9, 203.0], ["M9", 50.9, 210.0], ["M9", 50.9, 217.0], ["M9", 59.9, 203.0], ["M9", 59.9, 210.0], ["M9", 59.9, 217.0], ["M9", 303.8, 203.0], ["M9", 303.8, 210.0], ["M9", 303.8, 217.0], ["M9", 309.8, 203.0], ["M9", 309.8, 210.0], ["M9", 309.8, 217.0], ["M9", 315.8, 203.0], ["M9", 315.8, 210.0], ["M9", 315.8, 217.0], ["M9", 158.9, 253.0], ["M9", 158.9, 260.0], ["M9", 158.9, 267.0], ["M9", 203.9, 253.0], ["M9", 203.9, 260.0], ["M9", 203.9, 267.0], ["M9", 212.9, 253.0], ["M9", 212.9, 260.0], ["M9", 212.9, 267.0], ["M9", 257.9, 253.0], ["M9", 257.9, 260.0], ["M9", 257.9, 267.0], ["M9", 2.0, 303.0], ["M9", 2.0, 310.0], ["M9", 2.0, 317.0], ["M9", 8.0, 303.0], ["M9", 8.0, 310.0], ["M9", 8.0, 317.0], ["M9", 14.0, 303.0], ["M9", 14.0, 310.0], ["M9", 14.0, 317.0], ["M9", 104.9, 303.0], ["M9", 104.9, 310.0], ["M9", 104.9, 317.0], ["M9", 113.9, 303.0], ["M9", 113.9, 310.0], ["M9", 113.9, 317.0], ["M9", 257.9, 303.0], ["M9", 257.9, 310.0], ["M9", 257.9, 317.0], ["M9", 303.8, 303.0], ["M9", 303.8, 310.0], ["M9", 303.8, 317.0], ["M9", 309.8, 303.0], ["M9", 309.8, 310.0], ["M9", 309.8, 317.0], ["M9", 315.8, 303.0], ["M9", 315.8, 310.0], ["M9", 315.8, 317.0], ["M9", 50.9, 353.0], ["M9", 50.9, 360.0], ["M9", 50.9, 367.0], ["M9", 59.9, 353.0], ["M9", 59.9, 360.0], ["M9", 59.9, 367.0], ["M9", 203.9, 353.0], ["M9", 203.9, 360.0], ["M9", 203.9, 367.0], ["M9", 212.9, 353.0], ["M9", 212.9, 360.0], ["M9", 212.9, 367.0], ["M9", 257.9, 353.0], ["M9", 257.9, 360.0], ["M9", 257.9, 367.0]]
+sources.VDD_SW = [["M9", 200.9, 153.0], ["M9", 200.9, 160.0], ["M9", 200.9, 167.0], ["M9", 209.9, 153.0], ["M9", 209.9, 160.0], ["M9", 209.9, 167.0], ["M9", 101.9, 203.0], ["M9", 101.9, 210.0], ["M9", 101.9, 217.0], ["M9", 110.9, 203.0], ["M9", 110.9, 210.0], ["M9", 110.9, 217.0], ["M9", 254.9, 203.0], ["M9", 254.9, 210.0], ["M9", 254.9, 217.0], ["M9", 263.9, 203.0], ["M9", 263.9, 210.0], ["M9", 263.9, 217.0], ["M9", 56.9, 253.0], ["M9", 56.9, 260.0], ["M9", 56.9, 267.0], ["M9", 65.9, 253.0], ["M9", 65.9, 260.0], ["M9", 65.9, 267.0], ["M9", 155.9, 303.0], ["M9", 155.9, 310.0], ["M9", 155.9, 317.0], ["M9", 164.9, 303.0], ["M9", 164.9, 310.0], ["M9", 164.9, 317.0], ["M9", 200.9, 303.0], ["M9", 200.9, 310.0], ["M9", 200.9, 317.0], ["M9", 209.9, 303.0], ["M9", 209.9, 310.0], ["M9", 209.9, 317.0], ["M9", 101.9, 353.0], ["M9", 101.9, 360.0], ["M9", 101.9, 367.0], ["M9", 110.9, 353.0], ["M9", 110.9, 360.0], ["M9", 110.9, 367.0]]
+sources.VSS = [["M9", 206.9, 3.0], ["M9", 206.9, 10.0], ["M9", 206.9, 17.0], ["M9", 215.9, 3.0], ["M9", 215.9, 10.0], ["M9", 215.9, 17.0], ["M9", 251.9, 3.0], ["M9", 251.9, 10.0], ["M9", 251.9, 17.0], ["M9", 260.9, 3.0], ["M9", 260.9, 10.0], ["M9", 260.9, 17.0], ["M9", 300.8, 3.0], ["M9", 300.8, 10.0], ["M9", 300.8, 17.0], ["M9", 306.8, 3.0], ["M9", 306.8, 10.0], ["M9", 306.8, 17.0], ["M9", 312.8, 3.0], ["M9", 312.8, 10.0], ["M9", 312.8, 17.0], ["M9", 206.9, 53.0], ["M9", 206.9, 60.0], ["M9", 206.9, 67.0], ["M9", 215.9, 53.0], ["M9", 215.9, 60.0], ["M9", 215.9, 67.0], ["M9", 251.9, 53.0], ["M9", 251.9, 60.0], ["M9", 251.9, 67.0], ["M9", 260.9, 53.0], ["M9", 260.9, 60.0], ["M9", 260.9, 67.0], ["M9", 300.8, 53.0], ["M9", 300.8, 60.0], ["M9", 300.8, 67.0], ["M9", 306.8, 53.0], ["M9", 306.8, 60.0], ["M9", 306.8, 67.0], ["M9", 312.8, 53.0], ["M9", 312.8, 60.0], ["M9", 312.8, 67.0], ["M9", 206.9, 103.0], ["M9", 206.9, 110.0], ["M9", 206.9, 117.0], ["M9", 215.9, 103.0], ["M9", 215.9, 110.0], ["M9", 215.9, 117.0], ["M9", 251.9, 103.0], ["M9", 251.9, 110.0], ["M9", 251.9, 117.0], ["M9", 260.9, 103.0], ["M9", 260.9, 110.0], ["M9", 260.9, 117.0], ["M9", 251.9, 153.0], ["M9", 251.9, 160.0], ["M9", 251.9, 167.0], ["M9", 260.9, 153.0], ["M9", 260.9, 160.0], ["M9", 260.9, 167.0], ["M9", 300.8, 153.0], ["M9", 300.8, 160.0], ["M9", 300.8, 167.0], ["M9", 306.8, 153.0], ["M9", 306.8, 160.0], ["M9", 306.8, 167.0], ["M9", 312.8, 153.0], ["M9", 312.8, 160.0], ["M9", 312.8, 167.0], ["M9", 5.0, 203.0], ["M9", 5.0, 210.0], ["M9", 5.0, 217.0], ["M9", 11.0, 203.0], ["M9", 11.0, 210.0], ["M9", 11.0, 217.0], ["M9", 152.9, 203.0], ["M9", 152.9, 210.0], ["M9", 152.9, 217.0], ["M9", 161.9, 203.0], ["M9", 161.9, 210.0], ["M9", 161.9, 217.0], ["M9", 206.9, 203.0], ["M9", 206.9, 210.0], ["M9", 206.9, 217.0], ["M9", 215.9, 203.0], ["M9", 215.9, 210.0], ["M9", 215.9, 217.0], ["M9", 5.0, 253.0], ["M9", 5.0, 260.0], ["M9", 5.0, 267.0], ["M9", 11.0, 253.0], ["M9", 11.0, 260.0], ["M9", 11.0, 267.0], ["M9", 107.9, 253.0], ["M9", 107.9, 260.0], ["M9", 107.9, 267.0], ["M9", 300.8, 253.0], ["M9", 300.8, 260.0], ["M9", 300.8, 267.0], ["M9", 306.8, 253.0], ["M9", 306.8, 260.0], ["M9", 306.8, 267.0], ["M9", 312.8, 253.0], ["M9", 312.8, 260.0], ["M9", 312.8, 267.0], ["M9", 53.9, 303.0], ["M9", 53.9, 310.0], ["M9", 53.9, 317.0], ["M9", 62.9, 303.0], ["M9", 62.9, 310.0], ["M9", 62.9, 317.0], ["M9", 5.0, 353.0], ["M9", 5.0, 360.0], ["M9", 5.0, 367.0], ["M9", 11.0, 353.0], ["M9", 11.0, 360.0], ["M9", 11.0, 367.0], ["M9", 152.9, 353.0], ["M9", 152.9, 360.0], ["M9", 152.9, 367.0], ["M9", 161.9, 353.0], ["M9", 161.9, 360.0], ["M9", 161.9, 367.0], ["M9", 300.8, 353.0], ["M9", 300.8, 360.0], ["M9", 300.8, 367.0], ["M9", 306.8, 353.0], ["M9", 306.8, 360.0], ["M9", 306.8, 367.0], ["M9", 312.8, 353.0], ["M9", 312.8, 360.0], ["M9", 312.8, 367.0]]
 
 [[mode]]
 name = "func"

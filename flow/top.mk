@@ -279,7 +279,7 @@ top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 # The map follows the placed grid and cell area; flow/top/bumps.csv is its committed copy.
 top-bumps: $(TOP_BUILD)/placed.odb
 	$(PYTHON) scripts/bump_map.py --def $(TOP_BUILD)/placed.def --lef $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF) \
-	  --out $(TOP_BUILD) --csv flow/top/bumps.csv
+	  --out $(TOP_BUILD) --csv flow/top/bumps.csv --jobs $(THREADS)
 
 # FLOORPLAN RULES
 check-floorplan-top: $(TOP_BUILD)/placed.odb

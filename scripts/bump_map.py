@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -13,24 +14,25 @@ import numpy  # noqa: E402
 BUMP_PITCH = 50.0
 PAD = 16.0
 LAYER = "M9"
-MACRO_MW = 1.5
+MACRO_MW = 1.63
 MW_PER_BUMP = 4.0
-# Power of the workload as the whole sign-off run of runs/006 measured it: the top's logic drew 27.8 mW on
-# 11,076 um2 of cells (2.5 mW per 1,000 um2) and each tile 4.44 mW.
-LOGIC_MW_PER_UM2 = 2.5e-3
+# Power of the workload as the sign-off run of runs/007 measured it: each macro 1.63 mW (the specification's
+# 1.5 mW and the view's leakage), the top's logic 30.0 mW on 9,983 um2 of placed cells, each tile 4.44 mW.
+LOGIC_MW_PER_UM2 = 3.0e-3
 TILE_MW = 4.44
 # Model of the M8 and M9 mesh for choosing the map: the straps of each net, smeared over 18 um (a whole
 # number of both strap pitches), on a 3 um grid at 0.401 ohm a square. The cells' own drop below M8 is
 # left out, and the straps of M5 to M7 count as a uniform 0.05 um of width per um in both directions for every
-# net, which also joins strap ends that pdngen trims at their last via. On the first signed-off top this
-# model gave 17.3, 6.5 and 12.3 mV where the sign-off run measured 17.5, 8.8 and 14.0 mV on VDD, VDD_SW and
-# VSS, and its figures are scaled by those ratios.
-CALIBRATION = {"VDD": 17.5 / 17.3, "VDD_SW": 8.8 / 6.5, "VSS": 14.0 / 12.3}
+# net, which also joins strap ends that pdngen trims at their last via. With the power above, the model gave
+# 12.5, 8.4 and 8.7 mV for the map and layout of runs/007, where sign-off measured 15.4, 9.6 and 11.7 mV on
+# VDD, VDD_SW and VSS, and its figures are scaled by those ratios.
+CALIBRATION = {"VDD": 15.4 / 12.46, "VDD_SW": 9.6 / 8.40, "VSS": 11.7 / 8.67}
 GRID_STEP = 3.0
 SMEAR = 18.0
 MESH_OHMS = 0.401
 LOWER_WIDTH_PER_UM = 0.05
 VOLTS = 0.7
+SHARE_SLACK = 2
 
 
 # VIEWS
@@ -119,15 +121,13 @@ def rectangles(components, sizes, master):
     return boxes
 
 
-def sites(polygon):
+def site_layouts(polygon):
+    # The package grid may start anywhere. Of the offsets that fit the most pads, those with the least x
+    # offset put the outer columns nearest the strips' outer edges, where the macros are. The search runs on
+    # each of these with its y offset in steps of 3 um, and the mesh model chooses among them.
     xs = [x for x, _ in polygon]
     ys = [y for _, y in polygon]
-    best = []
-    best_gap = None
-    # The package grid may start anywhere, so the offset that fits most pads wins. Among those, the one whose
-    # farthest outline corner is nearest a pad wins, since the corners are where the drop is largest (the
-    # first signed-off top, with the grid against the lower left, dropped most at its upper corners); ties
-    # then take the smaller offset.
+    layouts = {}
     for offset_x in range(int(BUMP_PITCH)):
         for offset_y in range(int(BUMP_PITCH)):
             found = []
@@ -139,13 +139,11 @@ def sites(polygon):
                         found.append((x, y))
                     y += BUMP_PITCH
                 x += BUMP_PITCH
-            if not found:
-                continue
-            gap = max(min(math.dist(corner, site) for site in found) for corner in polygon)
-            if len(found) > len(best) or (len(found) == len(best) and gap < best_gap - 1e-9):
-                best = found
-                best_gap = gap
-    return best
+            layouts[(offset_x, offset_y)] = found
+    most = max(len(found) for found in layouts.values())
+    least_x = min(offset_x for (offset_x, _), found in layouts.items() if len(found) == most)
+    return [found for (offset_x, offset_y), found in sorted(layouts.items())
+            if len(found) == most and offset_x == least_x and offset_y % 3 == 0]
 
 
 # POWER
@@ -201,6 +199,7 @@ class Mesh:
                 self.inside[column, row] = inside(polygon, min(x, max(xs) - 0.01), min(y, max(ys) - 0.01))
         self.straps = straps
         self.links = {}
+        self.amps = {}
 
     def point(self, column, row):
         return self.x0 + column * GRID_STEP, self.y0 + row * GRID_STEP
@@ -240,10 +239,14 @@ class Mesh:
         return widths
 
     def currents(self, points):
+        key = id(points)
+        if key in self.amps:
+            return self.amps[key]
         amps = numpy.zeros((self.columns, self.rows))
         for x, y, power in points:
             amps[self.node(x, y)] += power * 1e-3 / VOLTS
-        return amps * self.inside
+        self.amps[key] = amps * self.inside
+        return self.amps[key]
 
     @staticmethod
     def apply(volts, free, along_x, along_y):
@@ -283,11 +286,12 @@ class Mesh:
 
 
 def assign(free, loads_by_net, straps, mesh):
-    # Each net takes a share of the sites in proportion to its current, the ground that of both rails, so
-    # that every bump carries about the same current, as in the run that the model was scaled to. The
-    # sites are first dealt by turns, each net taking the free site farthest from its own bumps. Swaps of
-    # two sites between nets are then kept while they lower the worst drop of the three nets in the mesh
-    # model, and after that their sum. Each swap is judged on the two nets that it changes.
+    # Each net starts with a share of the sites in proportion to its current, the ground that of both
+    # rails, and may end up to SHARE_SLACK sites away from it, so that no bump carries far more current than
+    # in the run that the model was scaled to. The sites are first dealt by turns, each net taking the free
+    # site farthest from its own bumps. Moves of one site to another net, and swaps of two sites, are then
+    # kept while they lower the worst drop of the three nets in the mesh model, and after that their sum.
+    # Each move is judged on the nets that it changes.
     nets = ("VDD", "VDD_SW", "VSS")
     current = {net: sum(power for *_, power in loads_by_net[net]) for net in nets}
     exact = {net: len(free) * current[net] / sum(current.values()) for net in nets}
@@ -331,6 +335,19 @@ def assign(free, loads_by_net, straps, mesh):
     while better:
         better = False
         owner = {site: net for net in nets for site in chosen[net]}
+        for site in sorted(owner):
+            for net in nets:
+                old = owner[site]
+                if net == old or len(chosen[old]) <= wanted[old] - SHARE_SLACK \
+                        or len(chosen[net]) >= wanted[net] + SHARE_SLACK:
+                    continue
+                trial = {old: [s for s in chosen[old] if s != site], net: chosen[net] + [site]}
+                trial_drops = dict(drops, **{n: drop(n, trial[n]) for n in trial})
+                if rate(trial_drops) < rate(drops):
+                    chosen.update(trial)
+                    drops = trial_drops
+                    owner[site] = net
+                    better = True
         for first in sorted(owner):
             for second in sorted(owner):
                 a, b = owner[first], owner[second]
@@ -359,12 +376,21 @@ def feed_points(straps, net, x, y):
     return sorted(set(points))
 
 
+SEARCH = None
+
+
+def search_layout(free):
+    loads_by_net, straps, mesh = SEARCH
+    return assign(free, loads_by_net, straps, mesh)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bump map of the top on the package grid, and its feed points.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for bumps.csv and power_sources.toml")
     parser.add_argument("--csv", help="committed copy of the map")
+    parser.add_argument("--jobs", type=int, default=4, help="parallel searches")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -377,8 +403,13 @@ def main():
             sys.exit(f"bump_map: no {LAYER} straps of {net} in {args.def_file}")
 
     loads_by_net = loads(components, sizes, tiles)
-    free = sites(polygon)
-    chosen, drops = assign(free, loads_by_net, straps, Mesh(polygon, mesh_straps))
+    # One search for each layout of sites, in parallel processes of one thread each.
+    global SEARCH
+    SEARCH = (loads_by_net, straps, Mesh(polygon, mesh_straps))
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(search_layout, site_layouts(polygon))
+    chosen, drops = min(results, key=lambda result: (max(result[1].values()), sum(result[1].values())))
+    free = [site for net_sites in chosen.values() for site in net_sites]
 
     rows = []
     sources = {}

@@ -11,9 +11,9 @@ gds = "build/top/final.gds"
 # Feed points of the bump map (flow/top/bumps.csv): three points along each M9 strap of the bump's net
 # under its 16 um pad, so that the pad's width counts as it does in the package.
 [power]
-sources.VDD = [["M9", 303.8, 103.0], ["M9", 303.8, 110.0], ["M9", 303.8, 117.0], ["M9", 309.8, 103.0], ["M9", 309.8, 110.0], ["M9", 309.8, 117.0], ["M9", 315.8, 103.0], ["M9", 315.8, 110.0], ["M9", 315.8, 117.0], ["M9", 50.9, 203.0], ["M9", 50.9, 210.0], ["M9", 50.9, 217.0], ["M9", 59.9, 203.0], ["M9", 59.9, 210.0], ["M9", 59.9, 217.0], ["M9", 303.8, 203.0], ["M9", 303.8, 210.0], ["M9", 303.8, 217.0], ["M9", 309.8, 203.0], ["M9", 309.8, 210.0], ["M9", 309.8, 217.0], ["M9", 315.8, 203.0], ["M9", 315.8, 210.0], ["M9", 315.8, 217.0], ["M9", 158.9, 253.0], ["M9", 158.9, 260.0], ["M9", 158.9, 267.0], ["M9", 203.9, 253.0], ["M9", 203.9, 260.0], ["M9", 203.9, 267.0], ["M9", 212.9, 253.0], ["M9", 212.9, 260.0], ["M9", 212.9, 267.0], ["M9", 257.9, 253.0], ["M9", 257.9, 260.0], ["M9", 257.9, 267.0], ["M9", 2.0, 303.0], ["M9", 2.0, 310.0], ["M9", 2.0, 317.0], ["M9", 8.0, 303.0], ["M9", 8.0, 310.0], ["M9", 8.0, 317.0], ["M9", 14.0, 303.0], ["M9", 14.0, 310.0], ["M9", 14.0, 317.0], ["M9", 104.9, 303.0], ["M9", 104.9, 310.0], ["M9", 104.9, 317.0], ["M9", 113.9, 303.0], ["M9", 113.9, 310.0], ["M9", 113.9, 317.0], ["M9", 257.9, 303.0], ["M9", 257.9, 310.0], ["M9", 257.9, 317.0], ["M9", 303.8, 303.0], ["M9", 303.8, 310.0], ["M9", 303.8, 317.0], ["M9", 309.8, 303.0], ["M9", 309.8, 310.0], ["M9", 309.8, 317.0], ["M9", 315.8, 303.0], ["M9", 315.8, 310.0], ["M9", 315.8, 317.0], ["M9", 50.9, 353.0], ["M9", 50.9, 360.0], ["M9", 50.9, 367.0], ["M9", 59.9, 353.0], ["M9", 59.9, 360.0], ["M9", 59.9, 367.0], ["M9", 203.9, 353.0], ["M9", 203.9, 360.0], ["M9", 203.9, 367.0], ["M9", 212.9, 353.0], ["M9", 212.9, 360.0], ["M9", 212.9, 367.0], ["M9", 257.9, 353.0], ["M9", 257.9, 360.0], ["M9", 257.9, 367.0]]
-sources.VDD_SW = [["M9", 200.9, 153.0], ["M9", 200.9, 160.0], ["M9", 200.9, 167.0], ["M9", 209.9, 153.0], ["M9", 209.9, 160.0], ["M9", 209.9, 167.0], ["M9", 101.9, 203.0], ["M9", 101.9, 210.0], ["M9", 101.9, 217.0], ["M9", 110.9, 203.0], ["M9", 110.9, 210.0], ["M9", 110.9, 217.0], ["M9", 254.9, 203.0], ["M9", 254.9, 210.0], ["M9", 254.9, 217.0], ["M9", 263.9, 203.0], ["M9", 263.9, 210.0], ["M9", 263.9, 217.0], ["M9", 56.9, 253.0], ["M9", 56.9, 260.0], ["M9", 56.9, 267.0], ["M9", 65.9, 253.0], ["M9", 65.9, 260.0], ["M9", 65.9, 267.0], ["M9", 155.9, 303.0], ["M9", 155.9, 310.0], ["M9", 155.9, 317.0], ["M9", 164.9, 303.0], ["M9", 164.9, 310.0], ["M9", 164.9, 317.0], ["M9", 200.9, 303.0], ["M9", 200.9, 310.0], ["M9", 200.9, 317.0], ["M9", 209.9, 303.0], ["M9", 209.9, 310.0], ["M9", 209.9, 317.0], ["M9", 101.9, 353.0], ["M9", 101.9, 360.0], ["M9", 101.9, 367.0], ["M9", 110.9, 353.0], ["M9", 110.9, 360.0], ["M9", 110.9, 367.0]]
-sources.VSS = [["M9", 206.9, 3.0], ["M9", 206.9, 10.0], ["M9", 206.9, 17.0], ["M9", 215.9, 3.0], ["M9", 215.9, 10.0], ["M9", 215.9, 17.0], ["M9", 251.9, 3.0], ["M9", 251.9, 10.0], ["M9", 251.9, 17.0], ["M9", 260.9, 3.0], ["M9", 260.9, 10.0], ["M9", 260.9, 17.0], ["M9", 300.8, 3.0], ["M9", 300.8, 10.0], ["M9", 300.8, 17.0], ["M9", 306.8, 3.0], ["M9", 306.8, 10.0], ["M9", 306.8, 17.0], ["M9", 312.8, 3.0], ["M9", 312.8, 10.0], ["M9", 312.8, 17.0], ["M9", 206.9, 53.0], ["M9", 206.9, 60.0], ["M9", 206.9, 67.0], ["M9", 215.9, 53.0], ["M9", 215.9, 60.0], ["M9", 215.9, 67.0], ["M9", 251.9, 53.0], ["M9", 251.9, 60.0], ["M9", 251.9, 67.0], ["M9", 260.9, 53.0], ["M9", 260.9, 60.0], ["M9", 260.9, 67.0], ["M9", 300.8, 53.0], ["M9", 300.8, 60.0], ["M9", 300.8, 67.0], ["M9", 306.8, 53.0], ["M9", 306.8, 60.0], ["M9", 306.8, 67.0], ["M9", 312.8, 53.0], ["M9", 312.8, 60.0], ["M9", 312.8, 67.0], ["M9", 206.9, 103.0], ["M9", 206.9, 110.0], ["M9", 206.9, 117.0], ["M9", 215.9, 103.0], ["M9", 215.9, 110.0], ["M9", 215.9, 117.0], ["M9", 251.9, 103.0], ["M9", 251.9, 110.0], ["M9", 251.9, 117.0], ["M9", 260.9, 103.0], ["M9", 260.9, 110.0], ["M9", 260.9, 117.0], ["M9", 251.9, 153.0], ["M9", 251.9, 160.0], ["M9", 251.9, 167.0], ["M9", 260.9, 153.0], ["M9", 260.9, 160.0], ["M9", 260.9, 167.0], ["M9", 300.8, 153.0], ["M9", 300.8, 160.0], ["M9", 300.8, 167.0], ["M9", 306.8, 153.0], ["M9", 306.8, 160.0], ["M9", 306.8, 167.0], ["M9", 312.8, 153.0], ["M9", 312.8, 160.0], ["M9", 312.8, 167.0], ["M9", 5.0, 203.0], ["M9", 5.0, 210.0], ["M9", 5.0, 217.0], ["M9", 11.0, 203.0], ["M9", 11.0, 210.0], ["M9", 11.0, 217.0], ["M9", 152.9, 203.0], ["M9", 152.9, 210.0], ["M9", 152.9, 217.0], ["M9", 161.9, 203.0], ["M9", 161.9, 210.0], ["M9", 161.9, 217.0], ["M9", 206.9, 203.0], ["M9", 206.9, 210.0], ["M9", 206.9, 217.0], ["M9", 215.9, 203.0], ["M9", 215.9, 210.0], ["M9", 215.9, 217.0], ["M9", 5.0, 253.0], ["M9", 5.0, 260.0], ["M9", 5.0, 267.0], ["M9", 11.0, 253.0], ["M9", 11.0, 260.0], ["M9", 11.0, 267.0], ["M9", 107.9, 253.0], ["M9", 107.9, 260.0], ["M9", 107.9, 267.0], ["M9", 300.8, 253.0], ["M9", 300.8, 260.0], ["M9", 300.8, 267.0], ["M9", 306.8, 253.0], ["M9", 306.8, 260.0], ["M9", 306.8, 267.0], ["M9", 312.8, 253.0], ["M9", 312.8, 260.0], ["M9", 312.8, 267.0], ["M9", 53.9, 303.0], ["M9", 53.9, 310.0], ["M9", 53.9, 317.0], ["M9", 62.9, 303.0], ["M9", 62.9, 310.0], ["M9", 62.9, 317.0], ["M9", 5.0, 353.0], ["M9", 5.0, 360.0], ["M9", 5.0, 367.0], ["M9", 11.0, 353.0], ["M9", 11.0, 360.0], ["M9", 11.0, 367.0], ["M9", 152.9, 353.0], ["M9", 152.9, 360.0], ["M9", 152.9, 367.0], ["M9", 161.9, 353.0], ["M9", 161.9, 360.0], ["M9", 161.9, 367.0], ["M9", 300.8, 353.0], ["M9", 300.8, 360.0], ["M9", 300.8, 367.0], ["M9", 306.8, 353.0], ["M9", 306.8, 360.0], ["M9", 306.8, 367.0], ["M9", 312.8, 353.0], ["M9", 312.8, 360.0], ["M9", 312.8, 367.0]]
+sources.VDD = [["M9", 257.9, 73.0], ["M9", 257.9, 80.0], ["M9", 257.9, 87.0], ["M9", 303.8, 123.0], ["M9", 303.8, 130.0], ["M9", 303.8, 137.0], ["M9", 309.8, 123.0], ["M9", 309.8, 130.0], ["M9", 309.8, 137.0], ["M9", 315.8, 123.0], ["M9", 315.8, 130.0], ["M9", 315.8, 137.0], ["M9", 50.9, 223.0], ["M9", 50.9, 230.0], ["M9", 50.9, 237.0], ["M9", 59.9, 223.0], ["M9", 59.9, 230.0], ["M9", 59.9, 237.0], ["M9", 203.9, 223.0], ["M9", 203.9, 230.0], ["M9", 203.9, 237.0], ["M9", 212.9, 223.0], ["M9", 212.9, 230.0], ["M9", 212.9, 237.0], ["M9", 257.9, 223.0], ["M9", 257.9, 230.0], ["M9", 257.9, 237.0], ["M9", 303.8, 223.0], ["M9", 303.8, 230.0], ["M9", 303.8, 237.0], ["M9", 309.8, 223.0], ["M9", 309.8, 230.0], ["M9", 309.8, 237.0], ["M9", 315.8, 223.0], ["M9", 315.8, 230.0], ["M9", 315.8, 237.0], ["M9", 2.0, 273.0], ["M9", 2.0, 280.0], ["M9", 2.0, 287.0], ["M9", 8.0, 273.0], ["M9", 8.0, 280.0], ["M9", 8.0, 287.0], ["M9", 14.0, 273.0], ["M9", 14.0, 280.0], ["M9", 14.0, 287.0], ["M9", 158.9, 273.0], ["M9", 158.9, 280.0], ["M9", 158.9, 287.0], ["M9", 203.9, 273.0], ["M9", 203.9, 280.0], ["M9", 203.9, 287.0], ["M9", 212.9, 273.0], ["M9", 212.9, 280.0], ["M9", 212.9, 287.0], ["M9", 257.9, 273.0], ["M9", 257.9, 280.0], ["M9", 257.9, 287.0], ["M9", 158.9, 323.0], ["M9", 158.9, 330.0], ["M9", 158.9, 337.0], ["M9", 257.9, 323.0], ["M9", 257.9, 330.0], ["M9", 257.9, 337.0], ["M9", 303.8, 323.0], ["M9", 303.8, 330.0], ["M9", 303.8, 337.0], ["M9", 309.8, 323.0], ["M9", 309.8, 330.0], ["M9", 309.8, 337.0], ["M9", 315.8, 323.0], ["M9", 315.8, 330.0], ["M9", 315.8, 337.0], ["M9", 2.0, 373.0], ["M9", 2.0, 380.0], ["M9", 2.0, 387.0], ["M9", 8.0, 373.0], ["M9", 8.0, 380.0], ["M9", 8.0, 387.0], ["M9", 14.0, 373.0], ["M9", 14.0, 380.0], ["M9", 14.0, 387.0], ["M9", 203.9, 373.0], ["M9", 203.9, 380.0], ["M9", 203.9, 387.0], ["M9", 212.9, 373.0], ["M9", 212.9, 380.0], ["M9", 212.9, 387.0], ["M9", 257.9, 373.0], ["M9", 257.9, 380.0], ["M9", 257.9, 387.0]]
+sources.VDD_SW = [["M9", 200.9, 123.0], ["M9", 200.9, 130.0], ["M9", 200.9, 137.0], ["M9", 209.9, 123.0], ["M9", 209.9, 130.0], ["M9", 209.9, 137.0], ["M9", 200.9, 173.0], ["M9", 200.9, 180.0], ["M9", 200.9, 187.0], ["M9", 209.9, 173.0], ["M9", 209.9, 180.0], ["M9", 209.9, 187.0], ["M9", 254.9, 173.0], ["M9", 254.9, 180.0], ["M9", 254.9, 187.0], ["M9", 263.9, 173.0], ["M9", 263.9, 180.0], ["M9", 263.9, 187.0], ["M9", 101.9, 223.0], ["M9", 101.9, 230.0], ["M9", 101.9, 237.0], ["M9", 110.9, 223.0], ["M9", 110.9, 230.0], ["M9", 110.9, 237.0], ["M9", 200.9, 323.0], ["M9", 200.9, 330.0], ["M9", 200.9, 337.0], ["M9", 209.9, 323.0], ["M9", 209.9, 330.0], ["M9", 209.9, 337.0], ["M9", 101.9, 373.0], ["M9", 101.9, 380.0], ["M9", 101.9, 387.0], ["M9", 110.9, 373.0], ["M9", 110.9, 380.0], ["M9", 110.9, 387.0]]
+sources.VSS = [["M9", 206.9, 23.0], ["M9", 206.9, 30.0], ["M9", 206.9, 37.0], ["M9", 215.9, 23.0], ["M9", 215.9, 30.0], ["M9", 215.9, 37.0], ["M9", 251.9, 23.0], ["M9", 251.9, 30.0], ["M9", 251.9, 37.0], ["M9", 260.9, 23.0], ["M9", 260.9, 30.0], ["M9", 260.9, 37.0], ["M9", 300.8, 23.0], ["M9", 300.8, 30.0], ["M9", 300.8, 37.0], ["M9", 306.8, 23.0], ["M9", 306.8, 30.0], ["M9", 306.8, 37.0], ["M9", 312.8, 23.0], ["M9", 312.8, 30.0], ["M9", 312.8, 37.0], ["M9", 206.9, 73.0], ["M9", 206.9, 80.0], ["M9", 206.9, 87.0], ["M9", 215.9, 73.0], ["M9", 215.9, 80.0], ["M9", 215.9, 87.0], ["M9", 300.8, 73.0], ["M9", 300.8, 80.0], ["M9", 300.8, 87.0], ["M9", 306.8, 73.0], ["M9", 306.8, 80.0], ["M9", 306.8, 87.0], ["M9", 312.8, 73.0], ["M9", 312.8, 80.0], ["M9", 312.8, 87.0], ["M9", 251.9, 123.0], ["M9", 251.9, 130.0], ["M9", 251.9, 137.0], ["M9", 260.9, 123.0], ["M9", 260.9, 130.0], ["M9", 260.9, 137.0], ["M9", 300.8, 173.0], ["M9", 300.8, 180.0], ["M9", 300.8, 187.0], ["M9", 306.8, 173.0], ["M9", 306.8, 180.0], ["M9", 306.8, 187.0], ["M9", 312.8, 173.0], ["M9", 312.8, 180.0], ["M9", 312.8, 187.0], ["M9", 5.0, 223.0], ["M9", 5.0, 230.0], ["M9", 5.0, 237.0], ["M9", 11.0, 223.0], ["M9", 11.0, 230.0], ["M9", 11.0, 237.0], ["M9", 152.9, 223.0], ["M9", 152.9, 230.0], ["M9", 152.9, 237.0], ["M9", 161.9, 223.0], ["M9", 161.9, 230.0], ["M9", 161.9, 237.0], ["M9", 53.9, 273.0], ["M9", 53.9, 280.0], ["M9", 53.9, 287.0], ["M9", 62.9, 273.0], ["M9", 62.9, 280.0], ["M9", 62.9, 287.0], ["M9", 107.9, 273.0], ["M9", 107.9, 280.0], ["M9", 107.9, 287.0], ["M9", 300.8, 273.0], ["M9", 300.8, 280.0], ["M9", 300.8, 287.0], ["M9", 306.8, 273.0], ["M9", 306.8, 280.0], ["M9", 306.8, 287.0], ["M9", 312.8, 273.0], ["M9", 312.8, 280.0], ["M9", 312.8, 287.0], ["M9", 5.0, 323.0], ["M9", 5.0, 330.0], ["M9", 5.0, 337.0], ["M9", 11.0, 323.0], ["M9", 11.0, 330.0], ["M9", 11.0, 337.0], ["M9", 53.9, 323.0], ["M9", 53.9, 330.0], ["M9", 53.9, 337.0], ["M9", 62.9, 323.0], ["M9", 62.9, 330.0], ["M9", 62.9, 337.0], ["M9", 107.9, 323.0], ["M9", 107.9, 330.0], ["M9", 107.9, 337.0], ["M9", 53.9, 373.0], ["M9", 53.9, 380.0], ["M9", 53.9, 387.0], ["M9", 62.9, 373.0], ["M9", 62.9, 380.0], ["M9", 62.9, 387.0], ["M9", 152.9, 373.0], ["M9", 152.9, 380.0], ["M9", 152.9, 387.0], ["M9", 161.9, 373.0], ["M9", 161.9, 380.0], ["M9", 161.9, 387.0], ["M9", 300.8, 373.0], ["M9", 300.8, 380.0], ["M9", 300.8, 387.0], ["M9", 306.8, 373.0], ["M9", 306.8, 380.0], ["M9", 306.8, 387.0], ["M9", 312.8, 373.0], ["M9", 312.8, 380.0], ["M9", 312.8, 387.0]]
 
 [[mode]]
 name = "func"

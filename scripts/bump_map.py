@@ -24,9 +24,9 @@ TILE_MW = 4.44
 # number of both strap pitches), on a 3 um grid at 0.401 ohm a square. The cells' own drop below M8 is
 # left out, and the straps of M5 to M7 count as a uniform 0.05 um of width per um in both directions for every
 # net, which also joins strap ends that pdngen trims at their last via. With the power above, the model gave
-# 10.1, 8.3 and 9.2 mV for the map of 1b55c4d on the layout of runs/007, where sign-off measured 13.1, 8.7 and
-# 12.1 mV on VDD, VDD_SW and VSS, and its figures are scaled by those ratios.
-CALIBRATION = {"VDD": 13.1 / 10.07, "VDD_SW": 8.65 / 8.26, "VSS": 12.1 / 9.21}
+# 12.5, 8.4 and 8.7 mV for the map and layout of runs/007, where sign-off measured 15.4, 9.6 and 11.7 mV on
+# VDD, VDD_SW and VSS, and its figures are scaled by those ratios.
+CALIBRATION = {"VDD": 15.4 / 12.46, "VDD_SW": 9.6 / 8.40, "VSS": 11.7 / 8.67}
 GRID_STEP = 3.0
 SMEAR = 18.0
 MESH_OHMS = 0.401

@@ -11,9 +11,9 @@ gds = "build/top/final.gds"
 # Feed points of the bump map (flow/top/bumps.csv): three points along each M9 strap of the bump's net
 # under its 16 um pad, so that the pad's width counts as it does in the package.
 [power]
-sources.VDD = [["M9", 203.9, 20.0], ["M9", 203.9, 27.0], ["M9", 203.9, 34.0], ["M9", 212.9, 20.0], ["M9", 212.9, 27.0], ["M9", 212.9, 34.0], ["M9", 257.9, 20.0], ["M9", 257.9, 27.0], ["M9", 257.9, 34.0], ["M9", 303.8, 20.0], ["M9", 303.8, 27.0], ["M9", 303.8, 34.0], ["M9", 309.8, 20.0], ["M9", 309.8, 27.0], ["M9", 309.8, 34.0], ["M9", 315.8, 20.0], ["M9", 315.8, 27.0], ["M9", 315.8, 34.0], ["M9", 303.8, 70.0], ["M9", 303.8, 77.0], ["M9", 303.8, 84.0], ["M9", 309.8, 70.0], ["M9", 309.8, 77.0], ["M9", 309.8, 84.0], ["M9", 315.8, 70.0], ["M9", 315.8, 77.0], ["M9", 315.8, 84.0], ["M9", 203.9, 120.0], ["M9", 203.9, 127.0], ["M9", 203.9, 134.0], ["M9", 212.9, 120.0], ["M9", 212.9, 127.0], ["M9", 212.9, 134.0], ["M9", 303.8, 170.0], ["M9", 303.8, 177.0], ["M9", 303.8, 184.0], ["M9", 309.8, 170.0], ["M9", 309.8, 177.0], ["M9", 309.8, 184.0], ["M9", 315.8, 170.0], ["M9", 315.8, 177.0], ["M9", 315.8, 184.0], ["M9", 2.0, 220.0], ["M9", 2.0, 227.0], ["M9", 2.0, 234.0], ["M9", 8.0, 220.0], ["M9", 8.0, 227.0], ["M9", 8.0, 234.0], ["M9", 14.0, 220.0], ["M9", 14.0, 227.0], ["M9", 14.0, 234.0], ["M9", 104.9, 220.0], ["M9", 104.9, 227.0], ["M9", 104.9, 234.0], ["M9", 113.9, 220.0], ["M9", 113.9, 227.0], ["M9", 113.9, 234.0], ["M9", 303.8, 270.0], ["M9", 303.8, 277.0], ["M9", 303.8, 284.0], ["M9", 309.8, 270.0], ["M9", 309.8, 277.0], ["M9", 309.8, 284.0], ["M9", 315.8, 270.0], ["M9", 315.8, 277.0], ["M9", 315.8, 284.0], ["M9", 2.0, 320.0], ["M9", 2.0, 327.0], ["M9", 2.0, 334.0], ["M9", 8.0, 320.0], ["M9", 8.0, 327.0], ["M9", 8.0, 334.0], ["M9", 14.0, 320.0], ["M9", 14.0, 327.0], ["M9", 14.0, 334.0], ["M9", 50.9, 370.0], ["M9", 50.9, 377.0], ["M9", 50.9, 384.0], ["M9", 59.9, 370.0], ["M9", 59.9, 377.0], ["M9", 59.9, 384.0], ["M9", 303.8, 370.0], ["M9", 303.8, 377.0], ["M9", 303.8, 384.0], ["M9", 309.8, 370.0], ["M9", 309.8, 377.0], ["M9", 309.8, 384.0], ["M9", 315.8, 370.0], ["M9", 315.8, 377.0], ["M9", 315.8, 384.0]]
-sources.VDD_SW = [["M9", 200.9, 70.0], ["M9", 200.9, 77.0], ["M9", 200.9, 84.0], ["M9", 209.9, 70.0], ["M9", 209.9, 77.0], ["M9", 209.9, 84.0], ["M9", 254.9, 120.0], ["M9", 254.9, 127.0], ["M9", 254.9, 134.0], ["M9", 263.9, 120.0], ["M9", 263.9, 127.0], ["M9", 263.9, 134.0], ["M9", 200.9, 170.0], ["M9", 200.9, 177.0], ["M9", 200.9, 184.0], ["M9", 209.9, 170.0], ["M9", 209.9, 177.0], ["M9", 209.9, 184.0], ["M9", 101.9, 270.0], ["M9", 101.9, 277.0], ["M9", 101.9, 284.0], ["M9", 110.9, 270.0], ["M9", 110.9, 277.0], ["M9", 110.9, 284.0], ["M9", 200.9, 270.0], ["M9", 200.9, 277.0], ["M9", 200.9, 284.0], ["M9", 209.9, 270.0], ["M9", 209.9, 277.0], ["M9", 209.9, 284.0], ["M9", 101.9, 370.0], ["M9", 101.9, 377.0], ["M9", 101.9, 384.0], ["M9", 110.9, 370.0], ["M9", 110.9, 377.0], ["M9", 110.9, 384.0]]
-sources.VSS = [["M9", 251.9, 70.0], ["M9", 251.9, 77.0], ["M9", 251.9, 84.0], ["M9", 260.9, 70.0], ["M9", 260.9, 77.0], ["M9", 260.9, 84.0], ["M9", 300.8, 120.0], ["M9", 300.8, 127.0], ["M9", 300.8, 134.0], ["M9", 306.8, 120.0], ["M9", 306.8, 127.0], ["M9", 306.8, 134.0], ["M9", 312.8, 120.0], ["M9", 312.8, 127.0], ["M9", 312.8, 134.0], ["M9", 251.9, 170.0], ["M9", 251.9, 177.0], ["M9", 251.9, 184.0], ["M9", 260.9, 170.0], ["M9", 260.9, 177.0], ["M9", 260.9, 184.0], ["M9", 53.9, 220.0], ["M9", 53.9, 227.0], ["M9", 53.9, 234.0], ["M9", 62.9, 220.0], ["M9", 62.9, 227.0], ["M9", 62.9, 234.0], ["M9", 152.9, 220.0], ["M9", 152.9, 227.0], ["M9", 152.9, 234.0], ["M9", 161.9, 220.0], ["M9", 161.9, 227.0], ["M9", 161.9, 234.0], ["M9", 206.9, 220.0], ["M9", 206.9, 227.0], ["M9", 206.9, 234.0], ["M9", 215.9, 220.0], ["M9", 215.9, 227.0], ["M9", 215.9, 234.0], ["M9", 251.9, 220.0], ["M9", 251.9, 227.0], ["M9", 251.9, 234.0], ["M9", 260.9, 220.0], ["M9", 260.9, 227.0], ["M9", 260.9, 234.0], ["M9", 300.8, 220.0], ["M9", 300.8, 227.0], ["M9", 300.8, 234.0], ["M9", 306.8, 220.0], ["M9", 306.8, 227.0], ["M9", 306.8, 234.0], ["M9", 312.8, 220.0], ["M9", 312.8, 227.0], ["M9", 312.8, 234.0], ["M9", 5.0, 270.0], ["M9", 5.0, 277.0], ["M9", 5.0, 284.0], ["M9", 11.0, 270.0], ["M9", 11.0, 277.0], ["M9", 11.0, 284.0], ["M9", 53.9, 270.0], ["M9", 53.9, 277.0], ["M9", 53.9, 284.0], ["M9", 62.9, 270.0], ["M9", 62.9, 277.0], ["M9", 62.9, 284.0], ["M9", 152.9, 270.0], ["M9", 152.9, 277.0], ["M9", 152.9, 284.0], ["M9", 161.9, 270.0], ["M9", 161.9, 277.0], ["M9", 161.9, 284.0], ["M9", 251.9, 270.0], ["M9", 251.9, 277.0], ["M9", 251.9, 284.0], ["M9", 260.9, 270.0], ["M9", 260.9, 277.0], ["M9", 260.9, 284.0], ["M9", 53.9, 320.0], ["M9", 53.9, 327.0], ["M9", 53.9, 334.0], ["M9", 62.9, 320.0], ["M9", 62.9, 327.0], ["M9", 62.9, 334.0], ["M9", 107.9, 320.0], ["M9", 107.9, 327.0], ["M9", 107.9, 334.0], ["M9", 152.9, 320.0], ["M9", 152.9, 327.0], ["M9", 152.9, 334.0], ["M9", 161.9, 320.0], ["M9", 161.9, 327.0], ["M9", 161.9, 334.0], ["M9", 206.9, 320.0], ["M9", 206.9, 327.0], ["M9", 206.9, 334.0], ["M9", 215.9, 320.0], ["M9", 215.9, 327.0], ["M9", 215.9, 334.0], ["M9", 251.9, 320.0], ["M9", 251.9, 327.0], ["M9", 251.9, 334.0], ["M9", 260.9, 320.0], ["M9", 260.9, 327.0], ["M9", 260.9, 334.0], ["M9", 300.8, 320.0], ["M9", 300.8, 327.0], ["M9", 300.8, 334.0], ["M9", 306.8, 320.0], ["M9", 306.8, 327.0], ["M9", 306.8, 334.0], ["M9", 312.8, 320.0], ["M9", 312.8, 327.0], ["M9", 312.8, 334.0], ["M9", 5.0, 370.0], ["M9", 5.0, 377.0], ["M9", 5.0, 384.0], ["M9", 11.0, 370.0], ["M9", 11.0, 377.0], ["M9", 11.0, 384.0], ["M9", 152.9, 370.0], ["M9", 152.9, 377.0], ["M9", 152.9, 384.0], ["M9", 161.9, 370.0], ["M9", 161.9, 377.0], ["M9", 161.9, 384.0], ["M9", 206.9, 370.0], ["M9", 206.9, 377.0], ["M9", 206.9, 384.0], ["M9", 215.9, 370.0], ["M9", 215.9, 377.0], ["M9", 215.9, 384.0], ["M9", 251.9, 370.0], ["M9", 251.9, 377.0], ["M9", 251.9, 384.0], ["M9", 260.9, 370.0], ["M9", 260.9, 377.0], ["M9", 260.9, 384.0]]
+sources.VDD = [["M9", 257.9, 73.0], ["M9", 257.9, 80.0], ["M9", 257.9, 87.0], ["M9", 303.8, 123.0], ["M9", 303.8, 130.0], ["M9", 303.8, 137.0], ["M9", 309.8, 123.0], ["M9", 309.8, 130.0], ["M9", 309.8, 137.0], ["M9", 315.8, 123.0], ["M9", 315.8, 130.0], ["M9", 315.8, 137.0], ["M9", 50.9, 223.0], ["M9", 50.9, 230.0], ["M9", 50.9, 237.0], ["M9", 59.9, 223.0], ["M9", 59.9, 230.0], ["M9", 59.9, 237.0], ["M9", 203.9, 223.0], ["M9", 203.9, 230.0], ["M9", 203.9, 237.0], ["M9", 212.9, 223.0], ["M9", 212.9, 230.0], ["M9", 212.9, 237.0], ["M9", 257.9, 223.0], ["M9", 257.9, 230.0], ["M9", 257.9, 237.0], ["M9", 303.8, 223.0], ["M9", 303.8, 230.0], ["M9", 303.8, 237.0], ["M9", 309.8, 223.0], ["M9", 309.8, 230.0], ["M9", 309.8, 237.0], ["M9", 315.8, 223.0], ["M9", 315.8, 230.0], ["M9", 315.8, 237.0], ["M9", 2.0, 273.0], ["M9", 2.0, 280.0], ["M9", 2.0, 287.0], ["M9", 8.0, 273.0], ["M9", 8.0, 280.0], ["M9", 8.0, 287.0], ["M9", 14.0, 273.0], ["M9", 14.0, 280.0], ["M9", 14.0, 287.0], ["M9", 158.9, 273.0], ["M9", 158.9, 280.0], ["M9", 158.9, 287.0], ["M9", 203.9, 273.0], ["M9", 203.9, 280.0], ["M9", 203.9, 287.0], ["M9", 212.9, 273.0], ["M9", 212.9, 280.0], ["M9", 212.9, 287.0], ["M9", 257.9, 273.0], ["M9", 257.9, 280.0], ["M9", 257.9, 287.0], ["M9", 158.9, 323.0], ["M9", 158.9, 330.0], ["M9", 158.9, 337.0], ["M9", 257.9, 323.0], ["M9", 257.9, 330.0], ["M9", 257.9, 337.0], ["M9", 303.8, 323.0], ["M9", 303.8, 330.0], ["M9", 303.8, 337.0], ["M9", 309.8, 323.0], ["M9", 309.8, 330.0], ["M9", 309.8, 337.0], ["M9", 315.8, 323.0], ["M9", 315.8, 330.0], ["M9", 315.8, 337.0], ["M9", 2.0, 373.0], ["M9", 2.0, 380.0], ["M9", 2.0, 387.0], ["M9", 8.0, 373.0], ["M9", 8.0, 380.0], ["M9", 8.0, 387.0], ["M9", 14.0, 373.0], ["M9", 14.0, 380.0], ["M9", 14.0, 387.0], ["M9", 203.9, 373.0], ["M9", 203.9, 380.0], ["M9", 203.9, 387.0], ["M9", 212.9, 373.0], ["M9", 212.9, 380.0], ["M9", 212.9, 387.0], ["M9", 257.9, 373.0], ["M9", 257.9, 380.0], ["M9", 257.9, 387.0]]
+sources.VDD_SW = [["M9", 200.9, 123.0], ["M9", 200.9, 130.0], ["M9", 200.9, 137.0], ["M9", 209.9, 123.0], ["M9", 209.9, 130.0], ["M9", 209.9, 137.0], ["M9", 200.9, 173.0], ["M9", 200.9, 180.0], ["M9", 200.9, 187.0], ["M9", 209.9, 173.0], ["M9", 209.9, 180.0], ["M9", 209.9, 187.0], ["M9", 254.9, 173.0], ["M9", 254.9, 180.0], ["M9", 254.9, 187.0], ["M9", 263.9, 173.0], ["M9", 263.9, 180.0], ["M9", 263.9, 187.0], ["M9", 101.9, 223.0], ["M9", 101.9, 230.0], ["M9", 101.9, 237.0], ["M9", 110.9, 223.0], ["M9", 110.9, 230.0], ["M9", 110.9, 237.0], ["M9", 200.9, 323.0], ["M9", 200.9, 330.0], ["M9", 200.9, 337.0], ["M9", 209.9, 323.0], ["M9", 209.9, 330.0], ["M9", 209.9, 337.0], ["M9", 101.9, 373.0], ["M9", 101.9, 380.0], ["M9", 101.9, 387.0], ["M9", 110.9, 373.0], ["M9", 110.9, 380.0], ["M9", 110.9, 387.0]]
+sources.VSS = [["M9", 206.9, 23.0], ["M9", 206.9, 30.0], ["M9", 206.9, 37.0], ["M9", 215.9, 23.0], ["M9", 215.9, 30.0], ["M9", 215.9, 37.0], ["M9", 251.9, 23.0], ["M9", 251.9, 30.0], ["M9", 251.9, 37.0], ["M9", 260.9, 23.0], ["M9", 260.9, 30.0], ["M9", 260.9, 37.0], ["M9", 300.8, 23.0], ["M9", 300.8, 30.0], ["M9", 300.8, 37.0], ["M9", 306.8, 23.0], ["M9", 306.8, 30.0], ["M9", 306.8, 37.0], ["M9", 312.8, 23.0], ["M9", 312.8, 30.0], ["M9", 312.8, 37.0], ["M9", 206.9, 73.0], ["M9", 206.9, 80.0], ["M9", 206.9, 87.0], ["M9", 215.9, 73.0], ["M9", 215.9, 80.0], ["M9", 215.9, 87.0], ["M9", 300.8, 73.0], ["M9", 300.8, 80.0], ["M9", 300.8, 87.0], ["M9", 306.8, 73.0], ["M9", 306.8, 80.0], ["M9", 306.8, 87.0], ["M9", 312.8, 73.0], ["M9", 312.8, 80.0], ["M9", 312.8, 87.0], ["M9", 251.9, 123.0], ["M9", 251.9, 130.0], ["M9", 251.9, 137.0], ["M9", 260.9, 123.0], ["M9", 260.9, 130.0], ["M9", 260.9, 137.0], ["M9", 300.8, 173.0], ["M9", 300.8, 180.0], ["M9", 300.8, 187.0], ["M9", 306.8, 173.0], ["M9", 306.8, 180.0], ["M9", 306.8, 187.0], ["M9", 312.8, 173.0], ["M9", 312.8, 180.0], ["M9", 312.8, 187.0], ["M9", 5.0, 223.0], ["M9", 5.0, 230.0], ["M9", 5.0, 237.0], ["M9", 11.0, 223.0], ["M9", 11.0, 230.0], ["M9", 11.0, 237.0], ["M9", 152.9, 223.0], ["M9", 152.9, 230.0], ["M9", 152.9, 237.0], ["M9", 161.9, 223.0], ["M9", 161.9, 230.0], ["M9", 161.9, 237.0], ["M9", 53.9, 273.0], ["M9", 53.9, 280.0], ["M9", 53.9, 287.0], ["M9", 62.9, 273.0], ["M9", 62.9, 280.0], ["M9", 62.9, 287.0], ["M9", 107.9, 273.0], ["M9", 107.9, 280.0], ["M9", 107.9, 287.0], ["M9", 300.8, 273.0], ["M9", 300.8, 280.0], ["M9", 300.8, 287.0], ["M9", 306.8, 273.0], ["M9", 306.8, 280.0], ["M9", 306.8, 287.0], ["M9", 312.8, 273.0], ["M9", 312.8, 280.0], ["M9", 312.8, 287.0], ["M9", 5.0, 323.0], ["M9", 5.0, 330.0], ["M9", 5.0, 337.0], ["M9", 11.0, 323.0], ["M9", 11.0, 330.0], ["M9", 11.0, 337.0], ["M9", 53.9, 323.0], ["M9", 53.9, 330.0], ["M9", 53.9, 337.0], ["M9", 62.9, 323.0], ["M9", 62.9, 330.0], ["M9", 62.9, 337.0], ["M9", 107.9, 323.0], ["M9", 107.9, 330.0], ["M9", 107.9, 337.0], ["M9", 53.9, 373.0], ["M9", 53.9, 380.0], ["M9", 53.9, 387.0], ["M9", 62.9, 373.0], ["M9", 62.9, 380.0], ["M9", 62.9, 387.0], ["M9", 152.9, 373.0], ["M9", 152.9, 380.0], ["M9", 152.9, 387.0], ["M9", 161.9, 373.0], ["M9", 161.9, 380.0], ["M9", 161.9, 387.0], ["M9", 300.8, 373.0], ["M9", 300.8, 380.0], ["M9", 300.8, 387.0], ["M9", 306.8, 373.0], ["M9", 306.8, 380.0], ["M9", 306.8, 387.0], ["M9", 312.8, 373.0], ["M9", 312.8, 380.0], ["M9", 312.8, 387.0]]
 
 [[mode]]
 name = "func"

@@ -344,6 +344,11 @@ derive every size from the netlists, and at W = 48 they give:
   box.
 * The 32 macros take 9,000 um2.
 
+After the size changes of the RTL freeze table the same scripts give 51.55 um strips (a 13.99 um
+traceback column and a 20.84 um edge column) and an L of 321.74 by 403.39 um. The traceback column
+also steps by sites until the near macros' pin edge lies 26 nm past the 0.144 um period of the M3
+and M5 tracks, because an M5 track across those pins breaks the spacing to the macros' supply pins.
+
 Wiring (planned)
 ~~~~~~~~~~~~~~~~
 
@@ -379,16 +384,21 @@ IR drop and bumps
 
 3% at 1.25 times the peak power is 2.4% at the peak workload. We give 0.6% to the tile's own
 grid and 1.8% to the top, from the bumps to the tile's pins. VDD and VSS form one mesh on M8 and
-M9 over the whole L, tiles included, and VDD_SW straps run beside them over the tiles. Each net
-drops vias only into its own domain.
+M9 over the whole L, tiles included. VDD_SW straps run beside them only where tiles lie below: on
+M9 over the two tile columns, and on M8 above the lowest tile row. Elsewhere VDD and VSS take the
+third track, a strap of each every 6 um instead of every 9 um, because the strips' macros set the
+drop on both. Each net drops vias only into its own domain.
 
-Bumps sit on the package's 50 um grid, which gives 48 sites in the bounding box and 36 over the
-L. The kit's measured drop is 1.3% at about 4 mW a bump, with the bump's full pad as the source,
-so each net gets one bump per 4 mW of its peak load, and VSS carries the sum. The macros alone
-(32 x 1.5 mW = 48 mW) take 12 VDD bumps and 12 VSS bumps. At 4 mW a bump the 36 sites carry
-72 mW in all, which leaves 24 mW for the logic of both domains. Using the whole 1.8% share raises
-a bump to about 5.5 mW and the total to about 99 mW. The peak power from the workload run decides
-the bump map. This is an open risk until that figure exists.
+Bumps sit on the package's 50 um grid, which gives 40 sites over the L. The kit's measured drop is
+1.3% at about 4 mW a bump, with the bump's full pad as the source. The workload's sign-off power
+(runs/006) is about 73 mW on VDD and 36 mW on VDD_SW, and VSS carries the sum, so 4 mW a bump
+would need about 55 sites. Each net therefore takes a share of the 40 sites in proportion to its
+current, about 5.4 mW a bump, and the placement of the sites decides the drop.
+``scripts/bump_map.py`` places them with a model of the M8 and M9 mesh: loads from the placed
+cells, feed points on the net's own M9 straps under each 16 um pad, and swaps of sites between nets
+kept while they lower the worst of the three drops. The model is scaled to the sign-off run of
+runs/006, within 1% on VDD, 12% on VSS and 26% on VDD_SW before scaling, so its figures are
+estimates and the sign-off run decides.
 
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -427,4 +437,13 @@ a47efcc  top global route, runs/004: setup     ``asm_skid`` between each slice's
 88cabd9  top sign-off, runs/006: a             the slice's arming register moves into each lane's block of
          simulation-only block without         checks; the arming is then one module, ``asm_check_arm``
          assertions (asm_slice.sv:222)
+7bbe75c  bench reset_core, runs/007: a write   the request toggles move only for an access that issues, so
+         taken before a core reset and         a refused access no longer makes the core replay the last
+         refused after it still reached the    write or leave the next read unanswered
+         core
+6ca48dc  top sign-off, runs/006: size, 58,869  the traceback selects only band bits that a walk can reach
+         cells against at most 51,000          (checked by an assertion); the window record reads the
+                                               engine's result registers; pending window information loads
+                                               a cycle early; event contexts register only the pair bit;
+                                               broadcast stages alternate in polarity. 50,684 cells
 =======  ====================================  ===============================================================

@@ -24,6 +24,11 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 7a   ddfa836   tile   whole sign-off      +36.7     0      +14.9    n/a       0      3,791       006-signoff-both-levels.rst
 7b   920ff13   top    route, ECO, final   -6.6      -7     +10.2    5         0      12,299      006-signoff-both-levels.rst
 7c   b1b0f2c   top    whole sign-off      +6.6      0      +10.6    n/a       0      12,391      006-signoff-both-levels.rst
+8a   a2fde4f   tile   whole sign-off      +36.7     0      +14.9    n/a       0      3,791       007-size-axi-mesh.rst
+8b   de9528b   top    route, ECO, final   +12.1     0      +10.6    50        0      11,097      007-size-axi-mesh.rst
+8c   a2fde4f   top    whole sign-off      +4.3      0      +10.0    n/a       0      11,187      007-size-axi-mesh.rst
+8d   1a5ad34   top    whole sign-off      +4.3      0      +10.0    n/a       0      11,187      007-size-axi-mesh.rst
+8e   ce36577   top    sign-off to ir      +4.3      0      +10.0    n/a       n/a    11,187      007-size-axi-mesh.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.

@@ -10,33 +10,38 @@ rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![The routed top: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
 
-The picture is the routed top of commit 920ff13, drawn by `scripts/layout_picture.tcl` at 0.69 um a
-pixel; doc/images/asm_tile.png shows the routed tile at 0.215 um a pixel.
+The picture is the routed top of commit 1a5ad34 (the layout of de9528b), drawn by
+`scripts/layout_picture.tcl` at 0.69 um a pixel; doc/images/asm_tile.png shows the routed tile at
+0.215 um a pixel.
 
 ## Targets and results
 
-Figures come from the runs named, which runs/ records (runs/006-signoff-both-levels.rst for the last
-whole sign-off of both levels); "open" rows are listed in signoff/pending and below.
+Figures come from the runs named, which runs/ records (runs/007-size-axi-mesh.rst for the last
+rebuild of both levels from a clean clone with `make signoff THREADS=8`); "open" rows are listed in
+signoff/pending and below.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +6.6 ps in sign-off | 7a, 7c | ddfa836, b1b0f2c |
-| Hold at FF | met | tile +14.9 ps, top +10.6 ps in sign-off | 7a, 7c | ddfa836, b1b0f2c |
-| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | 920ff13 |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +4.3 ps in sign-off | 8a, 8d | a2fde4f, 1a5ad34 |
+| Hold at FF | met | tile +14.9 ps, top +10.0 ps in sign-off | 8a, 8d | a2fde4f, 1a5ad34 |
+| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | a2fde4f |
 | Window width | 48 to 64 | 48 | 1 | dfc0041 |
-| Cells | about 185,000 | 206,917 at synthesis (8 x 18,501 + 58,909) | 7a, 7c | 920ff13 |
-| Top's own cells | at most 1.5 x 34,000 counted | 58,869 without buffers and ties: open | 7c | 920ff13 |
-| SLVT share | at most 32% | tile 2.0%, top 7.3%, every copy 3.8% (routed) | 7c | 920ff13 |
-| Tile starting utilisation | 56% | 56.0% (103.356 x 55.08 um, 5,692.8 um2); 71.3% routed | 7a | ddfa836 |
-| Top outline | L with a quarter notch | 332.0 x 403.392 um, notch 166.0 x 201.6 um | 7c | 920ff13 |
-| Channels between tiles | at most 12 um | 11.928 um | 7c | 920ff13 |
-| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7, supply pins on M9 only | 7c | 920ff13 |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 2.50%, VSS 2.00%, VDD_SW under 1.8%: open | 7a, 7c | ddfa836, b1b0f2c |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (size and ir pending) | 7a, 7c | ddfa836, b1b0f2c |
+| Cells | about 185,000 | 198,692 at synthesis (8 x 18,501 + 50,684) | 8a, 8c | a2fde4f |
+| Top's own cells | at most 1.5 x 34,000 counted | 50,684 | 8c | a2fde4f |
+| SLVT share | at most 32% | tile 2.0%, top 8.9%, every copy 4.3% (routed) | 8b | a2fde4f |
+| Tile starting utilisation | 56% | 56.0% (103.356 x 55.08 um, 5,692.8 um2); 71.3% routed | 8a | a2fde4f |
+| Top outline | L with a quarter notch | 321.74 x 403.392 um, notch 160.87 x 201.6 um | 8b | a2fde4f |
+| Channels between tiles | at most 12 um | 11.928 um | 8b | a2fde4f |
+| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7, supply pins on M9 only | 8c | a2fde4f |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 1.87%: open, VSS 1.72%, VDD_SW 1.24% | 8a, 8d | a2fde4f, 1a5ad34 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (28 passed, ir pending) | 8a, 8d | a2fde4f, 1a5ad34 |
 
 ## Status
 
-Figures in this file come from commits up to b1b0f2c; the top's layout is the same from 920ff13 on. The tile is signed off; the top is not.
+Figures in this file come from commits up to 1a5ad34; the design files of 819c222 are those of
+1a5ad34, and the top's layout is the same from de9528b on, rebuilt byte for byte from a clean clone.
+The tile is signed off. The top is not: its whole run (8d) passes every check but the static drop on
+VDD.
 
 Closed:
 
@@ -44,27 +49,31 @@ Closed:
   whose findings each name the run or test that covers them;
 * Python reference model with its self-test (`python3 model/test_asm_model.py`);
 * RTL of both levels, frozen (doc/plan.rst, RTL freeze): every change since 198566c names the report
-  that called for it. Coverage is 99.1% of lines and 98.6% of branches at the top, 100% and 98.7% at
-  the tile; mutants 90% at both levels;
+  or test that called for it. Coverage is 100% of lines and 99.5% of branches at the top, 100% and
+  98.7% at the tile; mutants 90% at both levels;
+* the top's cell count, 50,684 against at most 51,000, after five changes that keep every port cycle
+  for cycle;
+* an AXI access taken before a core reset and issued after it is refused and never reaches the core
+  (bench run reset_core, with the fix of 7bbe75c);
 * the tile: routed, GDS, LEF, Liberty per corner (one session each, from an SDC without the driving
   cell), netlist, SPEF and SDC; its whole sign-off run is SIGNOFF PASS;
 * the top: scan (four chains of its own, sixteen through the tiles), clock tree with the tiles'
   insertion balanced against the slice registers, global and detailed route with no marker, the ECO
   stage on the routed database, fill, GDS, views and picture, all by `make`;
-* the top's whole sign-off run: every check but size and ir passes, slack, hold, electrical, DRC and LVS
-  included, in func, array_off and shift at SS, TT and FF; its verdict is SIGNOFF OPEN;
-* own checks on the final netlists: scan shift through every chain of both levels, the four-state
-  power sequence and unknown-value runs, flat timing across the hierarchy with each tile's netlist and
-  parasitics (setup +4.5 ps, hold +10.5 ps), SLVT share, utilisation, channels and the clock at the tile boundary (`make signoff-own`).
+* `make signoff THREADS=8` from a clean clone: both levels to GDS and views, both whole sign-off runs
+  and the project's own checks (scan shift through every chain of both levels, the four-state power
+  sequence and unknown-value runs, SLVT share, utilisation, channels and the clock at the tile
+  boundary).
 
 Open (signoff/pending):
 
-* the top's synthesised cell count, 58,869 against at most 51,000;
-* the top's static drop, VDD 2.50% and VSS 2.00% against 1.8%: each macro strip has one column of
-  50 um bump sites, alternating VDD and VSS, and the grid gives the L 40 sites in all;
-* the top's floorplan rules: the aspect (1.215 against 1.250) and the hold-buffer room before the macro
-  pins once routed;
-* no bench case yet for an AXI access taken before a core reset and issued after it.
+* the top's static drop on VDD, 1.87% against 1.8% (13.1 mV at the right strip's upper corner), after
+  three maps placed by a model of the mesh; VSS (1.72%) and VDD_SW (1.24%) pass;
+* flat timing across the hierarchy: func and array_off setup -28.5 ps at SS on the read link's input
+  paths, whose port budget counts from a tile register's clock in the flat netlist; between
+  registers +4.1 ps against sign-off's +4.3 ps;
+* the floorplan rule for hold-buffer room before the macro pins once routed (2.6 um2 against
+  12.6 um2).
 
 ## Building and testing
 
@@ -73,9 +82,10 @@ bench and mutants checks, the tile's flow to global placement with the equivalen
 netlist, the floorplan and scan rule check and the tile's early sign-off, and the top's synthesis
 with its early sign-off on the netlist.
 
-`make signoff` runs both levels to GDS and views, the tile's and the top's whole sign-off runs and
-the project's own checks, in that order. It takes about an hour and a quarter here and ends with an
-error while the top's open items stand.
+`make signoff THREADS=8` runs both levels to GDS and views, the tile's and the top's whole sign-off
+runs and the project's own checks, in that order. The layouts repeat exactly only at a fixed thread
+count, and the figures here are from 8. It takes about an hour here and ends with an error while the
+top's open items stand (`make -k signoff-own` then runs the own checks).
 
 Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views`,
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,

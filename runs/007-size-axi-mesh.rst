@@ -90,9 +90,8 @@ starts past that span.
 
 ``scripts/bump_map.py`` now places the sites with a resistive model of the M8 and M9 straps read from
 the placed DEF (see the script). Its first version, scaled to runs/006, put the new layout at 11.5 mV
-on VDD. Sign-off measured more:
-
-Each map was judged by a whole sign-off run of the top on the same layout:
+on VDD. Each map was judged by a whole sign-off run of the top on the same layout (runs/006 had
+measured VDD 2.50%, VSS 2.00% and VDD_SW 1.26% on the old layout and mesh):
 
 ==========================  ====================  ======  ======  ======  ================
 Map                         Model, scaled (mV)    VDD     VDD_SW  VSS     Run

@@ -93,11 +93,14 @@ FLAT_TOP_SPEF_FF ?= $(call sims_latest,$(BUILD)/top/signoff_run/parasitics/FF.sp
   $(BUILD)/top/reports/final.spef)
 FLAT_OWN ?= $(call sims_latest,$(BUILD)/top/signoff_run/report.json $(BUILD)/top/reports/final.json)
 FLAT_PROPAGATED ?= 1
+# Port budgets count from the registers that the top's own sign-off run chose, for each mode and corner.
+flat_reference_sdc = $(ROOT)/$(BUILD)/top/signoff_run/timing/$(1)/$(2)/effective.sdc
 else
 FLAT_TOP_SPEF_SS ?= $(FLAT_DIR)/top_estimated.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_DIR)/top_estimated.spef
 FLAT_OWN ?= $(BUILD)/top/reports/placed.json
 FLAT_PROPAGATED ?= 0
+flat_reference_sdc =
 endif
 
 ifeq ($(notdir $(FLAT_TILE_NETLIST)),final.v)
@@ -140,6 +143,7 @@ $(FLAT_DIR)/%/result.txt: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_TOP_SPEF_SS
 	   echo "set flat_tiles {$(FLAT_TILES)}"; \
 	   echo "set flat_sdc $(ROOT)/constraints/asm_top.sdc"; \
 	   echo "set flat_propagated $(FLAT_PROPAGATED)"; \
+	   echo "set flat_reference_sdc {$(call flat_reference_sdc,$(call flat_mode,$*),$(call flat_upper,$(call flat_corner,$*)))}"; \
 	   echo "set flat_top_spef {$(abspath $(FLAT_TOP_SPEF_$(call flat_upper,$(call flat_corner,$*))))}"; \
 	   echo "set flat_tile_spef {$(abspath $(FLAT_TILE_SPEF_$(call flat_upper,$(call flat_corner,$*))))}"; \
 	   echo "set flat_paths $(ROOT)/$(@D)/paths.rpt"; \

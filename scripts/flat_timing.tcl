@@ -73,7 +73,54 @@ need_file $flat_sdc
 if {$flat_propagated} {
   set ::clock_tree_built 1
 }
+
+# PORT REFERENCES
+# The constraints take each clock's port budgets against the register nearest the mean clock arrival of the
+# session's registers. In the flat netlist that mean also counts the tiles' registers, which sit later on the
+# tree, so the budgets would move away from the top's own. Given the constraints that the top's sign-off run
+# resolved for this mode and corner (flat_reference_sdc), each clock takes the reference register named there,
+# which the flat netlist holds under the same name.
+if {[info exists flat_reference_sdc] && $flat_reference_sdc ne ""} {
+  need_file $flat_reference_sdc
+  set channel [open $flat_reference_sdc]
+  set text [read $channel]
+  close $channel
+  set flat_references {}
+  foreach {-> clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    if {[dict exists $flat_references $clock] && [dict get $flat_references $clock] ne $pin} {
+      error "flat timing: $flat_reference_sdc names two reference registers for $clock"
+    }
+    dict set flat_references $clock $pin
+  }
+  if {![dict size $flat_references]} {
+    error "flat timing: no reference register in $flat_reference_sdc"
+  }
+  puts "flat timing: port budgets against $flat_references"
+  # The constraints source the helper and call it at once, so it is replaced as soon as it is defined.
+  proc flat_reference {clock} {
+    set name [get_name [get_clocks $clock]]
+    if {![dict exists $::flat_references $name]} {
+      error "flat timing: the top's constraints name no reference register for $name"
+    }
+    set pin [get_pins -quiet [dict get $::flat_references $name]]
+    if {[llength $pin] != 1} {
+      error "flat timing: no pin [dict get $::flat_references $name] in the flat netlist"
+    }
+    return [list -clock $name -reference_pin $pin]
+  }
+  proc flat_after_source {command code result op} {
+    if {[info commands ::at_mean_arrival] ne "" && [info commands ::flat_helper_at_mean_arrival] eq ""} {
+      rename ::at_mean_arrival ::flat_helper_at_mean_arrival
+      interp alias {} ::at_mean_arrival {} flat_reference
+    }
+  }
+  trace add execution source leave flat_after_source
+}
 read_sdc $flat_sdc
+if {[info exists flat_references] && [info commands ::flat_helper_at_mean_arrival] eq ""} {
+  error "flat timing: the constraints did not define at_mean_arrival"
+}
 if {$flat_propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -111,9 +158,7 @@ report_tns $side -digits 4
 report_checks -path_delay $path_delay -group_path_count 5 -format full_clock_expanded -digits 4 > $flat_paths
 
 # REGISTER TO REGISTER
-# A port budget is taken against the register nearest the mean clock arrival of the session. In the flat
-# netlist most registers are the tiles', which sit later on the tree than the top's, so the port paths move
-# with the reference; paths between registers do not depend on it.
+# Paths between registers do not depend on the port references.
 set reg_paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -path_delay $path_delay -group_path_count 1 -sort_by_slack]
 if {![llength $reg_paths]} {

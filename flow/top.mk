@@ -57,6 +57,8 @@ TOP_RAM_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 TOP_AXI_CHAIN_CELL := BUFx2_ASAP7_75t_R
 TOP_AXI_CHAIN_STEP := 10
+# A cell of the clock tree that the M5 straps of either supply pass by more than this, in um, moves under them.
+TOP_CLOCK_STRAP_GAP := 1.0
 # Cell and largest count of the delay between each tile's clock gate and its clock pin.
 TOP_TILE_DELAY_CELL := BUFx2_ASAP7_75t_R
 TOP_TILE_DELAY_MAX := 12
@@ -100,6 +102,7 @@ $(TOP_BUILD)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
 $(TOP_BUILD)/%: export TOP_RAM_CLOCK_BUFFERS := $(TOP_RAM_CLOCK_BUFFERS)
 $(TOP_BUILD)/%: export TOP_AXI_CHAIN_CELL := $(TOP_AXI_CHAIN_CELL)
 $(TOP_BUILD)/%: export TOP_AXI_CHAIN_STEP := $(TOP_AXI_CHAIN_STEP)
+$(TOP_BUILD)/%: export TOP_CLOCK_STRAP_GAP := $(TOP_CLOCK_STRAP_GAP)
 $(TOP_BUILD)/%: export TOP_TILE_DELAY_CELL := $(TOP_TILE_DELAY_CELL)
 $(TOP_BUILD)/%: export TOP_TILE_DELAY_MAX := $(TOP_TILE_DELAY_MAX)
 $(TOP_BUILD)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
@@ -189,7 +192,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sum
 endef
 
 $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP \
-  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX))
+  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_CLOCK_STRAP_GAP))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,))

@@ -292,6 +292,117 @@ run_hook cts_repair
 
 # LEGALISATION
 detailed_placement
+
+# CLOCK CELLS UNDER THE STRAPS
+# The cells of the tree switch on every edge and draw most of their row's current. A row's M1 and M2 rails,
+# 18 nm wide, reach the grid only where an M5 strap crosses them, every 5.4 um, and a row that ends beside
+# a macro or a tile keeps up to 5 um of rail between its last strap and its end. Sign-off's static drop put
+# the worst points of VDD and VSS at clock cells there: 12.4 mV at clkbuf_ram_51 at the end of a row in the
+# left strip, against 7.5 mV for most of its neighbours (runs/008). Each cell of the tree and each clock gate
+# that the straps of either net pass by more than TOP_CLOCK_STRAP_GAP therefore moves along its row to the
+# nearest place where a strap of both nets crosses it, and stays there (FIRM) through legalisation.
+proc strap_boxes {net} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $boxes]} {
+    error "cts: no M5 straps of $net"
+  }
+  return $boxes
+}
+
+# The distance along x from a cell's span to the nearest strap that crosses its row, which runs from row_x0 to
+# row_x1: a strap beyond the row's end, over a macro or a tile, meets no rail of it.
+proc strap_gap {boxes x0 x1 y0 y1 row_x0 row_x1} {
+  set best 1e12
+  foreach box $boxes {
+    lassign $box sx0 sx1 sy0 sy1
+    if {$sy1 <= $y0 || $sy0 >= $y1 || $sx1 <= $row_x0 || $sx0 >= $row_x1} continue
+    set gap [expr {$sx1 < $x0 ? $x0 - $sx1 : ($sx0 > $x1 ? $sx0 - $x1 : 0)}]
+    set best [expr {min($best, $gap)}]
+  }
+  return $best
+}
+
+set straps_vdd [strap_boxes VDD]
+set straps_vss [strap_boxes VSS]
+set strap_limit [expr {round($::env(TOP_CLOCK_STRAP_GAP) * $dbu)}]
+# Rows by their lower edge, and the cells that legalisation may not move, by row.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+set taken {}
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^clk(buf|delay)} [$inst getName]] || [string match ICG* [$master getName]]} {
+    lappend clock_cells $inst
+  } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set moved_cells {}
+set unmoved 0
+foreach inst $clock_cells {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] x0 x1 y0 y1
+  set width [expr {$x1 - $x0}]
+  set row ""
+  foreach candidate [expr {[dict exists $rows $y0] ? [dict get $rows $y0] : {}}] {
+    lassign $candidate row_x0 row_x1
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "cts: [$inst getName] lies in no row"
+  }
+  lassign $row row_x0 row_x1 site
+  if {max([strap_gap $straps_vdd $x0 $x1 $y0 $y1 $row_x0 $row_x1],
+          [strap_gap $straps_vss $x0 $x1 $y0 $y1 $row_x0 $row_x1]) <= $strap_limit} continue
+  set strap_best ""
+  foreach box $straps_vdd {
+    lassign $box sx0 sx1 sy0 sy1
+    if {$sy1 <= $y0 || $sy0 >= $y1 || abs($sx0 - $x0) > 12 * $dbu} continue
+    # Both straps of the pair lie within 0.4 um, so the cell is centred on the VDD strap's far edge.
+    set target [expr {$sx1 - $width / 2}]
+    set new_x0 [expr {$row_x0 + round(($target - $row_x0) / double($site)) * $site}]
+    set new_x1 [expr {$new_x0 + $width}]
+    if {$new_x0 < $row_x0 || $new_x1 > $row_x1} continue
+    if {[strap_gap $straps_vdd $new_x0 $new_x1 $y0 $y1 $row_x0 $row_x1] > 0
+        || [strap_gap $straps_vss $new_x0 $new_x1 $y0 $y1 $row_x0 $row_x1] > 0} continue
+    set free 1
+    foreach span [expr {[dict exists $taken $y0] ? [dict get $taken $y0] : {}}] {
+      if {$new_x0 < [lindex $span 1] && $new_x1 > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($strap_best eq "" || abs($new_x0 - $x0) < abs($strap_best - $x0))} {
+      set strap_best $new_x0
+    }
+  }
+  if {$strap_best eq ""} {
+    incr unmoved
+    continue
+  }
+  $inst setLocation [expr {$strap_best - ($x0 - [lindex [$inst getLocation] 0])}] [lindex [$inst getLocation] 1]
+  $inst setPlacementStatus FIRM
+  dict lappend taken $y0 [list $strap_best [expr {$strap_best + $width}]]
+  lappend moved_cells [$inst getName]
+}
+puts "cts: [llength $clock_cells] clock cells, [llength $moved_cells] moved under the straps, $unmoved without room"
+
+detailed_placement
 check_placement -verbose
 connect_top_supplies
 
@@ -303,6 +414,8 @@ dict set figures macro_clock_buffers [dict size $best]
 dict set figures macro_clock_gap_ps $worst_gap
 dict set figures clk_axi_delay_buffers $axi_delay_count
 dict set figures tile_clock_delay_buffers $tile_delays
+dict set figures clock_cells_moved_under_straps [llength $moved_cells]
+dict set figures clock_cells_without_strap_room $unmoved
 dict set figures cell_area_um2 [flow_cell_area]
 dict set figures slvt_share [flow_slvt_share]
 dict set figures instances [llength [$block getInsts]]

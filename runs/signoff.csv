@@ -29,17 +29,17 @@ asm_top,bench_job150_millibases_per_cycle,7384
 asm_top,bench_steady_from_ns,1521
 asm_top,bench_steady_to_ns,2967
 asm_top,bench_window_bases,48
-asm_top,cell_area_um2,11186.9
+asm_top,cell_area_um2,11096.5
 asm_top,core_area_um2,126186
 asm_top,die_area_um2,129787
 asm_top,excepted_endpoints,42
 asm_top,exceptions,12
-asm_top,hold_slack_ns,0.010024
+asm_top,hold_slack_ns,0.008941
 asm_top,max_delays_ns,12.823
 asm_top,period_ns,0.941
-asm_top,power_mw,117.656
-asm_top,setup_slack_ns,0.004318
+asm_top,power_mw,117.614
+asm_top,setup_slack_ns,0.005621
 asm_top,synth_cells,50684
 asm_top,throughput_margin,0
 asm_top,timed_endpoints,81062
-asm_top,wire_length_um,767517
+asm_top,wire_length_um,762517

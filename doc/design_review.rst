@@ -25,7 +25,8 @@ Runs named below are testbench runs unless a record in runs/ is named.
        anywhere and vias only into each net's own domain. Bumps per net sized at about 4 mW;
        the 40 sites fall short of that, so their nets are placed by a model of the mesh.
      - sign-off IR check at both levels with the bump map (flow/top/bumps.csv) as sources
-       (runs/006-signoff-both-levels.rst, runs/007-size-axi-mesh.rst)
+       (runs/006-signoff-both-levels.rst, runs/007-size-axi-mesh.rst,
+       runs/008-clock-cells-ir.rst)
    * - B2
      - W = 64 and a 143-base read: the last window holds 63 bases, and with 7 deletions its
        traceback runs 77 cycles, 13 past the other pair's window. The next job rewrites word 63

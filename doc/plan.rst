@@ -400,6 +400,12 @@ kept while they lower the worst of the three drops. The model is scaled to the s
 runs/006, within 1% on VDD, 12% on VSS and 26% on VDD_SW before scaling, so its figures are
 estimates and the sign-off run decides.
 
+The cells' rails, 18 nm on M1 and M2, reach the grid only where an M5 strap crosses them, every
+5.4 um, and a row that ends beside a macro or a tile can keep up to 5 um of rail past its last strap.
+The cells of the clock tree switch on every edge, and at such a row end they set the worst drop of
+both rails (runs/008). The clock tree stage therefore moves each tree cell and clock gate that the
+straps crossing its row pass by more than 1 um to the nearest place under a strap of both nets.
+
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -29,6 +29,18 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 8c   a2fde4f   top    whole sign-off      +4.3      0      +10.0    n/a       0      11,187      007-size-axi-mesh.rst
 8d   1a5ad34   top    whole sign-off      +4.3      0      +10.0    n/a       0      11,187      007-size-axi-mesh.rst
 8e   ce36577   top    sign-off to ir      +4.3      0      +10.0    n/a       n/a    11,187      007-size-axi-mesh.rst
+9a   1a5ad34   top    ir, other map       n/a       n/a    n/a      n/a       n/a    n/a         008-clock-cells-ir.rst
+9b   1a5ad34   top    ir, 9 feed points   n/a       n/a    n/a      n/a       n/a    n/a         008-clock-cells-ir.rst
+9c   e43b663   top    route, ECO          -54.4     -407   +10.3    88        0      11,141      008-clock-cells-ir.rst
+9d   e43b663   top    ECO, sign-off part  +29.4     0      +10.2    44        0      11,060      008-clock-cells-ir.rst
+9e   e43b663   top    route, ECO, final   +12.6     0      +10.0    35        0      11,007      008-clock-cells-ir.rst
+9f   258f2cb   top    whole sign-off      +5.6      0      +8.9     n/a       0      11,097      008-clock-cells-ir.rst
+9g   258f2cb   tile   whole sign-off      +36.7     0      +14.9    n/a       0      3,791       008-clock-cells-ir.rst
+9h   7ca9a9c   top    whole sign-off      +5.6      0      +8.9     n/a       0      11,097      008-clock-cells-ir.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
+
+Runs 9a and 9b judged other bump maps on the layout of 8d from scratch copies of the configuration;
+9c and 9d were earlier versions of the clock cell move of e43b663, and 9d's slack is sign-off's
+(runs/008-clock-cells-ir.rst).

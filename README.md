@@ -10,38 +10,38 @@ rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![The routed top: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
 
-The picture is the routed top of commit 1a5ad34 (the layout of de9528b), drawn by
-`scripts/layout_picture.tcl` at 0.69 um a pixel; doc/images/asm_tile.png shows the routed tile at
+The picture is the routed top of commit e43b663, drawn by `scripts/layout_picture.tcl` at 0.69 um a
+pixel; doc/images/asm_tile.png shows the routed tile at
 0.215 um a pixel.
 
 ## Targets and results
 
-Figures come from the runs named, which runs/ records (runs/007-size-axi-mesh.rst for the last
-rebuild of both levels from a clean clone with `make signoff THREADS=8`); "open" rows are listed in
-signoff/pending and below.
+Figures come from the runs named, which runs/ records (runs/008-clock-cells-ir.rst for the last
+layout and whole runs; runs/007-size-axi-mesh.rst for the last rebuild of both levels from a clean
+clone with `make signoff THREADS=8`); "open" rows are listed in signoff/pending and below.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +4.3 ps in sign-off | 8a, 8d | a2fde4f, 1a5ad34 |
-| Hold at FF | met | tile +14.9 ps, top +10.0 ps in sign-off | 8a, 8d | a2fde4f, 1a5ad34 |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +5.6 ps in sign-off | 9g, 9h | 258f2cb, 7ca9a9c |
+| Hold at FF | met | tile +14.9 ps, top +8.9 ps in sign-off | 9g, 9h | 258f2cb, 7ca9a9c |
 | Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | bench workload | a2fde4f |
 | Window width | 48 to 64 | 48 | 1 | dfc0041 |
 | Cells | about 185,000 | 198,692 at synthesis (8 x 18,501 + 50,684) | 8a, 8c | a2fde4f |
 | Top's own cells | at most 1.5 x 34,000 counted | 50,684 | 8c | a2fde4f |
-| SLVT share | at most 32% | tile 2.0%, top 8.9%, every copy 4.3% (routed) | 8b | a2fde4f |
+| SLVT share | at most 32% | tile 2.0%, top 8.9% (routed) | 9e | e43b663 |
 | Tile starting utilisation | 56% | 56.0% (103.356 x 55.08 um, 5,692.8 um2); 71.3% routed | 8a | a2fde4f |
 | Top outline | L with a quarter notch | 321.74 x 403.392 um, notch 160.87 x 201.6 um | 8b | a2fde4f |
-| Channels between tiles | at most 12 um | 11.928 um | 8b | a2fde4f |
+| Channels between tiles | at most 12 um | 11.928 um | 9e | e43b663 |
 | Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7, supply pins on M9 only | 8c | a2fde4f |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 1.87%: open, VSS 1.72%, VDD_SW 1.24% | 8a, 8d | a2fde4f, 1a5ad34 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (28 passed, ir pending) | 8a, 8d | a2fde4f, 1a5ad34 |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | 9g, 9h | 258f2cb, 7ca9a9c |
+| Flat timing across the hierarchy | met in every mode | setup +5.2 ps at SS, hold +10.0 ps at FF | own, 9e | 7ca9a9c |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (30 passed) | 9g, 9h | 258f2cb, 7ca9a9c |
 
 ## Status
 
-Figures in this file come from commits up to 1a5ad34; the design files of 819c222 are those of
-1a5ad34, and the top's layout is the same from de9528b on, rebuilt byte for byte from a clean clone.
-The tile is signed off. The top is not: its whole run (8d) passes every check but the static drop on
-VDD.
+Figures in this file come from commits up to 7ca9a9c, whose design files and layout are those of
+e43b663; the whole runs 9g (tile) and 9h (top) were made in the working build folder at 8 threads.
+Both levels are signed off: the tile's whole run 9g and the top's whole run 9h are SIGNOFF PASS.
 
 Closed:
 
@@ -58,22 +58,24 @@ Closed:
 * the tile: routed, GDS, LEF, Liberty per corner (one session each, from an SDC without the driving
   cell), netlist, SPEF and SDC; its whole sign-off run is SIGNOFF PASS;
 * the top: scan (four chains of its own, sixteen through the tiles), clock tree with the tiles'
-  insertion balanced against the slice registers, global and detailed route with no marker, the ECO
-  stage on the routed database, fill, GDS, views and picture, all by `make`;
-* `make signoff THREADS=8` from a clean clone: both levels to GDS and views, both whole sign-off runs
-  and the project's own checks (scan shift through every chain of both levels, the four-state power
-  sequence and unknown-value runs, SLVT share, utilisation, channels and the clock at the tile
-  boundary).
+  insertion balanced against the slice registers and its cells moved under the M5 straps, global
+  and detailed route with no marker, the ECO stage on the routed database, fill, GDS, views and
+  picture, all by `make`;
+* the static drop on every rail of the top, with the bump map of flow/top/bumps.csv as sources:
+  VDD 1.15%, VDD_SW 1.24%, VSS 1.59% against 1.8% (run 9h), after the clock cells at the rows' ends
+  were moved under the straps (runs/008);
+* flat timing across the hierarchy, with the port budgets counted from the top's own reference
+  registers: +5.2 ps setup, +10.0 ps hold;
+* the project's own checks on the final layouts: scan shift through every chain of both levels, the
+  four-state power sequence and unknown-value runs, SLVT share, utilisation, channels and the clock
+  at the tile boundary.
 
 Open (signoff/pending):
 
-* the top's static drop on VDD, 1.87% against 1.8% (13.1 mV at the right strip's upper corner), after
-  three maps placed by a model of the mesh; VSS (1.72%) and VDD_SW (1.24%) pass;
-* flat timing across the hierarchy: func and array_off setup -28.5 ps at SS on the read link's input
-  paths, whose port budget counts from a tile register's clock in the flat netlist; between
-  registers +4.1 ps against sign-off's +4.3 ps;
-* the floorplan rule for hold-buffer room before the macro pins once routed (2.6 um2 against
-  12.6 um2).
+* the floorplan rule for hold-buffer room before the macro pins once routed (2.3 um2 against
+  12.6 um2, 19 bands short).
+
+Not run on the final commit: `make signoff` from a clean clone (last run on a2fde4f, runs/007).
 
 ## Building and testing
 
@@ -84,8 +86,9 @@ with its early sign-off on the netlist.
 
 `make signoff THREADS=8` runs both levels to GDS and views, the tile's and the top's whole sign-off
 runs and the project's own checks, in that order. The layouts repeat exactly only at a fixed thread
-count, and the figures here are from 8. It takes about an hour here and ends with an error while the
-top's open items stand (`make -k signoff-own` then runs the own checks).
+count, and the figures here are from 8. It takes about an hour here (runs/007) and ends with an
+error while an own check fails (the pin band rule, pending); `make -k signoff-own` then runs the
+rest of the own checks.
 
 Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views`,
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,

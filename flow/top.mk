@@ -160,7 +160,9 @@ top-vt-share:
 	  $(TOP_BUILD)/synth_vt.txt
 
 # LAYOUT STAGES
-$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC) $(TOP_UPF) $(TOP_RAM_LIB) FORCE
+# The tile's views are made first where they are missing, so that a top target works from a clean checkout.
+$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC) $(TOP_UPF) $(TOP_RAM_LIB) \
+  $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) FORCE
 	$(call content_stamp,$(call top_settings_text,$(TOP_SETTINGS)) $(call top_view_sums,$(TOP_TILE_LEF) $(TOP_TILE_LIB)))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sum
@@ -212,7 +214,7 @@ top-early: $(TOP_BUILD)/placed.odb
 # an empty cell, a black box at the checks.
 TOP_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/gds_merge.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) flow/common/gds_merge.py
 	GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF)" \
 	  GDS_CELLS="$(TOP_GDS_CELLS) $(TOP_TILE_GDS)" GDS_ALLOW_EMPTY=fakeregfile_128x64 \
 	  GDS_DEF=$(TOP_BUILD)/final.def GDS_TOP=$(TOP) GDS_OUT=$@ \

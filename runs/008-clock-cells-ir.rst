@@ -54,7 +54,8 @@ feed points a strap instead of three gained 0.2 mV. Neither map was kept.
 The worst points of both runs, and of 8d, were all clock cells: ``clkbuf_ram_51`` (12.40 mV in 9a)
 sits at the end of a 12.9 um row between two macros in the left strip, where the last M5 strap that
 crosses the row lies 4.2 um away (the next one, at 21.9 um, starts 84 nm past the row's end at
-21.816 um). The fillers beside it read the same 12.4 mV, and most cells of the neighbourhood 7.5 mV.
+21.816 um). The fillers beside it read the same 12.4 mV; the median pin within 4 um along the row and 2 um
+across it read 7.5 mV.
 The row's M1 and M2 rails are 18 nm wide and reach the grid only at the M5 straps, every 5.4 um, so
 a cell of the tree, which switches on every edge, drops several mV along the rail when it sits at a
 row's end. Leaving out the rows of the 32 macro clock buffers, the worst point of VDD was 9.6 mV in
@@ -176,6 +177,7 @@ Not run or left open
   bands after placement.
 * The reference-based prediction of the bump map (runs 9a and 9b) lives only in scratch scripts
   outside the repository; ``scripts/bump_map.py`` and the map are those of runs/007.
-* ``make signoff`` from a clean clone was not run on this commit; the layouts above were built in
-  the working build folder at 8 threads from the committed files.
+* ``make signoff`` from a clean clone was not run on this commit. ``make top-final THREADS=8`` in a
+  clean clone (with the tile's views and GDS now made first, 3c25634) built both levels and gave the
+  top's final DEF and GDS byte for byte as in the working build, where the whole runs were made.
 * Mutant survivors 14, 19, 22 and 92 are those of runs/007.

@@ -75,7 +75,8 @@ Open (signoff/pending):
 * the floorplan rule for hold-buffer room before the macro pins once routed (2.3 um2 against
   12.6 um2, 19 bands short).
 
-Not run on the final commit: `make signoff` from a clean clone (last run on a2fde4f, runs/007).
+Not run on the final commit: `make signoff` from a clean clone (last run on a2fde4f, runs/007);
+`make top-final THREADS=8` in a clean clone rebuilt the top's final DEF and GDS byte for byte.
 
 ## Building and testing
 

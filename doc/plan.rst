@@ -379,6 +379,14 @@ each. The top's layout budget holds 2,300 to 4,600 cells and room beside the mac
 The read addresses come from the traceback's next-address logic and are expected to need none
 (to be checked at FF).
 
+The floorplan rule keeps a band of 2 um before each macro's pins with at least 12.6 um2 of its rows
+free for hold buffers from placement until the last repair.
+Cells of every kind count against the room except buffers and filler. Filler is placed at the
+final stage, after the last repair, in whatever is left, so it stands for free room. Counted so,
+the least room of the 32 bands was 43.0 um2 after placement and 42.8 um2 after the tree, global
+routing and the final stage of run 9h. Counted with filler as taken, the final stage read
+2.3 um2, which had been listed as a miss (runs/009).
+
 IR drop and bumps
 ~~~~~~~~~~~~~~~~~
 

@@ -19,7 +19,7 @@ CHECK_TOP_DEF ?= $(call newest,$(foreach stage,final eco route grt cts placed,$(
 TOP_LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF)
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-cut check-floorplan-top-floorplan check-floorplan-top-latest \
-  check-floorplan-bad measure measure-vt measure-utilisation measure-channels measure-clock
+  check-floorplan-bad measure measure-vt measure-utilisation measure-channels measure-clock hold-buffers
 
 # SCAN SHIFT
 # Chain lengths and polarities come from tracing the netlist. The simulation shifts a sequence through every
@@ -82,21 +82,22 @@ check-floorplan-top-latest:
 	$(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json --def $(CHECK_TOP_DEF) \
 	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --stage placed $(TOP_FLOORPLAN_SETTINGS)
 
-# A copy of the top's DEF with a read-link pin moved off the notch, a left tile mirrored back and a wire
-# across the notch. The pin group, orientation, bus edge and notch checks must each fail on it.
+# A copy of the top's DEF with a read-link pin moved off the notch, a left tile mirrored back, a wire across
+# the notch and its filler turned into logic. The pin group, orientation, bus edge, notch and pin band room
+# checks must each fail on it.
 check-floorplan-bad:
 	@test -n "$(CHECK_TOP_DEF)" || { echo "floorplan rules: no placed or final DEF in $(BUILD)/top"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/floorplan_bad
 	$(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json --def $(CHECK_TOP_DEF) \
-	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --break-def pin:fetch_valid,tile:u_tile2,wire:edit_valid \
+	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --break-def pin:fetch_valid,tile:u_tile2,wire:edit_valid,filler:INVx1_ASAP7_75t_R \
 	  --out-def $(CHECKS_BUILD)/floorplan_bad/bad.def
 	@if $(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json \
 	    --def $(CHECKS_BUILD)/floorplan_bad/bad.def --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports \
 	    --stage placed $(TOP_FLOORPLAN_SETTINGS) > $(CHECKS_BUILD)/floorplan_bad/check.log 2>&1; then \
-	  echo "floorplan rules: passed a DEF with a moved pin and a mirrored tile"; exit 1; fi
-	@grep -E '^FAIL  (pins fetch_|block orientation|tile bus edges|notch free of wires)' $(CHECKS_BUILD)/floorplan_bad/check.log
-	@test $$(grep -cE '^FAIL  (pins fetch_|block orientation|tile bus edges|notch free of wires)' \
-	  $(CHECKS_BUILD)/floorplan_bad/check.log) -eq 4
+	  echo "floorplan rules: passed a DEF with a moved pin, a mirrored tile and a band full of logic"; exit 1; fi
+	@grep -E '^FAIL  (pins fetch_|block orientation|tile bus edges|notch free of wires|pin band room)' $(CHECKS_BUILD)/floorplan_bad/check.log
+	@test $$(grep -cE '^FAIL  (pins fetch_|block orientation|tile bus edges|notch free of wires|pin band room)' \
+	  $(CHECKS_BUILD)/floorplan_bad/check.log) -eq 5
 
 # MEASUREMENTS
 # Figures that sign-off does not give, from the latest database of each level. The results land in

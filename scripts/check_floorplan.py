@@ -821,10 +821,12 @@ def check_blocks(report, rules, design, macros, units, settings):
                           and k[3] >= pin_band[3] - 1 for k in keepout_boxes)
             if not covered:
                 bands_open.append(name)
-            # Room left in the band for hold buffers: its row area less every cell in it but buffers.
+            # Room left in the band for hold buffers: its row area less every cell in it but buffers. Filler
+            # takes whatever is left once routed and gives way to any later repair, so it counts as room.
             room = sum(overlap_area((row[0], row[1], row[0] + row[2], row[1] + pitch), pin_band) for row in design["rows"])
             room -= sum(overlap_area(cell_box, pin_band) for _, cell_master, cell_box in cells
-                        if overlaps(cell_box, pin_band) and not matches(cell_master, face["band_buffers"]))
+                        if overlaps(cell_box, pin_band)
+                        and not matches(cell_master, face["band_buffers"] + face.get("band_free", [])))
             band_rooms.append((room / units ** 2, name))
         report.check(not facing_wrong, f"{master} pins face logic",
                      f"{len(facing_wrong)} of {counts.get(master, 0)} face no logic column {facing_wrong[:4]}")
@@ -1060,7 +1062,7 @@ def check_flow(report, rules, reports, stage, mode):
 
 # BROKEN COPIES
 # A copy of a DEF with one signal pin moved to the opposite side of the bounding box, a block mirrored the
-# other way, or a wire drawn across the notch, to see the checks fail.
+# other way, a wire drawn across the notch, or every filler cell turned into logic, to see the checks fail.
 def break_def(source, target, changes, units):
     text = open(source).read()
     for change in changes.split(","):
@@ -1085,6 +1087,11 @@ def break_def(source, target, changes, units):
             turned = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}.get(found.group(2), "N")
             text = text[:found.start(2)] + turned + text[found.end(2):]
             print(f"break: {name} mirrored from {found.group(2)} to {turned}")
+        elif kind == "filler":
+            text, count = re.subn(r"(^\s*- \S+ )FILLER\S*", lambda found: found.group(1) + name, text, flags=re.M)
+            if not count:
+                raise SystemExit("break: no filler cells")
+            print(f"break: {count} filler cells become {name}")
         elif kind == "wire":
             die = read_def(source, wiring=False)
             notch = notch_of(die)
@@ -1113,7 +1120,7 @@ def main():
     parser.add_argument("--mode", choices=("placed", "floorplan"), default="placed",
                         help="floorplan: before placement, without the placed and scan chain checks")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE from the flow")
-    parser.add_argument("--break-def", help="write a broken copy instead: pin:NAME,tile:INSTANCE,wire:NET")
+    parser.add_argument("--break-def", help="write a broken copy instead: pin:NAME,tile:INSTANCE,wire:NET,filler:MASTER")
     parser.add_argument("--out-def")
     args = parser.parse_args()
 

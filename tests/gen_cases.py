@@ -337,6 +337,16 @@ def power(rng):
     return case
 
 
+def rail_loss(rng):
+    case = traffic(rng, "rail_loss", 2, 400)
+    # one last window at a time on context 0, for rail losses timed against its record
+    case.start_phase(7)
+    for _ in range(12):
+        ref = random_bases(rng, LAST_MAX + 12)
+        case.job(0, apply_edits(rng, ref, {6: "sub", 19: "sub"})[:LAST_MAX], ref)
+    return case
+
+
 def axi_burst(rng):
     case = Case("axi_burst")
     case.start_phase(7)
@@ -506,7 +516,7 @@ def main():
         traffic(random.Random(5), "reset_core", 3, 300),
         traffic(random.Random(6), "reset_axi", 1, 400),
         power(random.Random(7)),
-        traffic(random.Random(8), "rail_loss", 2, 400),
+        rail_loss(random.Random(8)),
         axi_burst(random.Random(9)),
         lanes(random.Random(10)),
     ]

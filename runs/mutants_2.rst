@@ -152,9 +152,66 @@ Open
 
 * Survivors 14, 19 and 92 stand. By the reasoning above none of them changes a port in functional
   operation (19 does in scan mode).
-* The assertions for 14, 19 and 92 ran only in scratch copies of the RTL. They are not in the
-  repository, and none of them can count for the mutants check, which drops assertions.
+* The assertions for 14 and 19 ran only in scratch copies of the RTL. They are not in the
+  repository, and neither could count for the mutants check, which drops assertions. The rule
+  that 92 breaks is checked by ``make tile-idle-check`` (below), which the mutants check does not
+  run either.
 * The check's rule for idle RAM pins does not recognise ``fakeregfile_128x64``. Any mutant that
   changes only that macro's write data while its write enable is low will survive in the same way.
 * No gate-level runs of the new ``rail_loss`` part were made, and the tile's sign-off, whose bench
   does not run ``rail_loss``, was not run.
+
+Tile outputs idle at 0
+----------------------
+
+Survivor 92 now has a check of its own beside sign-off. ``tb/idle/asm_tile_idle_check.sv`` is
+bound to ``asm_tile``, so every tile instance of the top testbench carries one. On each edge of the
+tile clock, once the tile's reset has acted (``asm_check_arm``) and while ``rst_n`` is 1, it
+requires for each lane:
+
+* ``band_addr`` and ``band_data`` at 0 while ``band_valid`` is low;
+* ``win_info`` at 0 while ``win_valid`` is low;
+* ``credit_pair`` and ``credit_kind`` at 0 while ``credit_valid`` is low;
+* every valid known.
+
+``make tile-idle-check`` runs the ten runs of the bench list in ``design.json`` on the RTL in the
+four-state simulator, from an unknown start, with the bench's own plusargs and a 0.941 ns clock.
+It passes only if every run ends with ``BENCH PASS``, the simulator exits 0, no checker failure is
+reported and the totals show all eight tiles checked. ``make tile-idle-check-bad`` repeats the runs
+on a copy of ``asm_tile.sv`` made by sed in the build folder, with ``band_valid[j]`` inverted in
+the band clock gate's enable exactly as mutant 92 has it. That target passes only if the checker
+reports a held ``band_data`` word in every run.
+
+The bench passed every run on both copies, so the mutated tile stays invisible at the ports of
+``asm_top``. The checker flagged 2,962 of its 2,974 ends of a band word. The other 12 ended on an
+all-zero word, which the held register repeats unchanged. Checked cycles are tile clock edges
+summed over the eight tiles, each covering both lanes::
+
+    IDLE CHECK SUMMARY tiles 8 checked_cycles 51152 band_idle 10144 band_ends 105 win_idle 100384 win_ends 1920 credit_idle 100704 credit_ends 1275 errors 0
+    IDLE CHECK FAIL asm_tb.dut.u_tile2.u_idle_check lane 1 at 1133.435 ns: band_data 3f001f000f0007000300010000000000 while band_valid is low
+
+==============  ============  ==============  ===============  ===========  =================
+Run             Bench cycles  Checked cycles  Band word ends   Errors, RTL  Errors, mutant 92
+==============  ============  ==============  ===============  ===========  =================
+workload               7,464          51,152              105            0                105
+limits                 4,838          21,704              230            0                224
+boundaries             5,754          37,472              151            0                146
+backpressure           5,144          32,592              382            0                381
+reset_core             6,078          20,920               23            0                 23
+reset_axi              2,978          15,264               18            0                 18
+power                 30,762          59,784              209            0                209
+rail_loss              7,600          37,400               31            0                 31
+axi_burst              2,070           8,000               40            0                 40
+lanes                 13,006          95,488            1,785            0              1,785
+all                   85,694         379,776            2,974            0              2,962
+==============  ============  ==============  ===============  ===========  =================
+
+On the RTL the checker also saw 8,327 ends of a window record and 5,876 ends of a credit, all
+clean. The other field groups have no bad input in the make targets. Each was seen to fire once, in
+scratch copies of ``asm_tile`` whose ``win_info``, ``band_addr`` or ``credit_pair`` and
+``credit_kind`` registers ignore their valid, in ``workload`` (and ``lanes`` for the credits). The
+bench passed on each of these copies too.
+
+The check does not change the mutants figures above, because the mutants check simulates a
+flattened copy of the top with no ``asm_tile`` for the checker to bind to. It ran on the RTL only,
+not on the netlists.

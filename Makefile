@@ -60,7 +60,7 @@ help:
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
--include flow/checks.mk flow/sims.mk
+-include flow/checks.mk flow/sims.mk flow/idle.mk
 
 # LANDING CHECK
 # The function checks run beside the tile's flow, which stops after global placement, and the top's
@@ -84,6 +84,8 @@ ci-top:
 # From a clean checkout: both levels to GDS, their pictures and hand-off views, the tile's whole sign-off run
 # (which the top's check of its blocks reads), the top's, and then the project's own checks on the final
 # databases. The steps run in this order; the own checks all run even where one fails, and make then fails.
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-own
 signoff:
 	$(MAKE) tile-final tile-views tile-picture
@@ -92,4 +94,5 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) -k signoff-own
 
-signoff-own: scan-shift-tile scan-shift-top power-sim xcheck flat-timing measure check-floorplan-top-latest
+signoff-own: scan-shift-tile scan-shift-top power-sim xcheck flat-timing measure check-floorplan-top-latest \
+  check-floorplan-bad tile-idle-check tile-idle-check-bad

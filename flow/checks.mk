@@ -145,3 +145,24 @@ measure-clock:
 	$(call pnr_run,scripts/measure_clock.tcl,$(MEASURE)/clock_top.log)
 	$(PYTHON) scripts/measure_clock.py --tile-arrivals $(CHECK_TILE_ARRIVALS) --top $(MEASURE)/clock_top \
 	  --stage $(CHECK_TOP_TREE_STAGE) | tee $(MEASURE)/clock.txt
+
+# HOLD BUFFERS
+# The top's hold buffers after each stage that adds them, by the endpoint and launch of the worst hold path
+# through each, with the clock arrivals at FF at both ends (runs/009).
+HOLD_STAGES := cts grt final
+
+hold-buffers: $(foreach stage,$(HOLD_STAGES),$(CHECKS_BUILD)/hold/$(stage).txt)
+	@cat $^
+
+$(CHECKS_BUILD)/hold/%.txt: THREADS := 4
+$(CHECKS_BUILD)/hold/%.txt: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_LEFS = $(TOP_LAYOUT_LEFS)
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_LIBS = $(LIBS_FF) $(TOP_RAM_LIB) $(TOP_TILE_LIB_FF)
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_SDC = $(ROOT)/$(TOP_SDC)
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_DB = $(ROOT)/$(BUILD)/top/$*.odb
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_SPEF = $(wildcard $(ROOT)/$(BUILD)/top/reports/$*.spef)
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_OUT = $(ROOT)/$@
+$(CHECKS_BUILD)/hold/%.txt: scripts/hold_buffers.tcl FORCE
+	@test -f $(BUILD)/top/$*.odb || { echo "hold buffers: no $(BUILD)/top/$*.odb"; exit 1; }
+	@mkdir -p $(@D)
+	$(call pnr_run,scripts/hold_buffers.tcl,$(CHECKS_BUILD)/hold/$*.log)

@@ -60,7 +60,7 @@ help:
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
--include flow/checks.mk flow/sims.mk flow/idle.mk
+-include flow/checks.mk flow/sims.mk flow/idle.mk flow/handoff.mk
 
 # LANDING CHECK
 # The function checks run beside the tile's flow, which stops after global placement, and the top's
@@ -92,7 +92,8 @@ signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-final top-views top-picture
 	$(MAKE) top-signoff
+	$(MAKE) handoff
 	$(MAKE) -k signoff-own
 
 signoff-own: scan-shift-tile scan-shift-top power-sim xcheck flat-timing measure check-floorplan-top-latest \
-  check-floorplan-bad tile-idle-check tile-idle-check-bad
+  check-floorplan-bad tile-idle-check tile-idle-check-bad handoff-check handoff-check-bad hold-buffers

@@ -7,7 +7,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles
   flow/top/pdn.tcl flow/common/scan.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
 TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/common/scan.tcl flow/common/timing.tcl \
   $(wildcard $(PNR_HOOK_DIR)/top_place_setup.tcl $(PNR_HOOK_DIR)/top_global_place.tcl $(PNR_HOOK_DIR)/top_repair.tcl)
-TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/top/clock_tuning.tcl flow/common/open.tcl flow/common/timing.tcl
+TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/common/open.tcl flow/common/timing.tcl
 
 # VIEWS
 # The tile is a hardened block read through its abstract and Liberty views. Either can be pointed at a
@@ -62,12 +62,6 @@ TOP_CLOCK_STRAP_GAP := 1.0
 # Cell and largest count of the delay between each tile's clock gate and its clock pin.
 TOP_TILE_DELAY_CELL := BUFx2_ASAP7_75t_R
 TOP_TILE_DELAY_MAX := 12
-# Worst hold from each tile at FF, in ps, up to which its clock is delayed.
-TOP_TILE_HOLD_TARGET := 30
-# Levels of the tree above the band registers' leaf that a macro's write clock may be taken from, and the
-# guard in ps that its hold and setup keep over the margins for the drift up to global routing.
-TOP_RAM_WRITE_LEVELS := 6
-TOP_RAM_WRITE_GUARD := 15
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 TOP_GRT_ADJUSTMENT := 0.10
@@ -111,9 +105,6 @@ $(TOP_BUILD)/%: export TOP_AXI_CHAIN_STEP := $(TOP_AXI_CHAIN_STEP)
 $(TOP_BUILD)/%: export TOP_CLOCK_STRAP_GAP := $(TOP_CLOCK_STRAP_GAP)
 $(TOP_BUILD)/%: export TOP_TILE_DELAY_CELL := $(TOP_TILE_DELAY_CELL)
 $(TOP_BUILD)/%: export TOP_TILE_DELAY_MAX := $(TOP_TILE_DELAY_MAX)
-$(TOP_BUILD)/%: export TOP_TILE_HOLD_TARGET := $(TOP_TILE_HOLD_TARGET)
-$(TOP_BUILD)/%: export TOP_RAM_WRITE_LEVELS := $(TOP_RAM_WRITE_LEVELS)
-$(TOP_BUILD)/%: export TOP_RAM_WRITE_GUARD := $(TOP_RAM_WRITE_GUARD)
 $(TOP_BUILD)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 $(TOP_BUILD)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(TOP_BUILD)/%: export TOP_GRT_ADJUSTMENT := $(TOP_GRT_ADJUSTMENT)
@@ -203,8 +194,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sum
 endef
 
 $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP \
-  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET TOP_CLOCK_STRAP_GAP TOP_RAM_WRITE_LEVELS TOP_RAM_WRITE_GUARD))
-$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET))
+  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_CLOCK_STRAP_GAP))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,TOP_FILL_CELLS))
@@ -287,7 +278,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb scripts/layout_picture.tcl
 # The whole run reads the tile's own whole run for its check of the levels, so the tile signs off first.
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 	@test -f $(TILE_BUILD)/signoff_run/report.json || { echo "top-signoff: run make tile-signoff first"; exit 1; }
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff_run
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(TOP_BUILD)/signoff_run
 
 # BUMPS
 # The map follows the placed grid and cell area; flow/top/bumps.csv is its committed copy.

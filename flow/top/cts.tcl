@@ -2,7 +2,6 @@ source $::env(TOP_FLOW)/read.tcl
 source $::env(TOP_FLOW)/supplies.tcl
 source $::env(TOP_COMMON)/open.tcl
 source $::env(TOP_COMMON)/timing.tcl
-source $::env(TOP_FLOW)/clock_tuning.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_OUT)/reports
@@ -15,9 +14,8 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, balanced apart from the registers that
-# read and write them. Their clock pins are taken off the clock before the tree is built. The read clock is
-# hung on the leaf of the registers that drive the read address after it, and the write clock a few levels
-# higher on the branch of the band registers (MACRO WRITE CLOCKS).
+# write them. Their clock pins are taken off the clock before the tree is built and hung on the leaf of
+# their lane's band registers after it, so that the write inputs see no skew against their 50 ps hold.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
@@ -34,11 +32,10 @@ if {![run_hook cts]} {
 }
 
 # MACRO LEAVES
-# Each macro gets a clock buffer of its own beside its read clock pin, driven from the branch that feeds the
-# leaf of the registers behind its read address, or of its band registers where logic stands between. Hung
-# on that leaf directly, the macro's clock pin at the far end of a wire came 50 to 100 ps after the
-# registers. The buffer is sized so that the macro and those registers see the same arrival, which keeps
-# the read loop (macro, traceback, next read address) on one arrival.
+# Each macro gets a clock buffer of its own beside its clock pins, driven from the branch that feeds the leaf
+# of its lane's band registers. Hung on that leaf directly, the macro's two 25 fF pins at the far end of a
+# wire came 50 to 100 ps after the registers. The buffer is sized so that the macro and its write registers
+# see the same arrival.
 proc is_register {inst} {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -47,15 +44,6 @@ proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
     }
   }
   return ""
@@ -93,43 +81,32 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# The leaf that clocks most of the registers behind a macro's pins of one pattern, with those registers'
-# clock pins.
-proc register_leaf {inst pattern} {
+set clock_buffers $::env(TOP_RAM_CLOCK_BUFFERS)
+set ram_buffers {}
+foreach {inst pin old_net} $macro_clock_pins {
+  if {$pin ne "wclk"} continue
   set votes {}
   set register_clocks {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || ![string match $pattern [[$iterm getMTerm] getName]]} continue
+    if {![$iterm isInputSignal] || ![string match {w*_in*} [[$iterm getMTerm] getName]]} continue
     set register [launching_register [$iterm getNet]]
     if {$register eq ""} continue
     dict incr votes [[[$register findITerm CLK] getNet] getName]
     lappend register_clocks [get_pins [$register getName]/CLK]
   }
   if {![dict size $votes]} {
-    return {}
-  }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  list [[ord::get_db_block] findNet $leaf] $register_clocks
-}
-
-set clock_buffers $::env(TOP_RAM_CLOCK_BUFFERS)
-set ram_buffers {}
-set write_macros {}
-foreach {inst pin old_net} $macro_clock_pins {
-  if {$pin ne "rclk"} continue
-  set write_side [register_leaf $inst {w*_in*}]
-  if {![llength $write_side]} {
     error "cts: no register writes [$inst getName]"
   }
-  lappend write_macros $inst [net_driver [lindex $write_side 0]] [lindex $write_side 1]
-  set read_side [register_leaf $inst {r*_in*}]
-  if {![llength $read_side]} {
-    set read_side $write_side
+  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+  set leaf_driver [net_driver $leaf]
+  set branch ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
   }
-  lassign $read_side leaf register_clocks
-  set branch [input_net [net_driver $leaf]]
 
-  set pin_box [[$inst findITerm rclk] getBBox]
+  set pin_box [[$inst findITerm wclk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] "clkbuf_ram_[llength $ram_buffers]"]
@@ -144,9 +121,11 @@ foreach {inst pin old_net} $macro_clock_pins {
       $iterm connect $ram_net
     }
   }
-  [$inst findITerm rclk] connect $ram_net
-  lappend ram_buffers $buffer [get_pins [$inst getName]/rclk] $register_clocks
-  puts "cts: [$inst getName] read clock beside [$leaf getName] ([llength $register_clocks] registers)"
+  foreach clock_pin {rclk wclk} {
+    [$inst findITerm $clock_pin] connect $ram_net
+  }
+  lappend ram_buffers $buffer [get_pins [$inst getName]/wclk] $register_clocks
+  puts "cts: [$inst getName] beside [$leaf getName] ([dict get $votes [$leaf getName]] of [llength $register_clocks] write registers)"
 }
 
 # Every size is tried on all buffers at once, and each buffer then keeps the size that matches best.
@@ -170,7 +149,7 @@ dict for {buffer choice} $best {
   set worst_gap [expr {max($worst_gap, [lindex $choice 1])}]
 }
 estimate_parasitics -placement
-puts [format "cts: %d macro read clock buffers, worst gap to their registers %.1f ps" [dict size $best] $worst_gap]
+puts [format "cts: %d macro clock buffers, worst gap to the write registers %.1f ps" [dict size $best] $worst_gap]
 
 # CLOCK_AXI DELAY
 # clk_axi is synchronous to clk, but its tree is a few levels deep while the registers of clk wait for the
@@ -222,126 +201,92 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt
 
-# MACRO WRITE CLOCKS
-# A band register launches its word into the macro at the fast corner about 40 ps after the clock, against
-# the macro's 50 ps hold (55 ps at its derate) and the uncertainty, so with both on one leaf every write
-# input needed one or two hold buffers (4,421 of them in run 9h, runs/009). The write paths have hundreds
-# of ps of setup slack, so the write clock is taken earlier instead. Each macro's write clock pin gets a
-# buffer of its own beside the pin, driven from the branch of its band registers' leaf or from a net up to
-# TOP_RAM_WRITE_LEVELS buffers above it, never above a clock gate. Placed beside the tree cell of its tap
-# instead, four of them stood together at the end of a short row, where sign-off's static drop on VSS read
-# 2.0%. Every level and size is tried on all macros at once, and each macro keeps the smallest advance
-# whose worst write hold at the fast corner reaches the margin plus TOP_RAM_WRITE_GUARD, the drift seen
-# from here to global routing, while its worst write setup at the slow corner keeps the same guard over its
-# margin. Where none reaches the hold target, the best hold within the setup bound is kept. The read clock
-# stays on its own leaf, and the macro's model has no arc between the two clock pins.
-proc write_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [string match {w*_in*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
+# TILE CLOCK DELAY
+# The tiles' own trees speed up more than the top's from the slow to the fast corner, so at the fast corner the
+# tiles' outputs reach the band registers early, which cost about 9,000 hold buffers on the first top.
+# Buffers between each tile's clock gate and its clock pin delay the tile while the worst hold from the tile at
+# the fast corner is short of the margin, as long as setup both ways at the slow corner keeps its margin and
+# hold into the tile at the fast corner keeps its margin or stays above the hold from the tile; a buffer that
+# breaks one of these is taken out again. The slacks are read with the tree's latencies propagated.
+proc tile_worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
   }
-  return $pins
+  get_property [lindex $paths 0] slack
 }
 
-set write_guard $::env(TOP_RAM_WRITE_GUARD)
-set hold_target [expr {$::env(TOP_HOLD_MARGIN) + $write_guard}]
-set setup_floor [expr {$::env(TOP_SETUP_MARGIN) + $write_guard}]
-set write_buffers {}
-foreach {inst leaf_driver register_clocks} $write_macros {
-  # Taps from the leaf's branch upward, each with the cell that it feeds on the way down.
-  set taps {}
-  set cell $leaf_driver
-  while {[llength $taps] < $::env(TOP_RAM_WRITE_LEVELS) && $cell ne ""} {
-    set net [input_net $cell]
-    lappend taps [list $net $cell]
-    set cell [net_driver $net]
-    if {$cell eq "" || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} break
-  }
-  set index [llength $write_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] "clkbuf_ramw_$index"]
-  set pin_box [[$inst findITerm wclk] getBBox]
-  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  set write_net [odb::dbNet_create $block "clknet_ramw_$index"]
-  $write_net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $write_net
-    }
-  }
-  [$inst findITerm wclk] connect $write_net
-  lappend write_buffers [list $inst $buffer $taps [write_pins $inst]]
+proc tile_slacks {tile} {
+  set clock_pin [get_pins $tile/clk]
+  set inputs [get_pins -of_objects [get_cells $tile] -filter "direction == input"]
+  dict create \
+    hold_from [tile_worst_slack -from $clock_pin -path_delay min -corner ff] \
+    hold_into [tile_worst_slack -to $inputs -path_delay min -corner ff] \
+    setup_from [tile_worst_slack -from $clock_pin -path_delay max -corner ss] \
+    setup_into [tile_worst_slack -to $inputs -path_delay max -corner ss]
 }
 
-proc tap_write_buffer {buffer tap} {
-  set net [lindex $tap 0]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
+set tile_delay_cell $::env(TOP_TILE_DELAY_CELL)
+set tile_delay_max $::env(TOP_TILE_DELAY_MAX)
+set tile_delays {}
+set tile_delay_cells {}
+foreach tile_inst [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "asm_tile"} continue
+    $inst getName
+  }]] {
+  set count 0
+  set slacks [tile_slacks $tile_inst]
+  puts "cts: $tile_inst before delay $slacks"
+  while {$count < $tile_delay_max && [dict get $slacks hold_from] < $::env(TOP_HOLD_MARGIN)} {
+    set pin_iterm [[$block findInst $tile_inst] findITerm clk]
+    set old_net [$pin_iterm getNet]
+    set pin_box [$pin_iterm getBBox]
+    set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tile_delay_cell] "clkdelay_${tile_inst}_$count"]
+    $buffer setLocation [expr {[$pin_box xMin]}] [expr {[$pin_box yMin]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block "clknet_delay_${tile_inst}_$count"]
+    $new_net setSigType CLOCK
+    $pin_iterm disconnect
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $old_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $new_net
       }
-      $iterm connect $net
     }
-  }
-}
-
-set write_choice {}
-for {set level 1} {$level <= $::env(TOP_RAM_WRITE_LEVELS)} {incr level} {
-  foreach master_name $clock_buffers {
-    set master [[ord::get_db] findMaster $master_name]
-    foreach entry $write_buffers {
-      lassign $entry inst buffer taps pins
-      tap_write_buffer $buffer [lindex $taps [expr {min($level, [llength $taps]) - 1}]]
-      $buffer swapMaster $master
-    }
+    $pin_iterm connect $new_net
     estimate_parasitics -placement
-    foreach entry $write_buffers {
-      lassign $entry inst buffer taps pins
-      if {$level > [llength $taps]} continue
-      set hold [path_slack -to $pins -path_delay min -corner ff]
-      set setup [path_slack -to $pins -path_delay max -corner ss]
-      set candidate [list $level $master_name $hold $setup]
-      if {![dict exists $write_choice $buffer]} {
-        dict set write_choice $buffer $candidate
-        continue
-      }
-      lassign [dict get $write_choice $buffer] - - best_hold best_setup
-      set fits [expr {$setup >= $setup_floor}]
-      set best_fits [expr {$best_setup >= $setup_floor}]
-      if {$fits && !$best_fits
-          || $fits && $best_hold < $hold_target && $hold > $best_hold
-          || $fits && $hold >= $hold_target && $best_hold >= $hold_target && $hold < $best_hold} {
-        dict set write_choice $buffer $candidate
-      }
+    set next [tile_slacks $tile_inst]
+    set worse_hold [expr {min([dict get $next hold_from], [dict get $next hold_into]) <= \
+      min([dict get $slacks hold_from], [dict get $slacks hold_into])}]
+    if {[dict get $next hold_into] < $::env(TOP_HOLD_MARGIN) && $worse_hold \
+        || [dict get $next setup_from] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_from] < [dict get $slacks setup_from] \
+        || [dict get $next setup_into] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_into] < [dict get $slacks setup_into]} {
+      $pin_iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      $pin_iterm connect $old_net
+      estimate_parasitics -placement
+      puts "cts: $tile_inst delay buffer [expr {$count + 1}] taken out again: $next"
+      break
     }
+    lappend tile_delay_cells [$buffer getName]
+    set slacks $next
+    incr count
   }
+  dict set tile_delays $tile_inst $count
+  puts "cts: $tile_inst $count delay buffers, $slacks"
 }
-set write_levels {}
-set write_short 0
-foreach entry $write_buffers {
-  lassign $entry inst buffer taps pins
-  lassign [dict get $write_choice $buffer] level master_name hold setup
-  tap_write_buffer $buffer [lindex $taps [expr {$level - 1}]]
-  $buffer swapMaster [[ord::get_db] findMaster $master_name]
-  dict incr write_levels $level
-  if {$hold < $hold_target} {
-    incr write_short
-  }
-  puts [format "cts: %s write clock %d levels up, %s, hold %.1f ps, setup %.1f ps" [$inst getName] $level $master_name $hold $setup]
+# Kept as built, like the tree, once their supplies are connected.
+if {[llength $tile_delay_cells]} {
+  connect_top_supplies
+  set_dont_touch $tile_delay_cells
 }
-estimate_parasitics -placement
-connect_top_supplies
-set_dont_touch [lmap entry $write_buffers {[lindex $entry 1] getName}]
-puts "cts: macro write clocks by level $write_levels, $write_short short of the hold target"
 
 # REPAIR
-# The tiles' clock delay is set between setup and hold repair, once the buffering and sizing of the data
-# paths out of the tiles is done, since faster paths ask for a later tile clock.
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
-set tile_delays [tile_clock_delay cts {estimate_parasitics -placement}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 run_hook cts_repair
 
@@ -466,8 +411,6 @@ estimate_parasitics -placement
 set figures [timing_stage_reports cts clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
 dict set figures hold_buffers [hold_buffer_count]
 dict set figures macro_clock_buffers [dict size $best]
-dict set figures macro_write_clock_levels $write_levels
-dict set figures macro_write_clocks_short $write_short
 dict set figures macro_clock_gap_ps $worst_gap
 dict set figures clk_axi_delay_buffers $axi_delay_count
 dict set figures tile_clock_delay_buffers $tile_delays

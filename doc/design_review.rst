@@ -53,8 +53,10 @@ Runs named below are testbench runs unless a record in runs/ is named.
      - The top's layout budget holds the padding and room beside the macro pins. A lane's
        macros and slice registers share one clock leaf.
      - hold at FF in every mode in the top's sign-off timing, and the slice-register and tile
-       arrivals of ``make measure-clock``; hold buffers after repair recorded in
-       runs/006-signoff-both-levels.rst
+       arrivals of ``make measure-clock``; hold buffers by endpoint and clock arrival with
+       ``make hold-buffers`` and the pin band room with the floorplan check, both in
+       runs/009-hold-buffers.rst (10,247 buffers, 4,421 of them on write inputs; an earlier write
+       clock cut them to 3,908 but failed the static drop and was not kept)
    * - O1
      - A substitution at read 10 in a window at level 2: level 2 is set at the next cell because
        level 1 is, so a match-first walk emits a match and loses the substitution.

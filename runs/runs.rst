@@ -37,6 +37,9 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 9f   258f2cb   top    whole sign-off      +5.6      0      +8.9     n/a       0      11,097      008-clock-cells-ir.rst
 9g   258f2cb   tile   whole sign-off      +36.7     0      +14.9    n/a       0      3,791       008-clock-cells-ir.rst
 9h   7ca9a9c   top    whole sign-off      +5.6      0      +8.9     n/a       0      11,097      008-clock-cells-ir.rst
+10a  1504f38   top    route, ECO, final   +12.6     0      +10.2    49        0      10,445      009-hold-buffers.rst
+10b  1504f38   top    whole sign-off      +9.4      0      +10.3    n/a       0      10,535      009-hold-buffers.rst
+10c  1504f38*  top    route, ECO          -125.0    -4340  +10.3    87        0      10,510      009-hold-buffers.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -44,3 +47,7 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 Runs 9a and 9b judged other bump maps on the layout of 8d from scratch copies of the configuration;
 9c and 9d were earlier versions of the clock cell move of e43b663, and 9d's slack is sign-off's
 (runs/008-clock-cells-ir.rst).
+
+Runs 10a to 10c were built from copies of the flow in a separate work tree and build folder; 10c
+placed the write clock buffers beside the macro pins, a change that was never committed. The change
+of 1504f38 was reverted (runs/009-hold-buffers.rst).

@@ -10,10 +10,11 @@ always-on rail ``VDD``.
 
 These notes give what the chip team needs to place, connect, supply, time and test the block. The
 ports, records, registers and sequences are specified in ``doc/interface.rst`` and are not repeated
-here. Figures come from the whole sign-off runs 9h (top, commit 7ca9a9c, layout of e43b663) and 9g
-(tile, commit 258f2cb), and from the final layout that 9h signed off (``build/top/final.def``).
-``runs/runs.rst`` lists both runs. In the source of this file each figure that the release run will
-replace carries a ``figure-source`` comment naming the report key or file it came from.
+here. Figures come from release 1.0: the whole sign-off runs 11a (tile) and 11b (top) with the
+release bars, made from a clean clone of 403e6ff (runs/010-release-1.0.rst). Their layouts are
+byte for byte those of runs 9g and 9h, and where these notes name 9g or 9h the figure is the same
+in 11a or 11b. In the source of this file each figure carries a ``figure-source`` comment naming the
+report key or file it came from.
 
 Outline
 -------
@@ -443,11 +444,20 @@ SDC                         constraints for each sign-off mode: func, array_off 
 UPF                         ``upf/asm_top.upf`` and ``upf/asm_tile.upf``
 ==========================  ==================================================================
 
-``make handoff`` has not been run yet. Run 9h read the tile's views in ``build/tile/views`` (the tile
-layout of runs 8a and 9g) and signed off ``build/top/final.def`` with its GDS. ``build/top/views``
-holds the top's LEF, Liberty, SPEF and flat SDC written from the same final database, and that LEF
-is still the bounding box with all layers blocked, the notch included. The hand-off will be made
-by the release run, and these notes are then refreshed from its reports.
+The release build made both folders, and ``make handoff-check`` opened each view once with its
+reader: KLayout for the GDS, OpenROAD for LEF, Liberty, netlists, SPEF and SDC, and the layout tool
+that reads the power intent at every stage for the UPF (OpenROAD's own reader refuses its supply
+states). The check also reads the top's abstract into a small floorplan with stand-ins of the
+candidate-fetch block in the notch and of neighbours beside the east and north edges, finds the
+stand-ins clear of the outline and of the obstructions on every layer, and routes a stub from each
+of the 366 signal pins to the stand-in it faces with no violation. The tile's abstract is checked
+the same way against a stand-in beside its bus edge (491 pins). Each folder's README.rst lists its
+files and what made them.
+
+The L is given on the ``OVERLAP`` layer, which the kit's technology LEF leaves commented out: a
+reader must define that layer, or it drops the outline boxes (with one warning) and keeps the
+obstructions. Each pin has a slot in the obstructions from the pin to its edge, 0.072 um wider
+than the pin on each side, since the router treats obstructions as wide metal.
 
 Open and estimated
 ------------------
@@ -465,7 +475,7 @@ Estimates:
 * ASAP7 gives one set of RC rules, so the slow and fast SPEF carry the same parasitics (133.3 pF of
   wire capacitance at the top).
 
-.. figure-source: build/top/signoff_run/report.json:checks.drc.notes, figures.drc_stock_markers; signoff/pending floorplan_pin_band
+.. figure-source: build/top/signoff_run/report.json:checks.drc.notes, figures.drc_stock_markers
 
 Open:
 
@@ -475,10 +485,7 @@ Open:
 * DRC and LVS are those of sign-off on ASAP7. Its deck ran on 271 of the top's 1,353 windows, and
   209,141 markers lie in 14 rules that stock blocks also break. LVS traced the metal to the cells'
   pins and extracted no device. The macros are black boxes, and the kit has no antenna rules.
-* The floorplan rule for hold-buffer room before the macro pins misses once routed (2.3 um2 against
-  12.6 um2, signoff/pending). It does not change the block's views or ports.
-* ``make signoff`` has not been run from a clean clone on the final commit (runs/008).
-* ``make handoff`` and the L-shaped abstract are not yet made.
+* The top carries 10,247 hold buffers, about twice the plan's budget (runs/009-hold-buffers.rst).
 
 Pin map by bus
 --------------

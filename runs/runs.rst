@@ -40,6 +40,8 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 10a  1504f38   top    route, ECO, final   +12.6     0      +10.2    49        0      10,445      009-hold-buffers.rst
 10b  1504f38   top    whole sign-off      +9.4      0      +10.3    n/a       0      10,535      009-hold-buffers.rst
 10c  1504f38*  top    route, ECO          -125.0    -4340  +10.3    87        0      10,510      009-hold-buffers.rst
+11a  403e6ff   tile   release sign-off    +36.7     0      +14.9    n/a       0      3,791       010-release-1.0.rst
+11b  403e6ff   top    release sign-off    +5.6      0      +8.9     n/a       0      11,097      010-release-1.0.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.

@@ -90,7 +90,7 @@ Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make ti
 
 The project needs the `signoff` command, which is its sign-off, and the installed synthesis,
 layout, simulation and equivalence tools that tools/README.rst names with their versions and
-steps. Open tools do the rest: OpenROAD for pictures, KLayout for the GDS merge, Verilator for the
+steps. Open tools do the rest: OpenROAD for pictures and the hand-off read-back, KLayout for the GDS merge and GDS read-back, Verilator for the
 bench, and Python 3.11 for the model and scripts, with NumPy for the bump map. The ASAP7 kit and its
 OpenROAD platform are read from `$FLOW_HOME/platforms/asap7`.
 

@@ -11,6 +11,8 @@ signed off. The last run in the build folder is ``build/sims/power/sim.log`` of 
    build/top/final.v 2026-12-23 06:20 UTC md5 26441f2a8d722bda7adaa26bb555fccc
    build/tile/final.v 2026-12-22 22:21 UTC md5 189d86d4f6dc4d4f7f5f5629e02f1cd2
 
+The release build of runs/010-release-1.0.rst repeated the run at 12:51 UTC on netlists with the same
+checksums and gave the same summary line (30,737 checked cycles, 18 power-ups, no unknown cycle).
 The top netlist is that of the final database of e43b663, which run 9h signed off. The tile netlist
 is that of runs 8a and 9g. The run is the bench's ``power`` case, four-state and without timing,
 with each tile replaced by a shell that drives its outputs unknown and clocks its registers to

@@ -199,8 +199,13 @@ their clock stopped. It raises ``rail_req`` only after a holdoff and with the sy
 the tiles in reset before the clamps open and the link opens. Power-down closes the link, checks
 for idle two cycles later and retries from ON if a job slipped in. An acknowledge that falls
 unasked closes the clamps within three cycles, resets the always-on side of the array with the
-tiles, and closes every open job with an ABORTED summary. The states, their outputs and every
-race are in ``doc/interface.rst``.
+tiles for three cycles, and closes every open job with an ABORTED summary. The tile outputs of the
+cycles before the clamps close can be unknown. Each slice delays the tiles' credits and busy flags by
+four register stages, so that those cycles reach its credit and busy registers only while the array
+reset holds them, and the array reset clears every other always-on register that could have taken
+them, the traceback engines' word registers included. Until DOWN lowers ``rail_req``, a falling
+acknowledge is a rail loss too. The states, their outputs, the edge by
+edge account of a rail loss and every race are in ``doc/interface.rst``.
 
 Floorplan
 ---------

@@ -57,21 +57,30 @@ FORCE:
 help:
 	@echo "tile-synth tile-gpl tile-place tile-equiv tile-early check-floorplan-tile ci"
 
+# The own checks judge the current release: the rail-loss ECO's top layout, RTL and bench. Release 1.0's are
+# judged with CHECK_TOP=$(BUILD)/top CHECK_SOURCE=. HOLD_STAGES="cts grt final".
+CHECK_TOP ?= $(BUILD)/eco
+CHECK_SOURCE ?= $(BUILD)/eco/src
+HOLD_STAGES ?= final
+
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
--include flow/checks.mk flow/sims.mk flow/idle.mk flow/handoff.mk
+-include flow/checks.mk flow/sims.mk flow/idle.mk flow/eco.mk flow/handoff.mk
 
 # LANDING CHECK
-# The function checks run beside the tile's flow, which stops after global placement, and the top's
-# synthesis with its early sign-off on the netlist.
+# The function checks, release 1.0's and the ECO's, run beside the tile's flow, which stops after global
+# placement, and the top's synthesis with its early sign-off on the netlist.
 .PHONY: ci ci-function ci-tile ci-top
 ci:
 	$(MAKE) -k -j 3 ci-function ci-tile ci-top
 
+# The ECO's patched RTL and bench get the same function checks as release 1.0's.
 ci-function:
 	signoff run signoff/asm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top_function
 	signoff run signoff/asm_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
+	$(MAKE) eco-src
+	signoff run signoff/asm_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco_function
 
 ci-tile:
 	$(MAKE) -k tile-gpl tile-equiv check-floorplan-tile tile-early TILE_CHECK_STAGE=4_gpl
@@ -81,10 +90,12 @@ ci-top:
 	signoff run signoff/asm_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early_synth
 
 # WHOLE SIGN-OFF
-# From a clean checkout: both levels to GDS, their pictures and hand-off views, the tile's whole sign-off run
-# (which the top's check of its blocks reads), the top's, and then the project's own checks on the final
-# databases. The steps run in this order; the own checks all run even where one fails, and make then fails.
-# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# From a clean checkout: release 1.0's tile and top to GDS, their pictures and views, and their whole sign-off
+# runs (the tile's first, which the top's check of its blocks reads); then the rail-loss ECO on the released
+# top, its views and its own sign-off run; then the hand-off views and the project's own checks on the ECO'd
+# top, with the rail-loss run on release 1.0's top as a bad input. The steps run in this order; the own checks
+# all run even where one fails, and make then fails. SIGNOFF_FLAGS passes --release or --record to the
+# sign-off runs.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-own
 signoff:
@@ -92,8 +103,12 @@ signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-final top-views top-picture
 	$(MAKE) top-signoff
+	$(MAKE) eco-src eco-synth
+	$(MAKE) eco-final eco-views eco-picture
+	$(MAKE) eco-signoff
 	$(MAKE) handoff
 	$(MAKE) -k signoff-own
 
-signoff-own: scan-shift-tile scan-shift-top power-sim xcheck flat-timing measure check-floorplan-top-latest \
-  check-floorplan-bad tile-idle-check tile-idle-check-bad handoff-check handoff-check-bad hold-buffers
+signoff-own: scan-shift-tile scan-shift-top power-sim power-sim-rail-loss-release xcheck flat-timing measure \
+  check-floorplan-top-latest check-floorplan-bad tile-idle-check tile-idle-check-bad handoff-check handoff-check-bad \
+  hold-buffers

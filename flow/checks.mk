@@ -14,8 +14,8 @@ endif
 newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null))
 CHECK_TILE_NETLIST ?= $(call newest,$(foreach stage,final 9_eco 5_place 4_gpl,$(BUILD)/tile/$(stage).v))
 CHECK_TILE_DEF ?= $(call newest,$(foreach stage,final 9_eco 8_route 7_grt 6_cts 5_place 4_gpl,$(BUILD)/tile/$(stage).def))
-CHECK_TOP_NETLIST ?= $(call newest,$(BUILD)/top/final.v $(BUILD)/top/placed.v)
-CHECK_TOP_DEF ?= $(call newest,$(foreach stage,final eco route grt cts placed,$(BUILD)/top/$(stage).def))
+CHECK_TOP_NETLIST ?= $(call newest,$(CHECK_TOP)/final.v $(CHECK_TOP)/placed.v)
+CHECK_TOP_DEF ?= $(call newest,$(foreach stage,final eco route grt cts placed,$(CHECK_TOP)/$(stage).def))
 TOP_LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_RAM_LEF) $(TOP_TILE_LEF)
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-cut check-floorplan-top-floorplan check-floorplan-top-latest \
@@ -78,7 +78,7 @@ check-floorplan-top-floorplan: $(BUILD)/top/floorplan.odb
 
 # The placement stage's records (its constraint check) stand for the later stages too.
 check-floorplan-top-latest:
-	@test -n "$(CHECK_TOP_DEF)" || { echo "floorplan rules: no placed or final DEF in $(BUILD)/top"; exit 1; }
+	@test -n "$(CHECK_TOP_DEF)" || { echo "floorplan rules: no placed or final DEF in $(CHECK_TOP)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json --def $(CHECK_TOP_DEF) \
 	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --stage placed $(TOP_FLOORPLAN_SETTINGS)
 
@@ -86,7 +86,7 @@ check-floorplan-top-latest:
 # the notch and its filler turned into logic. The pin group, orientation, bus edge, notch and pin band room
 # checks must each fail on it.
 check-floorplan-bad:
-	@test -n "$(CHECK_TOP_DEF)" || { echo "floorplan rules: no placed or final DEF in $(BUILD)/top"; exit 1; }
+	@test -n "$(CHECK_TOP_DEF)" || { echo "floorplan rules: no placed or final DEF in $(CHECK_TOP)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/floorplan_bad
 	$(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json --def $(CHECK_TOP_DEF) \
 	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --break-def pin:fetch_valid,tile:u_tile2,wire:edit_valid,filler:INVx1_ASAP7_75t_R \
@@ -126,15 +126,15 @@ measure-channels:
 CHECK_TILE_ARRIVALS ?= $(call newest,$(foreach stage,final 9_eco 8_route 7_grt 6_cts,\
   $(BUILD)/tile/reports/$(stage)_clock_arrivals.txt))
 CHECK_TOP_TREE_STAGE ?= $(notdir $(basename $(call newest,$(foreach stage,final eco route grt cts,\
-  $(BUILD)/top/$(stage).odb))))
+  $(CHECK_TOP)/$(stage).odb))))
 
 measure-clock: THREADS := 3
 measure-clock: export PLATFORM_DIR := $(PLATFORM_DIR)
-measure-clock: export MEASURE_DB = $(ROOT)/$(BUILD)/top/$(CHECK_TOP_TREE_STAGE).odb
+measure-clock: export MEASURE_DB = $(ROOT)/$(CHECK_TOP)/$(CHECK_TOP_TREE_STAGE).odb
 measure-clock: export MEASURE_LEFS = $(TOP_LAYOUT_LEFS)
 measure-clock: export MEASURE_LIBS = $(LIBS_SS) $(TOP_RAM_LIB) $(TOP_TILE_LIB)
 measure-clock: export MEASURE_SDC = $(ROOT)/$(TOP_SDC)
-measure-clock: export MEASURE_SPEF = $(wildcard $(ROOT)/$(BUILD)/top/reports/$(CHECK_TOP_TREE_STAGE).spef)
+measure-clock: export MEASURE_SPEF = $(wildcard $(ROOT)/$(CHECK_TOP)/reports/$(CHECK_TOP_TREE_STAGE).spef)
 measure-clock: export MEASURE_OUT = $(ROOT)/$(MEASURE)/clock_top
 measure-clock: export MEASURE_STATIC := scan_en scan_mode rst_n rst_axi_n rail_ack
 measure-clock: export MEASURE_COMMON := $(ROOT)/flow/common
@@ -149,7 +149,7 @@ measure-clock:
 # HOLD BUFFERS
 # The top's hold buffers after each stage that adds them, by the endpoint and launch of the worst hold path
 # through each, with the clock arrivals at FF at both ends (runs/009).
-HOLD_STAGES := cts grt final
+HOLD_STAGES ?= cts grt final
 
 hold-buffers: $(foreach stage,$(HOLD_STAGES),$(CHECKS_BUILD)/hold/$(stage).txt)
 	@cat $^
@@ -159,10 +159,10 @@ $(CHECKS_BUILD)/hold/%.txt: export PLATFORM_DIR := $(PLATFORM_DIR)
 $(CHECKS_BUILD)/hold/%.txt: export HOLD_LEFS = $(TOP_LAYOUT_LEFS)
 $(CHECKS_BUILD)/hold/%.txt: export HOLD_LIBS = $(LIBS_FF) $(TOP_RAM_LIB) $(TOP_TILE_LIB_FF)
 $(CHECKS_BUILD)/hold/%.txt: export HOLD_SDC = $(ROOT)/$(TOP_SDC)
-$(CHECKS_BUILD)/hold/%.txt: export HOLD_DB = $(ROOT)/$(BUILD)/top/$*.odb
-$(CHECKS_BUILD)/hold/%.txt: export HOLD_SPEF = $(wildcard $(ROOT)/$(BUILD)/top/reports/$*.spef)
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_DB = $(ROOT)/$(CHECK_TOP)/$*.odb
+$(CHECKS_BUILD)/hold/%.txt: export HOLD_SPEF = $(wildcard $(ROOT)/$(CHECK_TOP)/reports/$*.spef)
 $(CHECKS_BUILD)/hold/%.txt: export HOLD_OUT = $(ROOT)/$@
 $(CHECKS_BUILD)/hold/%.txt: scripts/hold_buffers.tcl FORCE
-	@test -f $(BUILD)/top/$*.odb || { echo "hold buffers: no $(BUILD)/top/$*.odb"; exit 1; }
+	@test -f $(CHECK_TOP)/$*.odb || { echo "hold buffers: no $(CHECK_TOP)/$*.odb"; exit 1; }
 	@mkdir -p $(@D)
 	$(call pnr_run,scripts/hold_buffers.tcl,$(CHECKS_BUILD)/hold/$*.log)

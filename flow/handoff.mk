@@ -10,9 +10,16 @@ HANDOFF_TILE_MODES := func shift
 # Reference registers of the port budgets are chosen at both sign-off corners.
 HANDOFF_CORNERS := ss ff
 
-HANDOFF_TOP_INPUTS := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v \
-  $(TOP_BUILD)/reports/final.spef $(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
-  $(TOP_RAM_LIB) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
+# The top's views are those of the current release, the rail-loss ECO's layout. Release 1.0's are handed off
+# with HANDOFF_TOP_BUILD=$(TOP_BUILD) HANDOFF_TOP_VIEWS=$(TOP_VIEWS) HANDOFF=$(BUILD)/handoff_1.0.
+HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
+HANDOFF_TOP_VIEWS ?= $(ECO_VIEWS)
+HANDOFF_TOP_ROLE ?= $(if $(filter $(ECO_BUILD),$(HANDOFF_TOP_BUILD)),the top of the approximate-match array with the rail-loss ECO of release 1.1,the top of the approximate-match array)
+HANDOFF_TOP_TARGETS := $(if $(filter $(ECO_BUILD),$(HANDOFF_TOP_BUILD)),eco-final eco-views,top-final top-views)
+
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds \
+  $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/reports/final.spef $(HANDOFF_TOP_VIEWS)/$(TOP).lef \
+  $(foreach corner,ss tt ff,$(HANDOFF_TOP_VIEWS)/$(TOP)_$(corner).lib) $(TOP_RAM_LIB) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
 HANDOFF_TILE_INPUTS := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v \
   $(TILE_BUILD)/reports/final.spef \
   $(TILE_VIEWS)/$(TILE).lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
@@ -26,7 +33,7 @@ define handoff_stamp
 endef
 
 $(HANDOFF)/stamps/$(TOP).sum: FORCE
-	$(call handoff_stamp,$(HANDOFF_TOP_INPUTS),top-final top-views)
+	$(call handoff_stamp,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_TARGETS))
 
 $(HANDOFF)/stamps/$(TILE).sum: FORCE
 	$(call handoff_stamp,$(HANDOFF_TILE_INPUTS),tile-final tile-views)
@@ -82,7 +89,7 @@ HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(HANDOFF)/$(1)/$(1).spef $(foreach mode,$(4),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/$(1).upf
 endef
 
-$(eval $(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_VIEWS),$(HANDOFF_TOP_MODES),$(TOP_LIBS_SS),$(TOP_LIBS_FF),$(TOP_SDC),\
+$(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_VIEWS),$(HANDOFF_TOP_MODES),$(TOP_LIBS_SS),$(TOP_LIBS_FF),$(TOP_SDC),\
   $(TOP_UPF)))
 $(eval $(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_VIEWS),$(HANDOFF_TILE_MODES),$(LIBS_SS),$(LIBS_FF),$(TILE_SDC),\
   $(TILE_UPF)))
@@ -92,7 +99,7 @@ $(eval $(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_VIEWS),$(HANDOFF_TILE_M
 # pin to its edge. The tile's is handed on as its flow wrote it, since the top's layout reads those bytes.
 $(HANDOFF_TOP)/$(TOP).lef: $(HANDOFF)/stamps/$(TOP).sum scripts/abstract_outline.py
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	$(PYTHON) scripts/abstract_outline.py --lef $(TOP_VIEWS)/$(TOP).lef --def $(TOP_BUILD)/final.def \
+	$(PYTHON) scripts/abstract_outline.py --lef $(HANDOFF_TOP_VIEWS)/$(TOP).lef --def $(HANDOFF_TOP_BUILD)/final.def \
 	  --tech-lef $(TECH_LEF) --out $@ | tee $(HANDOFF)/logs/$(TOP)_abstract.log
 
 $(HANDOFF_TILE)/$(TILE).lef: $(HANDOFF)/stamps/$(TILE).sum
@@ -102,12 +109,12 @@ $(HANDOFF_TILE)/$(TILE).lef: $(HANDOFF)/stamps/$(TILE).sum
 # README
 # Each folder lists its files with what they hold and what made them.
 $(HANDOFF_TOP)/README.rst: $(HANDOFF_FILES_$(TOP)) scripts/handoff_readme.py
-	$(PYTHON) scripts/handoff_readme.py --folder $(@D) --design $(TOP) --role "the top of the approximate-match array" \
-	  --modes $(HANDOFF_TOP_MODES) --reports $(TOP_VIEWS) --estimate --outline --black-box fakeregfile_128x64 --merged $(TILE) \
-	  --source "$(TOP).gds=$(TOP_BUILD)/final.gds" --source "$(TOP).lef=$(TOP_VIEWS)/$(TOP).lef and final.def" \
-	  $(foreach corner,ss tt ff,--source "$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib") \
-	  --source "$(TOP).v=$(TOP_BUILD)/final.v" --source "$(TOP)_physical.v=$(TOP_BUILD)/final.odb" \
-	  --source "$(TOP).spef=$(TOP_BUILD)/reports/final.spef" --source "$(TOP).upf=$(TOP_UPF)" \
+	$(PYTHON) scripts/handoff_readme.py --folder $(@D) --design $(TOP) --role "$(HANDOFF_TOP_ROLE)" \
+	  --modes $(HANDOFF_TOP_MODES) --reports $(HANDOFF_TOP_VIEWS) --estimate --outline --black-box fakeregfile_128x64 --merged $(TILE) \
+	  --source "$(TOP).gds=$(HANDOFF_TOP_BUILD)/final.gds" --source "$(TOP).lef=$(HANDOFF_TOP_VIEWS)/$(TOP).lef and final.def" \
+	  $(foreach corner,ss tt ff,--source "$(TOP)_$(corner).lib=$(HANDOFF_TOP_VIEWS)/$(TOP)_$(corner).lib") \
+	  --source "$(TOP).v=$(HANDOFF_TOP_BUILD)/final.v" --source "$(TOP)_physical.v=$(HANDOFF_TOP_BUILD)/final.odb" \
+	  --source "$(TOP).spef=$(HANDOFF_TOP_BUILD)/reports/final.spef" --source "$(TOP).upf=$(TOP_UPF)" \
 	  $(foreach mode,$(HANDOFF_TOP_MODES),--source "$(TOP)_$(mode).sdc=$(TOP_SDC) on final.odb")
 
 $(HANDOFF_TILE)/README.rst: $(HANDOFF_FILES_$(TILE)) scripts/handoff_readme.py
@@ -136,7 +143,7 @@ HANDOFF_CHECK_TOP = --design $(TOP) --modes $(HANDOFF_TOP_MODES) $(HANDOFF_CHECK
   --libs $(LIBS_SS) $(TOP_RAM_LIB) $(HANDOFF_TILE)/$(TILE)_ss.lib \
   --size $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(HANDOFF_TOP)/$(TOP).lef 2>/dev/null) \
   --black-boxes fakeregfile_128x64 --blocks $(TILE) fakeregfile_128x64 \
-  --abstract-sides notch east north --abstract-def $(TOP_BUILD)/final.def \
+  --abstract-sides notch east north --abstract-def $(HANDOFF_TOP_BUILD)/final.def \
   --abstract-pins 'fetch_*' 'edit_*' 'axi_*' 'rail_*' clk_axi rst_axi_n '*' --layers M2-M7
 HANDOFF_CHECK_TILE = --design $(TILE) --modes $(HANDOFF_TILE_MODES) $(HANDOFF_CHECK_COMMON) --libs $(LIBS_SS) \
   --size $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(HANDOFF_TILE)/$(TILE).lef 2>/dev/null) \
@@ -165,7 +172,7 @@ handoff-check-bad: handoff
 	rm $(HANDOFF_BAD)/$(TOP)/$(TOP)_ss.lib $(HANDOFF_BAD)/$(TOP)/$(TOP).lef
 	head -c $$(( $$(stat -c %s $(HANDOFF_TOP)/$(TOP)_ss.lib) / 2 )) $(HANDOFF_TOP)/$(TOP)_ss.lib \
 	  > $(HANDOFF_BAD)/$(TOP)/$(TOP)_ss.lib
-	cp $(TOP_VIEWS)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)/$(TOP).lef
+	cp $(HANDOFF_TOP_VIEWS)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)/$(TOP).lef
 	@if $(PYTHON) scripts/handoff_check.py --folder $(HANDOFF_BAD)/$(TOP) --out $(HANDOFF_BAD)/check $(HANDOFF_CHECK_TOP) \
 	    --only $(TOP)_ss.lib $(TOP).lef > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff check: passed a cut timing model and a blocked notch"; exit 1; fi

@@ -12,11 +12,11 @@ include tools/sims.mk
 endif
 
 idle_design = $(shell $(PYTHON) -c "import json; print(' '.join($(1)))" 2>/dev/null)
-IDLE_RTL := $(call idle_design,json.load(open('design.json'))['files'])
-IDLE_TESTS := $(call idle_design,p.split('=', 1)[1] for p in json.load(open('design.json'))['bench']['plusargs'] \
+IDLE_RTL := $(call idle_design,json.load(open('$(CHECK_SOURCE)/design.json'))['files'])
+IDLE_TESTS := $(call idle_design,p.split('=', 1)[1] for p in json.load(open('$(CHECK_SOURCE)/design.json'))['bench']['plusargs'] \
   if p.startswith('+test='))
-IDLE_BENCH := rtl/macro/fakeregfile_128x64.sv $(call idle_design,json.load(open('design.json'))['bench']['files'])
-IDLE_CHECKER := tb/idle/asm_idle_check_pkg.sv tb/idle/asm_tile_idle_check.sv
+IDLE_BENCH := rtl/macro/fakeregfile_128x64.sv $(call idle_design,json.load(open('$(CHECK_SOURCE)/design.json'))['bench']['files'])
+IDLE_CHECKER := $(addprefix $(CHECK_SOURCE)/tb/idle/,asm_idle_check_pkg.sv asm_tile_idle_check.sv)
 IDLE_LEAST := tiles=8 checked_cycles=1000
 
 # The mutated enable term, as the mutants check's survivor 92 has it

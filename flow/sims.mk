@@ -9,45 +9,91 @@ endif
 
 sims_latest = $(firstword $(wildcard $(1)))
 
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The ECO's copy is made by make eco-src, so its list is empty until then.
+RTL_FILES := $(if $(wildcard $(CHECK_SOURCE)/design.json),\
+  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_SOURCE)/design.json'))['files']))"))
 MACRO_MODEL := rtl/macro/fakeregfile_128x64.sv
 
 # NETLISTS
 # Each level defaults to its latest netlist.
-SIM_TOP_NETLIST ?= $(call sims_latest,$(BUILD)/top/final.v $(BUILD)/top/placed.v $(BUILD)/top/synth.v)
+SIM_TOP_NETLIST ?= $(call sims_latest,$(CHECK_TOP)/final.v $(CHECK_TOP)/placed.v $(CHECK_TOP)/synth.v)
 SIM_TILE_NETLIST ?= $(call sims_latest,$(BUILD)/tile/final.v $(BUILD)/tile/5_place.v $(BUILD)/tile/synth.v)
 
 # POWER SEQUENCE
-# The main testbench's power run on the netlists, with the tiles' outputs and registers unknown while
-# the array rail is down. power-sim-open-clamps repeats it on a copy of the top netlist whose clamps
-# never close, stops at the first unknown value, and passes only if that run fails.
+# The main testbench's power and rail-loss runs on the netlists, with the tiles' outputs and registers unknown
+# while the array rail is down (from a cycle ahead of the acknowledge's fall in a rail loss). power-sim-open-clamps
+# repeats the power run on a copy of the top netlist whose clamps never close, stops at the first unknown value,
+# and passes only if that run fails. power-sim-rail-loss-release runs the rail loss on release 1.0's top netlist,
+# whose tile credits reach the read link unknown, and passes only if that run fails.
 POWER_SIM_DIR := $(SIMS_BUILD)/power
-POWER_TEST ?= power
-POWER_BENCH := $(MACRO_MODEL) tb/asm_rail_model.sv tb/asm_tb.sv tb/power/asm_tile_shell.sv tb/power/asm_power_tb.sv
+POWER_BENCH := $(MACRO_MODEL) $(addprefix $(CHECK_SOURCE)/tb/,asm_rail_model.sv asm_tb.sv power/asm_tile_shell.sv power/asm_power_tb.sv)
 POWER_LEAST := power_ups=2 power_downs=1 off_cycles=100 checked_cycles=1000 tile_unknown_at_power_up_least=1
+RAIL_LOSS_LEAST := power_ups=2 off_cycles=100 checked_cycles=1000 rail_losses=4
+RELEASE_TOP_NETLIST ?= $(BUILD)/top/final.v
 
-# $(1) run folder, $(2) extra preparation options, $(3) extra plusargs
+# $(1) run folder, $(2) test, $(3) extra preparation options, $(4) extra plusargs, $(5) top netlist
 define power_sim
-	$(PYTHON) scripts/power_sim.py prepare --bench power --top-netlist $(SIM_TOP_NETLIST) \
-	  --tile-netlist $(SIM_TILE_NETLIST) --kit-models $(KIT_MODELS) --out $(1) $(2) $(POWER_BENCH)
-	$(call sim_run,$(1)/files.f,asm_power_tb,$(1)/sim.log,$(SIM_RANDOM_START) +test=$(POWER_TEST) +period_ns=$(SIMS_PERIOD_NS) $(3))
+	$(PYTHON) scripts/power_sim.py prepare --bench power --top-netlist $(5) \
+	  --tile-netlist $(SIM_TILE_NETLIST) --kit-models $(KIT_MODELS) --out $(1) $(3) $(POWER_BENCH)
+	$(call sim_run,$(1)/files.f,asm_power_tb,$(1)/sim.log,$(SIM_RANDOM_START) +test=$(2) +period_ns=$(SIMS_PERIOD_NS) $(4))
 endef
 
-.PHONY: power-sim power-sim-open-clamps
+# $(1) run folder, $(2) figures that the summary must reach, $(3) extra judge options
+define power_judge
+	$(PYTHON) scripts/power_sim.py judge --log $(1)/sim.log --exit-code $(1)/sim.log.exit --pass-line "BENCH PASS" \
+	  --summary "POWER SIM SUMMARY" --at-least $(2) $(3)
+endef
+
+.PHONY: power-sim power-sim-power power-sim-rail-loss power-sim-open-clamps power-sim-rail-loss-release
 power-sim:
-	$(call power_sim,$(POWER_SIM_DIR))
-	$(PYTHON) scripts/power_sim.py judge --log $(POWER_SIM_DIR)/sim.log --exit-code $(POWER_SIM_DIR)/sim.log.exit \
-	  --pass-line "BENCH PASS" --summary "POWER SIM SUMMARY" --at-least $(POWER_LEAST)
+	$(MAKE) -k power-sim-power power-sim-rail-loss
+
+power-sim-power:
+	$(call power_sim,$(POWER_SIM_DIR),power,,,$(SIM_TOP_NETLIST))
+	$(call power_judge,$(POWER_SIM_DIR),$(POWER_LEAST))
+
+power-sim-rail-loss:
+	$(call power_sim,$(SIMS_BUILD)/rail_loss,rail_loss,,,$(SIM_TOP_NETLIST))
+	$(call power_judge,$(SIMS_BUILD)/rail_loss,$(RAIL_LOSS_LEAST))
 
 power-sim-open-clamps:
-	$(call power_sim,$(SIMS_BUILD)/power_open_clamps,--open-clamps,+stop_on_x)
-	$(PYTHON) scripts/power_sim.py judge --log $(SIMS_BUILD)/power_open_clamps/sim.log \
-	  --exit-code $(SIMS_BUILD)/power_open_clamps/sim.log.exit --pass-line "BENCH PASS" \
-	  --summary "POWER SIM SUMMARY" --at-least $(POWER_LEAST) --expect-failure
+	$(call power_sim,$(SIMS_BUILD)/power_open_clamps,power,--open-clamps,+stop_on_x,$(SIM_TOP_NETLIST))
+	$(call power_judge,$(SIMS_BUILD)/power_open_clamps,$(POWER_LEAST),--expect-failure)
+
+power-sim-rail-loss-release:
+	$(call power_sim,$(SIMS_BUILD)/rail_loss_release,rail_loss,,,$(RELEASE_TOP_NETLIST))
+	$(call power_judge,$(SIMS_BUILD)/rail_loss_release,$(RAIL_LOSS_LEAST),--expect-failure \
+	  --expect-line 'POWER SIM FAIL .*: outputs')
+
+# HOSTILE TILE OUTPUTS
+# The main testbench's rail-loss run on the RTL, wrapped so that the tiles drive hostile values through
+# every loss (tb/hostile/asm_hostile_tb.sv). rail-loss-hostile-release runs the same bench on release 1.0's
+# RTL, which counts credits that the tiles drove before the clamps closed, and passes only if that run
+# fails on such a credit.
+HOSTILE_BENCH := $(MACRO_MODEL) $(addprefix $(CHECK_SOURCE)/tb/,asm_rail_model.sv asm_tb.sv hostile/asm_hostile_tb.sv)
+RELEASE_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(1) run folder, $(2) RTL files
+define hostile_sim
+	$(PYTHON) scripts/power_sim.py prepare --bench rtl --kit-models $(KIT_MODELS) --out $(1) $(2) $(HOSTILE_BENCH)
+	$(call sim_run,$(1)/files.f,asm_hostile_tb,$(1)/sim.log,+test=rail_loss +period_ns=$(SIMS_PERIOD_NS))
+endef
+
+.PHONY: rail-loss-hostile rail-loss-hostile-release
+rail-loss-hostile:
+	$(call hostile_sim,$(SIMS_BUILD)/hostile,$(RTL_FILES))
+	$(PYTHON) scripts/power_sim.py judge --log $(SIMS_BUILD)/hostile/sim.log --exit-code $(SIMS_BUILD)/hostile/sim.log.exit \
+	  --pass-line "BENCH PASS"
+
+rail-loss-hostile-release:
+	$(call hostile_sim,$(SIMS_BUILD)/hostile_release,$(RELEASE_RTL_FILES))
+	$(PYTHON) scripts/power_sim.py judge --log $(SIMS_BUILD)/hostile_release/sim.log \
+	  --exit-code $(SIMS_BUILD)/hostile_release/sim.log.exit --pass-line "BENCH PASS" --expect-failure \
+	  --expect-line 'BENCH FAIL .*credit returned twice or unasked'
 
 # CONTROL OUTPUTS AFTER RESET
 # The RTL and the netlists start with every register unknown.
-XCHECK_BENCH := $(MACRO_MODEL) tb/asm_rail_model.sv tb/xcheck/asm_xcheck_tb.sv
+XCHECK_BENCH := $(MACRO_MODEL) $(addprefix $(CHECK_SOURCE)/tb/,asm_rail_model.sv xcheck/asm_xcheck_tb.sv)
 XCHECK_LEAST := checked_cycles=1000 early_unknown_cycles=1
 
 # $(1) run folder
@@ -81,20 +127,20 @@ FLAT_THREADS ?= 3
 FLAT_MODES := func array_off shift
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(mode)_ss $(mode)_ff)
 FLAT_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
-FLAT_TOP_NETLIST ?= $(call sims_latest,$(BUILD)/top/final.v $(BUILD)/top/placed.v)
+FLAT_TOP_NETLIST ?= $(call sims_latest,$(CHECK_TOP)/final.v $(CHECK_TOP)/placed.v)
 FLAT_TILE_NETLIST ?= $(call sims_latest,$(BUILD)/tile/final.v $(BUILD)/tile/5_place.v)
 FLAT_LIBS_SS := $(LIBS_SS) $(BUILD)/kit/fakeregfile_128x64.lib
 FLAT_LIBS_FF := $(LIBS_FF) $(BUILD)/kit/fakeregfile_128x64.lib
 
 ifeq ($(notdir $(FLAT_TOP_NETLIST)),final.v)
-FLAT_TOP_SPEF_SS ?= $(call sims_latest,$(BUILD)/top/signoff_run/parasitics/SS.spef $(BUILD)/top/views/asm_top_ss.spef \
-  $(BUILD)/top/reports/final.spef)
-FLAT_TOP_SPEF_FF ?= $(call sims_latest,$(BUILD)/top/signoff_run/parasitics/FF.spef $(BUILD)/top/views/asm_top_ff.spef \
-  $(BUILD)/top/reports/final.spef)
-FLAT_OWN ?= $(call sims_latest,$(BUILD)/top/signoff_run/report.json $(BUILD)/top/reports/final.json)
+FLAT_TOP_SPEF_SS ?= $(call sims_latest,$(CHECK_TOP)/signoff_run/parasitics/SS.spef $(CHECK_TOP)/views/asm_top_ss.spef \
+  $(CHECK_TOP)/reports/final.spef)
+FLAT_TOP_SPEF_FF ?= $(call sims_latest,$(CHECK_TOP)/signoff_run/parasitics/FF.spef $(CHECK_TOP)/views/asm_top_ff.spef \
+  $(CHECK_TOP)/reports/final.spef)
+FLAT_OWN ?= $(call sims_latest,$(CHECK_TOP)/signoff_run/report.json $(CHECK_TOP)/reports/final.json)
 FLAT_PROPAGATED ?= 1
 # Port budgets count from the registers that the top's own sign-off run chose, for each mode and corner.
-flat_reference_sdc = $(ROOT)/$(BUILD)/top/signoff_run/timing/$(1)/$(2)/effective.sdc
+flat_reference_sdc = $(ROOT)/$(CHECK_TOP)/signoff_run/timing/$(1)/$(2)/effective.sdc
 else
 FLAT_TOP_SPEF_SS ?= $(FLAT_DIR)/top_estimated.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_DIR)/top_estimated.spef

@@ -191,8 +191,10 @@ def judge(args):
     if not any(line.strip() == args.pass_line for line in lines):
         problems.append(f"no line '{args.pass_line}'")
 
-    summary = [line for line in lines if line.startswith(args.summary)]
-    if not summary:
+    summary = [line for line in lines if args.summary and line.startswith(args.summary)]
+    if not args.summary:
+        pass
+    elif not summary:
         problems.append(f"no line '{args.summary}'")
     else:
         fields = summary[-1].split()[len(args.summary.split()):]
@@ -207,6 +209,8 @@ def judge(args):
     if args.expect_failure:
         if not problems:
             fail(f"{args.log}: the run passed, but it was expected to fail")
+        if args.expect_line and not any(re.search(args.expect_line, line) for line in lines):
+            fail(f"{args.log}: the run failed, but no line matches '{args.expect_line}'")
         print(f"power_sim: {args.log} failed as expected:")
         for problem in problems[:5]:
             print(f"  {problem}")
@@ -235,9 +239,10 @@ def main():
     step.add_argument("--log", required=True)
     step.add_argument("--exit-code", required=True)
     step.add_argument("--pass-line", required=True)
-    step.add_argument("--summary", required=True)
+    step.add_argument("--summary", help="first words of the line of figures that --at-least reads")
     step.add_argument("--at-least", nargs="*", default=[])
     step.add_argument("--expect-failure", action="store_true")
+    step.add_argument("--expect-line", help="with --expect-failure, a pattern that a line of the log must match")
 
     args = parser.parse_args()
     if args.step == "prepare":

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each fault below was shown with a failing case and has its fix in the plan or in
 ``doc/interface.rst``. Rows B are budgets, O ordinary operation and L limits and mode changes.
-R1 to R6 came from a second pass over the plan. No requirement was eased.
+R1 to R6 came from a second pass over the plan. E1 to E5 came from the review of the rail-loss ECO
+of release 1.1 (``eco/rail_loss``), which worked the cases of a rail loss through the specification
+and the change alone. No requirement was eased.
 
 Runs named below are testbench runs unless a record in runs/ is named.
 
@@ -180,3 +182,46 @@ Runs named below are testbench runs unless a record in runs/ is named.
        array reset never clears. A started record always finishes, ahead of the ABORTED
        summaries.
      - rail_loss run (record half taken, ``edit_ready`` low across the loss)
+   * - E1
+     - ``rail_ack`` falls in the last cycle of DRAIN with the array idle. The sequencer still sees
+       the acknowledge high, goes to DOWN and clears the expected acknowledge, so the fall is taken
+       as the answer to a power-down: no RAIL_ERROR, no array reset, and the unknown credit that a
+       slice captured before the clamps closed reaches the job table unguarded.
+     - high
+     - Until DOWN lowers ``rail_req`` at its step 5, a falling acknowledge is a rail loss. The
+       expected acknowledge is kept from TILE_RST or DRAIN into DOWN and cleared with the request.
+     - rail_loss run (losses in DRAIN and in DOWN before the request falls); four-state rail_loss
+       run on the final netlists (runs/011-rail-loss-eco.rst)
+   * - E2
+     - The tiles' busy flags are captured unknown at edges T-1 and T like the credits, and they
+       feed STATUS[6] and the power-down check, which the array reset does not clear. A STATUS
+       read in those cycles returns an unknown ``axi_rdata[6]``.
+     - high
+     - The busy flags pass the same four stages as the credits into the slice's busy register,
+       which the array reset holds at 0 while the unknown captures arrive.
+     - four-state rail_loss run on the final netlists, which checks every output in every cycle
+       (runs/011-rail-loss-eco.rst); rail_loss run with hostile tile outputs
+   * - E3
+     - With three credit stages, the event register is reset at the edges at which the captures
+       of T-1 and T arrive, so only the capture of T-2 reaches the job table, at T+2. The first
+       draft's edge account and its reason for the third cycle of the array reset were wrong.
+     - medium
+     - Four stages on each credit and busy bit, so that the captures of T-2 to T arrive exactly at
+       the three edges of the array reset and no slice register takes them. The account in
+       ``doc/interface.rst`` (Tile outputs across a rail loss) is rewritten edge by edge.
+     - rail_loss run with hostile tile outputs from a cycle ahead of the fall (three captured
+       cycles), which fails with one stage fewer or a two-cycle array reset
+       (runs/011-rail-loss-eco.rst)
+   * - E4
+     - The change was missing from the plan's table of RTL changes after the freeze, and its size
+       was not given. The top's synthesized cells lie close to the 51,000 that sign-off allows.
+     - medium
+     - A row in the plan's RTL freeze table. The patched top synthesizes to 50,871 cells.
+     - sign-off size check of the ECO's configuration (runs/011-rail-loss-eco.rst)
+   * - E5
+     - Wording: the fall cannot lie a whole cycle ahead of T-2, "both for the cycle after this
+       edge" reads as a one-cycle array reset, and "the three cycles of the clamp latency" was
+       not tied to edges.
+     - low
+     - Rewritten in ``doc/interface.rst``.
+     - none (documents)

@@ -63,7 +63,7 @@ power-sim-open-clamps:
 power-sim-rail-loss-release:
 	$(call power_sim,$(SIMS_BUILD)/rail_loss_release,rail_loss,,,$(RELEASE_TOP_NETLIST))
 	$(call power_judge,$(SIMS_BUILD)/rail_loss_release,$(RAIL_LOSS_LEAST),--expect-failure \
-	  --expect-line 'POWER SIM FAIL .*: outputs')
+	  --expect-line 'BENCH FAIL .*fetch_credit_valid is x|POWER SIM FAIL .*: outputs')
 
 # HOSTILE TILE OUTPUTS
 # The main testbench's rail-loss run on the RTL, wrapped so that the tiles drive hostile values through

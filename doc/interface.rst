@@ -346,10 +346,11 @@ next idle. Records already whole in the output buffer do not hold power-down bac
 buffer is on the always-on rail. A write of 1 to ARRAY_ON during DRAIN returns to ON; during
 DOWN it takes effect from OFF after the holdoff.
 
-Rail loss. If ``rail_ack`` falls while ``rail_req`` is high in TILE_RST, ON, DRAIN or DOWN (before
-DOWN lowers ``rail_req``):
+Rail loss. If ``rail_ack`` falls while ``rail_req`` is high in TILE_RST, ON, DRAIN or DOWN (seen by
+the synchroniser before DOWN lowers ``rail_req``):
 
-* the clamps and forcing close within 3 cycles of the fall at the pin, and the link closes;
+* the clamps close at the fall, through gates from the pin, and the input forcing closes and the link
+  closes within 3 cycles of it;
 * RAIL_ERROR sets and ARRAY_ON clears;
 * the tiles and the always-on side of the array (slices, traceback engines, record queues and the
   broadcast pipeline) are reset, the array reset being held for three cycles;
@@ -358,56 +359,56 @@ DOWN lowers ``rail_req``):
 * a record already whole in the output buffer, started or not, is still sent in full, ahead of
   the ABORTED summaries of its source.
 
-The tile outputs are unknown from the fall of ``rail_ack`` at the pin until the clamps close, and
-nothing that they carry then reaches a block output or outlives the array reset (Tile outputs
-across a rail loss, below). An aborted job shows on the result link as a prefix
+The tile outputs are unknown from the fall of ``rail_ack`` at the pin, and nothing that they carry
+reaches a block output or outlives the array reset (Tile outputs across a rail loss, below). An aborted job shows on the result link as a prefix
 of the model's window records (possibly none) and then its ABORTED summary. Beats of an aborted
 job that the feeder sends after the next power-up are discarded with their credits, and its
 header credit returns once they have all arrived. The array powers up again only when RAIL_ERROR
 has been cleared and ARRAY_ON is then written 1.
 
-Tile outputs across a rail loss. Clock edges are counted from edge T, the first at which the
-synchronised ``rail_ack`` is low. The synchroniser has two stages. A fall just after edge T-2 is
-taken by the first stage at edge T-1, and a fall just ahead of edge T-2 can be missed by a first
-stage that resolves high, so the fall lies between just ahead of edge T-2 and edge T-1. The clamps
-close combinationally from the synchronised value within the cycle after edge T (or earlier, where
-the sequencer had already closed them). The slices can therefore capture unknown tile outputs at
-edges T-2, T-1 and T, the three cycles of the clamp latency, and capture clamped values from edge
-T+1 on.
+Tile outputs across a rail loss. The clamp enable is high while the acknowledge is expected
+(``rail_req`` high and the acknowledge seen) and ``rail_ack`` is low at the pin, besides the
+sequencer's own enable, so the clamps close through gates as the pin falls and the slices capture
+clamped outputs from the first clock edge after the fall. This path from the pin is a crossing of
+its own (``doc/plan.rst``, Clocking and resets). The rest of the rail-loss handling follows the synchronised acknowledge.
+
+Clock edges are counted from edge T, the first at which the synchronised ``rail_ack`` is low. The
+synchroniser has two stages. A fall just after edge T-2 is taken by the first stage at edge T-1, and
+a fall just ahead of edge T-2 can be missed by a first stage that resolves high, so the fall lies
+between just ahead of edge T-2 and edge T-1.
 
 =================  =============================================================================
 Edge               What happens
 =================  =============================================================================
-T-2, T-1, T        A slice may capture unknown tile outputs.
-T+1                A slice captures clamped outputs. ``rail_lost`` is high for the cycle after
-                   this edge, and the array reset is low for the three cycles after it.
+T-2 or T-1         The one edge that may fall within the clamps' delay of the pin's fall. A slice
+                   may capture a value in transit there. Every later edge captures clamped 0.
+T+1                ``rail_lost`` is high for the cycle after this edge, and the array reset is low
+                   for the three cycles after it.
 T+2                The job table returns the credits of every beat still held in a lane and
                    marks every open job ABORTED.
 T+2, T+3, T+4      The array reset clears the slices, traceback engines (their word registers
                    included), record queues and broadcast pipeline. The job table ignores lane
                    credits.
-T+5 on             Every register of the always-on side holds a known value, and lane credits
-                   count again.
+T+5 on             Lane credits count again.
 =================  =============================================================================
 
 Each slice passes the tiles' credits (valid, pair and kind) and busy flags through four plain
 register stages before its own registers: the event registers that feed the job table, and the busy
 register behind STATUS[6] and the power-down check. A value captured at edge E reaches them at edge
-E+4. What the tiles drove at edges T-2 to T therefore arrives at edges T+2 to T+4, where the array
-reset holds those registers at 0. They never take an unknown value, and neither the job table nor a
-status read sees one. A credit captured at edge T-4 or earlier is counted by the job table by edge
-T+1. One captured later is dropped, and its beat, still counted as held, is credited by the job
-table at edge T+2. Each beat that the array held is credited exactly once and no credit leaves that
-was not due. The band, window and record logic of the slices takes unknown values in the same
-cycles and is cleared by the array reset before any of it reaches the output buffer or a counter.
-A band memory word written then is written again by its lane before a traceback reads it.
+E+4, so a value in transit at edge T-2 or T-1 arrives at edge T+2 or T+3, where the array reset holds
+those registers at 0. No credit that the tiles drove as the rail failed is counted. A credit captured
+at edge T-4 or earlier is counted by the job table by edge T+1. One captured later is dropped, and its
+beat, still counted as held, is credited by the job table at edge T+2. Each beat that the array held
+is credited exactly once and no credit leaves that was not due. A value in transit in the band,
+window and record logic is cleared by the array reset where it reaches a register with a reset. A
+data register without one may keep it, as a wrong bit that is read only after the register loads
+again. In a four-state run with the tile outputs unknown from the fall, no unknown value is captured.
 
-The stages add four cycles to every credit's return. A pair frees a beat at least 192 cycles before
-it needs the next one, so the 3 read and 3 reference credits of a context cover this at the sustained
-rate. The argument relies on the two-stage synchroniser and on clamps that act within a cycle of it.
-A deeper synchroniser would need as many more stages and a longer array reset. The stages and the
-array reset are all in ``clk``, so the change adds no crossing, and ``rail_ack`` still reaches only
-its synchroniser.
+The stages add four cycles to every credit's return, which the 3 read and 3 reference credits of a
+context cover at the sustained rate (8.00 bases a cycle in the bench's workload). The stages count
+on the two-stage synchroniser: a deeper one would need as many more stages and a longer array
+reset. A fall that the synchroniser shows only after DOWN has lowered ``rail_req`` is taken as the
+answer to the request. The clamps are closed from the first step of DOWN, so it needs no handling.
 
 ``scan_mode`` forces ``rail_req`` high and the clamps and input forcing off. The array must be on
 before ``scan_mode`` is set.
@@ -452,8 +453,8 @@ Credits wait in the queue when the rail is     They leave one a cycle as before 
 lost                                           the returned ones added; none is lost or repeated.
 A credit leaves in the cycle of a rail loss    It counts as returned and is not returned again.
 ``rail_ack`` falls in DRAIN and is first seen  A rail loss: RAIL_ERROR sets and the array reset
-in DOWN, or falls in DOWN before ``rail_req``  follows as above.
-falls
+in DOWN, or is seen in DOWN before             follows as above.
+``rail_req`` falls
 ``rail_ack`` changes while ``rail_req`` is     Ignored. RAIL_ERROR stays as it is.
 low
 =============================================  ===================================================

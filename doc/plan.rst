@@ -183,6 +183,13 @@ traceback engine and each tile as a whole. Resets are synchronised in their own 
 synchronously, because ASAP7 scan flops have no asynchronous reset. The tile reset comes from the
 sequencer.
 
+``rail_ack`` is asynchronous. It enters a two-stage synchroniser, which drives the sequencer, and
+since the rail-loss ECO it also closes the output clamps through gates while the acknowledge is
+expected. That second path ends at every slice register behind a clamp. It is listed as a crossing
+of its own kind: what those registers capture at the one edge that can meet the clamps in transit is
+either carried into the array reset by the status stages or read only after the register loads
+again. Its delay from the pin is bounded by one ``clk`` period, as the path to the synchroniser is.
+
 Power domains and sequencing
 ----------------------------
 
@@ -199,12 +206,12 @@ their clock stopped. It raises ``rail_req`` only after a holdoff and with the sy
 the tiles in reset before the clamps open and the link opens. Power-down closes the link, checks
 for idle two cycles later and retries from ON if a job slipped in. An acknowledge that falls
 unasked closes the clamps within three cycles, resets the always-on side of the array with the
-tiles for three cycles, and closes every open job with an ABORTED summary. The tile outputs of the
-cycles before the clamps close can be unknown. Each slice delays the tiles' credits and busy flags by
-four register stages, so that those cycles reach its credit and busy registers only while the array
-reset holds them, and the array reset clears every other always-on register that could have taken
-them, the traceback engines' word registers included. Until DOWN lowers ``rail_req``, a falling
-acknowledge is a rail loss too. The states, their outputs, the edge by
+tiles for three cycles, and closes every open job with an ABORTED summary. The clamps also close
+straight from the pin when an expected acknowledge falls. Each slice delays the tiles' credits and
+busy flags by four register stages, so that a value caught in transit as the clamps close reaches
+its credit and busy registers only while the array reset holds them, and the array reset clears the
+traceback engines' word registers too. Until DOWN lowers ``rail_req``, a falling acknowledge is a
+rail loss. The states, their outputs, the edge by
 edge account of a rail loss and every race are in ``doc/interface.rst``.
 
 Floorplan

@@ -5,3 +5,8 @@ design = "design.json"
 synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rail_ack"]
+reason = "power-good from the board regulator's power manager, asynchronous to clk"

@@ -33,11 +33,6 @@ gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/asm_tile_ss.lib", typical = "build/tile/views/asm_tile_tt.lib", fast = "build/tile/views/asm_tile_ff.lib" }
 report = "build/tile/signoff_run/report.json"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["rail_ack"]
-reason = "power-good from the board regulator's power manager, asynchronous to clk"
-
 # The core reset's second stage is built once for each group of loads (rtl/common/asm_reset_sync.sv), so its
 # first stage feeds 13 flip-flops, each of its own clock and fed by nothing else. The reset scheme wants one,
 # so the entry is taken on its reason.

@@ -10,18 +10,33 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # The released top's final database is the start. The new registers are sinks of the clock tree's leaves,
-# and three cells that the routed repair sized up moved by one site to stay legal.
+# and a buffer that the routed repair sized up moved by two sites to stay legal.
+# The acknowledge also closes the clamps from the pin while it is expected. What the registers behind the
+# clamps take at the one edge that can meet the clamps in transit is carried into the array reset by the
+# status stages, or is data read only after the register loads again (doc/interface.rst, Tile outputs
+# across a rail loss).
+[[crossing]]
+scheme = "other"
+from = ["rail_ack"]
+to = ["u_slice*"]
+reason = "asynchronous clamp enable from the power manager's acknowledge; captures of the closing edge are discarded by the status stages and the array reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rail_ack"]
+reason = "power-good from the board regulator's power manager, asynchronous to clk"
+
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_slice*.credit_valid_stage*", "u_slice*.credit_pair_stage*", "u_slice*.credit_kind_stage*",
-  "u_slice*.lane_busy_stage*", "u_power_seq.array_rst_late*", "_071267_", "rebuffer12858", "rebuffer19654"]
-reason = "The clock tree gains the patch's 321 registers as sinks of the leaves of the registers they serve. _071267_, rebuffer12858 and rebuffer19654 were sized up by the routed repair and moved by one site (0.054 um)."
+  "u_slice*.lane_busy_stage*", "u_power_seq.array_rst_late*", "rebuffer16548"]
+reason = "The clock tree gains the patch's 321 registers as sinks of the leaves of the registers they serve. rebuffer16548 was sized up by the routed repair and moved by two sites (0.108 um) to stay legal."
 
 # TARGETS OF THE CHANGE
 # From the patch: 320 stage registers with an inverter each, a register and two gates for the array reset,
-# 12 gates for the expected acknowledge, 784 word-bit gates and 80 reset buffers, 1,519 cells in all, with a
-# tenth more for the routed repair. No start cell is removed. The edits touch 1,027 nets, which the router
+# 12 gates for the expected acknowledge, 2 for the clamps, 784 word-bit gates and 80 reset buffers, 1,521
+# cells in all, with a tenth more for the routed repair. No start cell is removed. The edits touch 1,027 nets, which the router
 # reroutes with their neighbours.
 [[goal]]
 figure = "cells_added"

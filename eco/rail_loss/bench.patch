@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 340896e..9fe06d6 100644
+index 340896e..78e9f3e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,8 +1,9 @@
@@ -62,7 +62,7 @@ index 340896e..9fe06d6 100644
 +that keep to their protocol. ``+tile_x`` forces unknown values instead. It also hands the bench the
 +tiles' credits, with which the part that times a loss against a lane freeing a beat runs; without
 +them that part prints that it did not run. The four-state power bench makes the tile outputs unknown
-+in its shell, with the same lead.
++in its shell from the fall of ``rail_ack`` at the pin, or with the same lead under ``+lead``.
 +
 +The bench knows the cycles around each loss from the rail model, which drops ``rail_ack`` 0.313 ns
 +after the edge at which ``drop`` rises, so the fall is seen at edge T two edges later. Register
@@ -834,7 +834,7 @@ index 0000000..4218450
 +
 +endmodule
 diff --git a/tb/power/asm_power_tb.sv b/tb/power/asm_power_tb.sv
-index 0e48aca..bb8a348 100644
+index 0e48aca..df7121e 100644
 --- a/tb/power/asm_power_tb.sv
 +++ b/tb/power/asm_power_tb.sv
 @@ -11,6 +11,18 @@ module asm_power_tb;
@@ -842,15 +842,15 @@ index 0e48aca..bb8a348 100644
    assign rail_good = (bench.rail_req === 1'b1) && (bench.rail_ack === 1'b1);
  
 +  // RAIL LOSSES
-+  // The tile outputs turn unknown a clock period ahead of an unasked fall of rail_ack, where the bench
-+  // marks its tiles lost, which is the worst case of the acknowledge synchroniser (+no_lead starts them
-+  // at the fall).
-+  bit lead = 1'b1;
++  // The tile outputs turn unknown at an unasked fall of rail_ack at the pin. +lead starts them a clock
++  // period ahead, where the bench marks its tiles lost, which is the worst case of clamps that close
++  // only from the synchronised acknowledge.
++  bit lead = 1'b0;
 +  logic outputs_good;
 +  assign outputs_good = rail_good && !(lead && bench.tiles_lost);
 +
 +  initial begin
-+    lead = !$test$plusargs("no_lead");
++    lead = $test$plusargs("lead");
 +  end
 +
    // TOP STATE

@@ -321,3 +321,43 @@ proc eco_ack_expected {} {
   eco_connect $expected D $signal(next)
   puts "eco: [$expected getName] takes [expr {[llength $gates] / 3}] new gates"
 }
+
+# CLAMPS FROM THE PIN
+# The clamps' open level (the complement of the clamp enable) gains an AND with "no expected acknowledge
+# has fallen at the pin": the expected acknowledge is low, or the pin is high, or scan_mode holds the clamps
+# open. The pin and scan_mode are read behind their port buffers.
+proc eco_port_buffered {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [eco_loads $net]
+  if {[llength $loads] != 1} { error "eco: port $port drives [llength $loads] pins" }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { error "eco: port $port drives no buffer" }
+  return [eco_pin_net $buffer Y]
+}
+
+proc eco_clamp_from_pin {} {
+  set clamp [eco_find "u_slice0.u_clamp_status.g_bit\[2\].u_and"]
+  set open [eco_unbuffered [eco_pin_net $clamp B]]
+  foreach slice {1 2 3 4 5 6 7} {
+    foreach gate {u_clamp_status.g_bit\[10\].u_and u_clamp_band.g_bit\[0\].u_and u_clamp_window.g_bit\[0\].u_and} {
+      if {[eco_unbuffered [eco_pin_net [eco_find "u_slice$slice.$gate"] B]] ne $open} {
+        error "eco: the clamps of slice $slice are not driven from [$open getName]"
+      }
+    }
+  }
+  set readers [eco_loads $open]
+  set expected [eco_find "u_power_seq.ack_expected\$_DFFE_PP_"]
+  set kept [eco_net eco_clamp_pin_kept_net]
+  set gate [eco_cell eco_clamp_pin_kept OR3x1_ASAP7_75t_R $expected]
+  eco_connect $gate A [eco_pin_net $expected QN]
+  eco_connect $gate B [eco_port_buffered rail_ack]
+  eco_connect $gate C [eco_port_buffered scan_mode]
+  eco_connect $gate Y $kept
+  set still_open [eco_net eco_clamp_pin_open_net]
+  set gate [eco_cell eco_clamp_pin_open AND2x2_ASAP7_75t_R [[lindex $readers 0] getInst]]
+  eco_connect $gate A $open
+  eco_connect $gate B $kept
+  eco_connect $gate Y $still_open
+  eco_move_loads $readers $still_open
+  puts "eco: clamps open from [$open getName] and the pin, [llength $readers] loads moved"
+}

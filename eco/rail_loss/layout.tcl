@@ -26,6 +26,7 @@ set slices {0 1 2 3 4 5 6 7}
 set stage_registers [eco_status_stages $slices 4]
 eco_array_reset
 eco_ack_expected
+eco_clamp_from_pin
 set word_bits [eco_word_reset $slices]
 connect_top_supplies
 

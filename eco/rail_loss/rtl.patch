@@ -1,5 +1,5 @@
 diff --git a/rtl/top/asm_power_seq.sv b/rtl/top/asm_power_seq.sv
-index bacce17..a692d70 100644
+index bacce17..8c3ae44 100644
 --- a/rtl/top/asm_power_seq.sv
 +++ b/rtl/top/asm_power_seq.sv
 @@ -57,6 +57,7 @@ module asm_power_seq (
@@ -79,7 +79,7 @@ index bacce17..a692d70 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        array_rst_q <= 2'b00;
-@@ -240,6 +241,13 @@ module asm_power_seq (
+@@ -240,15 +241,24 @@ module asm_power_seq (
      end
    end
  
@@ -91,9 +91,14 @@ index bacce17..a692d70 100644
 +  end
 +
    // OUTPUTS
-   // In test mode the rail stays up and the tile boundary stays open for the scan chains.
+-  // In test mode the rail stays up and the tile boundary stays open for the scan chains.
++  // In test mode the rail stays up and the tile boundary stays open for the scan chains. The clamps also
++  // close straight from the pin when an expected acknowledge falls, so that they shut as the tile outputs
++  // are lost rather than after the synchroniser.
    assign rail_req    = rail_req_q || scan_mode;
-@@ -248,7 +256,7 @@ module asm_power_seq (
+-  assign clamp_en    = (clamp_q || ack_lost) && !scan_mode;
++  assign clamp_en    = (clamp_q || ack_lost || (ack_expected && !rail_ack)) && !scan_mode;
+   assign force_en    = (force_q || ack_lost) && !scan_mode;
    assign tile_rst_n  = tile_rst_q;
    assign tile_clk_en = clk_en_q;
    assign link_open   = link_q && !ack_lost;

@@ -6,7 +6,8 @@ through it. Each fault below was shown with a failing case and has its fix in th
 ``doc/interface.rst``. Rows B are budgets, O ordinary operation and L limits and mode changes.
 R1 to R6 came from a second pass over the plan. E1 to E5 came from the review of the rail-loss ECO
 of release 1.1 (``eco/rail_loss``), which worked the cases of a rail loss through the specification
-and the change alone. No requirement was eased.
+and the change alone, E6 from the four-state run of its first layout, and E7 and E8 from a second
+review of the revised change. No requirement was eased.
 
 Runs named below are testbench runs unless a record in runs/ is named.
 
@@ -197,31 +198,66 @@ Runs named below are testbench runs unless a record in runs/ is named.
        feed STATUS[6] and the power-down check, which the array reset does not clear. A STATUS
        read in those cycles returns an unknown ``axi_rdata[6]``.
      - high
-     - The busy flags pass the same four stages as the credits into the slice's busy register,
-       which the array reset holds at 0 while the unknown captures arrive.
+     - The busy flags pass the same stages as the credits into the slice's busy register. With
+       E6 the clamps close at the pin, so no unknown value is captured; a value in transit at the
+       closing edge can show in STATUS[6] for one cycle on silicon.
      - four-state rail_loss run on the final netlists, which checks every output in every cycle
-       (runs/011-rail-loss-eco.rst); rail_loss run with hostile tile outputs
+       and the credit and busy registers throughout (runs/011-rail-loss-eco.rst)
    * - E3
      - With three credit stages, the event register is reset at the edges at which the captures
        of T-1 and T arrive, so only the capture of T-2 reaches the job table, at T+2. The first
        draft's edge account and its reason for the third cycle of the array reset were wrong.
      - medium
-     - Four stages on each credit and busy bit, so that the captures of T-2 to T arrive exactly at
-       the three edges of the array reset and no slice register takes them. The account in
-       ``doc/interface.rst`` (Tile outputs across a rail loss) is rewritten edge by edge.
-     - rail_loss run with hostile tile outputs from a cycle ahead of the fall (three captured
-       cycles), which fails with one stage fewer or a two-cycle array reset
-       (runs/011-rail-loss-eco.rst)
+     - The account in ``doc/interface.rst`` (Tile outputs across a rail loss) is rewritten edge
+       by edge. With the clamps closing at the pin (E6) at most one edge, T-2 or T-1, can catch a
+       value in transit, and three stages bring it to the job table at T+2 or T+3, where lane
+       credits are ignored. The array reset's third cycle is margin.
+     - hostile rail_loss run on the RTL (make rail-loss-hostile), whose tiles turn hostile a
+       cycle ahead of the fall and which fails on release 1.0's RTL (runs/011-rail-loss-eco.rst)
    * - E4
      - The change was missing from the plan's table of RTL changes after the freeze, and its size
        was not given. The top's synthesized cells lie close to the 51,000 that sign-off allows.
      - medium
-     - A row in the plan's RTL freeze table. The patched top synthesizes to 50,871 cells.
+     - A row in the plan's RTL freeze table. Four stages took the patched top to 51,034 cells, so
+       the stages were cut to three, which the clamps closing at the pin allow (E6): 50,643.
      - sign-off size check of the ECO's configuration (runs/011-rail-loss-eco.rst)
    * - E5
      - Wording: the fall cannot lie a whole cycle ahead of T-2, "both for the cycle after this
        edge" reads as a one-cycle array reset, and "the three cycles of the clamp latency" was
        not tied to edges.
      - low
+     - Rewritten in ``doc/interface.rst``.
+     - none (documents)
+   * - E6
+     - Four-state rail_loss run on the first ECO layout, with the tile outputs unknown from a cycle
+       ahead of the fall (the synchroniser's worst case): at the 8th edge after each loss 128 to
+       315 registers are still unknown (the record slice's data registers, which have no reset
+       and loaded with an unknown enable, and ``end_pair_q``, which reloads from them), and the
+       busy registers are unknown during idle losses through the lanes' idle terms, which no
+       stage delays.
+     - high
+     - The clamp enable also follows the pin while the acknowledge is expected, so the clamps
+       close as the tile outputs are lost rather than two or three edges later. The stages keep a
+       value caught in transit at the closing edge from the job table.
+     - four-state rail_loss run on the final netlists (make power-sim), hostile rail_loss run on
+       the RTL (make rail-loss-hostile) (runs/011-rail-loss-eco.rst)
+   * - E7
+     - An acknowledge that bounces, or a short low pulse that the synchroniser misses, closes and
+       reopens the clamps from the pin. Unknown values captured while they are open again reach
+       the job table before the array reset, or one capture edge loses a credit or a band word
+       with no rail-loss handling.
+     - high
+     - ``doc/interface.rst`` now requires of the power manager what the four-phase handshake
+       implies: ``rail_ack`` comes from a register, does not glitch, holds each level for three
+       cycles and, once it falls with ``rail_req`` high, stays low until ``rail_req`` falls. A
+       latch on the pin path that holds the clamps closed, synchronised in place of the pin, would
+       make the block robust without the rule; it is not made.
+     - none in the bench, whose power manager keeps the rule; open
+   * - E8
+     - Wording: the first edge after the fall is the one that may catch a value in transit; the
+       claim of no unknown capture holds for a run without delays; the row for changes of
+       ``rail_ack`` with ``rail_req`` low said "ignored"; a deeper synchroniser needs more stages,
+       not a longer reset.
+     - medium
      - Rewritten in ``doc/interface.rst``.
      - none (documents)

@@ -296,7 +296,10 @@ Rail handshake and power sequence
 
 ``rail_req`` and ``rail_ack`` form a four-phase handshake with the chip's power manager:
 ``rail_req`` rises, ``rail_ack`` rises when the rail is good, ``rail_req`` falls, ``rail_ack``
-falls when the rail is off. ``rail_ack`` passes a two-flop synchroniser. The sequencer
+falls when the rail is off. ``rail_ack`` comes from a register of the power manager and does not
+glitch. Each of its levels lasts at least three ``clk`` cycles, and once it falls while ``rail_req``
+is high it stays low until ``rail_req`` has fallen, because it also closes the clamps directly (Tile
+outputs across a rail loss). ``rail_ack`` passes a two-flop synchroniser. The sequencer
 ``asm_power_seq`` runs in ``clk``.
 
 =====  ==========  ==========  ===========  ==========  ======  ======  ===========================
@@ -368,8 +371,8 @@ has been cleared and ARRAY_ON is then written 1.
 
 Tile outputs across a rail loss. The clamp enable is high while the acknowledge is expected
 (``rail_req`` high and the acknowledge seen) and ``rail_ack`` is low at the pin, besides the
-sequencer's own enable, so the clamps close through gates as the pin falls and the slices capture
-clamped outputs from the first clock edge after the fall. This path from the pin is a crossing of
+sequencer's own enable, so the clamps close through gates as the pin falls. The slices capture
+clamped outputs from the first clock edge that follows the fall by more than the clamps' delay. This path from the pin is a crossing of
 its own (``doc/plan.rst``, Clocking and resets). The rest of the rail-loss handling follows the synchronised acknowledge.
 
 Clock edges are counted from edge T, the first at which the synchronised ``rail_ack`` is low. The
@@ -392,22 +395,26 @@ T+2, T+3, T+4      The array reset clears the slices, traceback engines (their w
 T+5 on             Lane credits count again.
 =================  =============================================================================
 
-Each slice passes the tiles' credits (valid, pair and kind) and busy flags through four plain
+Each slice passes the tiles' credits (valid, pair and kind) and busy flags through three plain
 register stages before its own registers: the event registers that feed the job table, and the busy
 register behind STATUS[6] and the power-down check. A value captured at edge E reaches them at edge
-E+4, so a value in transit at edge T-2 or T-1 arrives at edge T+2 or T+3, where the array reset holds
-those registers at 0. No credit that the tiles drove as the rail failed is counted. A credit captured
-at edge T-4 or earlier is counted by the job table by edge T+1. One captured later is dropped, and its
-beat, still counted as held, is credited by the job table at edge T+2. Each beat that the array held
-is credited exactly once and no credit leaves that was not due. A value in transit in the band,
-window and record logic is cleared by the array reset where it reaches a register with a reset. A
-data register without one may keep it, as a wrong bit that is read only after the register loads
-again. In a four-state run with the tile outputs unknown from the fall, no unknown value is captured.
+E+3 and the job table at edge E+4. A value in transit at edge T-1 arrives at edge T+2, where the
+array reset holds those registers at 0. One in transit at edge T-2 can stand in them for the cycle
+after edge T+1: the job table, which ignores lane credits from edge T+2, never counts it, and
+STATUS[6] can show it for that cycle. No credit that the tiles drove as the rail failed is counted.
+A credit captured at edge T-3 or earlier is counted by the job table by edge T+1. One captured later
+is dropped, and its beat, still counted as held, is credited by the job table at edge T+2. Each beat
+that the array held is credited exactly once and no credit leaves that was not due. A value in
+transit in the band, window and record logic is cleared by the array reset where it reaches a
+register with a reset. A data register without one may keep it, as a wrong bit that is read only
+after the register loads again. A four-state run without delays, with the tile outputs unknown from
+the fall, captures no unknown value.
 
-The stages add four cycles to every credit's return, which the 3 read and 3 reference credits of a
-context cover at the sustained rate (8.00 bases a cycle in the bench's workload). The stages count
-on the two-stage synchroniser: a deeper one would need as many more stages and a longer array
-reset. A fall that the synchroniser shows only after DOWN has lowered ``rail_req`` is taken as the
+The stages add three cycles to every credit's return, which the 3 read and 3 reference credits of a
+context cover at the sustained rate (8.00 bases a cycle in the bench's workload). Their number
+follows from the two-stage synchroniser: a value in transit at edge T-2 must reach the job table no
+earlier than edge T+2, and one at edge T-1 no later than the array reset's last edge. A deeper
+synchroniser would need as many more stages. The array reset's third cycle is margin. A fall that the synchroniser shows only after DOWN has lowered ``rail_req`` is taken as the
 answer to the request. The clamps are closed from the first step of DOWN, so it needs no handling.
 
 ``scan_mode`` forces ``rail_req`` high and the clamps and input forcing off. The array must be on
@@ -455,8 +462,9 @@ A credit leaves in the cycle of a rail loss    It counts as returned and is not 
 ``rail_ack`` falls in DRAIN and is first seen  A rail loss: RAIL_ERROR sets and the array reset
 in DOWN, or is seen in DOWN before             follows as above.
 ``rail_req`` falls
-``rail_ack`` changes while ``rail_req`` is     Ignored. RAIL_ERROR stays as it is.
-low
+``rail_ack`` changes while ``rail_req`` is     No rail loss, and RAIL_ERROR stays as it is. A fall
+low                                            ends DOWN, and a high level holds OFF's next
+                                               request back.
 =============================================  ===================================================
 
 Tile interface

@@ -187,8 +187,7 @@ sequencer.
 since the rail-loss ECO it also closes the output clamps through gates while the acknowledge is
 expected. That second path ends at every slice register behind a clamp. It is listed as a crossing
 of its own kind: what those registers capture at the one edge that can meet the clamps in transit is
-either carried into the array reset by the status stages or read only after the register loads
-again. Its delay from the pin is bounded by one ``clk`` period, as the path to the synchroniser is.
+either kept from the job table by the status stages or read only after the register loads again. Its delay from the pin is bounded by one ``clk`` period, as the path to the synchroniser is.
 
 Power domains and sequencing
 ----------------------------
@@ -208,9 +207,9 @@ for idle two cycles later and retries from ON if a job slipped in. An acknowledg
 unasked closes the clamps within three cycles, resets the always-on side of the array with the
 tiles for three cycles, and closes every open job with an ABORTED summary. The clamps also close
 straight from the pin when an expected acknowledge falls. Each slice delays the tiles' credits and
-busy flags by four register stages, so that a value caught in transit as the clamps close reaches
-its credit and busy registers only while the array reset holds them, and the array reset clears the
-traceback engines' word registers too. Until DOWN lowers ``rail_req``, a falling acknowledge is a
+busy flags by three register stages, so that a value caught in transit as the clamps close reaches
+the job table only while it ignores lane credits, and the array reset clears the traceback engines'
+word registers too. Until DOWN lowers ``rail_req``, a falling acknowledge is a
 rail loss. The states, their outputs, the edge by
 edge account of a rail loss and every race are in ``doc/interface.rst``.
 
@@ -472,4 +471,10 @@ a47efcc  top global route, runs/004: setup     ``asm_skid`` between each slice's
                                                engine's result registers; pending window information loads
                                                a cycle early; event contexts register only the pair bit;
                                                broadcast stages alternate in polarity. 50,684 cells
+eco      four-state rail_loss run        ECO of release 1.1 (``eco/rail_loss/rtl.patch``, applied to a copy;
+         (runs/power_sim_2.rst, runs/011):     the frozen RTL is unchanged): clamps closed from the pin while the
+         unknown tile credits reach the read   acknowledge is expected, three stages on each tile credit and busy
+         link; review E1 to E6                 bit, the array reset held three cycles, the traceback word register
+                                               reset, a falling acknowledge in DOWN before the request falls taken
+                                               as a rail loss. 50,643 cells
 =======  ====================================  ===============================================================

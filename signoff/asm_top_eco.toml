@@ -31,16 +31,16 @@ start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_slice*.credit_valid_stage*", "u_slice*.credit_pair_stage*", "u_slice*.credit_kind_stage*",
   "u_slice*.lane_busy_stage*", "u_power_seq.array_rst_late*", "rebuffer16548"]
-reason = "The clock tree gains the patch's 321 registers as sinks of the leaves of the registers they serve. rebuffer16548 was sized up by the routed repair and moved by two sites (0.108 um) to stay legal."
+reason = "The clock tree gains the patch's 241 registers as sinks of the leaves of the registers they serve. rebuffer16548 was sized up by the routed repair and moved by two sites (0.108 um) to stay legal."
 
 # TARGETS OF THE CHANGE
-# From the patch: 320 stage registers with an inverter each, a register and two gates for the array reset,
-# 12 gates for the expected acknowledge, 2 for the clamps, 784 word-bit gates and 80 reset buffers, 1,521
+# From the patch: 240 stage registers with an inverter each, a register and two gates for the array reset,
+# 12 gates for the expected acknowledge, 2 for the clamps, 784 word-bit gates and 80 reset buffers, 1,361
 # cells in all, with a tenth more for the routed repair. No start cell is removed. The edits touch 1,027 nets, which the router
 # reroutes with their neighbours.
 [[goal]]
 figure = "cells_added"
-max = 1700
+max = 1500
 
 [[goal]]
 figure = "cells_removed"

@@ -12,10 +12,10 @@ for byte. The ECO is applied on top of them:
 ==================  ==========================================================================
 File                Content
 ==================  ==========================================================================
-``rtl.patch``       RTL change: four stages on each tile credit and busy bit in ``asm_slice``,
-                    the array reset held three cycles and a falling acknowledge in DOWN taken
-                    as a rail loss in ``asm_power_seq``, the word register reset in
-                    ``asm_traceback``
+``rtl.patch``       RTL change: three stages on each tile credit and busy bit in
+                    ``asm_slice``; in ``asm_power_seq`` the clamps closed from the pin, the
+                    array reset held three cycles and a falling acknowledge in DOWN taken as a
+                    rail loss; the word register reset in ``asm_traceback``
 ``bench.patch``     testbench change: credit checks that fail on unknown values, hostile tile
                     outputs through a rail loss, the rail-loss cases, and the four-state power
                     bench's rule for registers during a loss

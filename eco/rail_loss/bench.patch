@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 340896e..78e9f3e 100644
+index 340896e..7231fe5 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,8 +1,9 @@
@@ -85,9 +85,9 @@ index 340896e..78e9f3e 100644
 +* A loss at the start of a phase, while the feeder sends back to back. A beat must be taken at the
 +  last edge at which the link is open.
 +* A lane freeing a beat at edge T-4 and, in a second loss, at edge T-3, found from the credit
-+  outputs of the tiles. The lane's credit of the first reaches the job table at edge T+1 and counts.
-+  That of the second is dropped, and the job table credits the beat at edge T+2. Either way the
-+  beat must be credited once.
++  outputs of the tiles. Each credit reaches the job table through the three status stages at edge
++  T or T+1, just before the job table returns the beats still held at edge T+2, and each beat must
++  be credited once.
 +* A first loss in mid-traffic, once 120 read and reference beats are out, with the feeder stopped.
 +  It returns every beat held in the lanes at once. A second loss follows at once after the next
 +  power-up (RAIL_HOLDOFF 8, POWER_CYCLES 4), while at least 64 of those credits, of at least 8
@@ -97,7 +97,7 @@ index 340896e..78e9f3e 100644
  (``signoff run signoff/asm_top.toml --only design,bench``). ``designs/asm_tile.json`` runs the
  workload with the tile tested where it stands, as ``dut.u_tile0``.
 diff --git a/tb/asm_tb.sv b/tb/asm_tb.sv
-index c29b84c..5ff107b 100644
+index c29b84c..e1684fb 100644
 --- a/tb/asm_tb.sv
 +++ b/tb/asm_tb.sv
 @@ -131,7 +131,9 @@ module asm_tb;
@@ -618,9 +618,9 @@ index c29b84c..5ff107b 100644
 +    settle("jobs after the loss with beats taken");
 +  endtask
 +
-+  // A lane frees a beat at edge T-4, whose credit the job table counts at edge T+1, and at edge T-3, the
-+  // last edge at which the slices capture clean tile outputs, whose credit is dropped and whose beat
-+  // the job table credits at edge T+2. Each beat must be credited once.
++  // A lane frees a beat at edge T-4 and, in a second loss, at edge T-3, the last edges whose credits reach
++  // the job table before it returns the beats still held, at edges T and T+1. Each beat must be credited
++  // once.
 +  task automatic loss_lane_credit();
 +    int beats_before;
 +    int lane;

@@ -141,7 +141,7 @@ proc eco_delay_stage {name master_name near input} {
 
 # STATUS STAGES
 # Bits of each slice's status clamp: busy of lane 0 and 1 (2, 3), kind (4 to 7), pair (8, 9), valid (10, 11).
-# The register that read each bit now takes the fourth stage's value. The stages enter the scan chain just
+# The register that read each bit now takes the last stage's value. The stages enter the scan chain just
 # ahead of that register.
 proc eco_status_stages {slices stages} {
   set count 0

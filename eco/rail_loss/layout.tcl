@@ -23,7 +23,7 @@ global_route -start_incremental
 
 # EDITS
 set slices {0 1 2 3 4 5 6 7}
-set stage_registers [eco_status_stages $slices 4]
+set stage_registers [eco_status_stages $slices 3]
 eco_array_reset
 eco_ack_expected
 eco_clamp_from_pin

@@ -1,5 +1,5 @@
 diff --git a/rtl/top/asm_power_seq.sv b/rtl/top/asm_power_seq.sv
-index bacce17..8c3ae44 100644
+index bacce17..faaf531 100644
 --- a/rtl/top/asm_power_seq.sv
 +++ b/rtl/top/asm_power_seq.sv
 @@ -57,6 +57,7 @@ module asm_power_seq (
@@ -79,13 +79,12 @@ index bacce17..8c3ae44 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        array_rst_q <= 2'b00;
-@@ -240,15 +241,24 @@ module asm_power_seq (
+@@ -240,15 +241,23 @@ module asm_power_seq (
      end
    end
  
-+  // A copy a cycle late holds the reset for a third cycle, so that the slices' status registers stay
-+  // cleared in all three cycles in which their stages can carry what the tiles drove before the clamps
-+  // closed.
++  // A copy a cycle late holds the reset for a third cycle, a cycle of margin behind the last one in which
++  // the slices' status stages can still carry a value caught as the clamps closed.
 +  always_ff @(posedge clk) begin
 +    array_rst_late <= array_rst_q[1];
 +  end
@@ -108,7 +107,7 @@ index bacce17..8c3ae44 100644
    assign state_code  = state;
    assign ack_synced  = ack_sync;
 diff --git a/rtl/top/asm_slice.sv b/rtl/top/asm_slice.sv
-index 58df13f..3ba838b 100644
+index 58df13f..7eac874 100644
 --- a/rtl/top/asm_slice.sv
 +++ b/rtl/top/asm_slice.sv
 @@ -128,6 +128,22 @@ module asm_slice #(
@@ -116,19 +115,19 @@ index 58df13f..3ba838b 100644
    );
  
 +  // STATUS STAGES
-+  // A tile's credits and busy flags pass four plain stages before the slice's registers. Whatever the tile
-+  // drove in the cycles before a rail loss closed the clamps then reaches those registers only in the three
-+  // cycles of the array reset (doc/interface.rst, Rail loss).
-+  logic [3:0][1:0]      credit_valid_stage;
-+  logic [3:0][1:0]      credit_pair_stage;
-+  logic [3:0][1:0][1:0] credit_kind_stage;
-+  logic [3:0][1:0]      lane_busy_stage;
++  // A tile's credits and busy flags pass three plain stages before the slice's registers, so that a value
++  // caught in transit as a rail loss closes the clamps reaches the job table only in the cycles in which it
++  // ignores lane credits (doc/interface.rst, Tile outputs across a rail loss).
++  logic [2:0][1:0]      credit_valid_stage;
++  logic [2:0][1:0]      credit_pair_stage;
++  logic [2:0][1:0][1:0] credit_kind_stage;
++  logic [2:0][1:0]      lane_busy_stage;
 +
 +  always_ff @(posedge clk) begin
-+    credit_valid_stage <= {credit_valid_stage[2:0], credit_valid_c};
-+    credit_pair_stage  <= {credit_pair_stage[2:0], credit_pair_c};
-+    credit_kind_stage  <= {credit_kind_stage[2:0], credit_kind_c};
-+    lane_busy_stage    <= {lane_busy_stage[2:0], lane_busy_c};
++    credit_valid_stage <= {credit_valid_stage[1:0], credit_valid_c};
++    credit_pair_stage  <= {credit_pair_stage[1:0], credit_pair_c};
++    credit_kind_stage  <= {credit_kind_stage[1:0], credit_kind_c};
++    lane_busy_stage    <= {lane_busy_stage[1:0], lane_busy_c};
 +  end
 +
    // Bit 15 of the window information is reserved and always 0.
@@ -141,16 +140,16 @@ index 58df13f..3ba838b 100644
 -        credit_valid[j]  <= credit_valid_c[j];
 -        credit_pair_q[j] <= credit_pair_c[j];
 -        credit_kind[j]   <= credit_kind_c[j];
-+        credit_valid[j]  <= credit_valid_stage[3][j];
-+        credit_pair_q[j] <= credit_pair_stage[3][j];
-+        credit_kind[j]   <= credit_kind_stage[3][j];
++        credit_valid[j]  <= credit_valid_stage[2][j];
++        credit_pair_q[j] <= credit_pair_stage[2][j];
++        credit_kind[j]   <= credit_kind_stage[2][j];
          end_valid[j]     <= sent && queue_summary && (queue_lane == 1'(j));
          end_pair_q[j]    <= queue_pair;
        end
        win_inc <= sent && rec_last && !queue_summary;
        bases_q <= (sent && rec_last && !queue_summary) ? queue_bases[5:0] : 6'd0;
 -      busy    <= beat_here || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
-+      busy    <= beat_here || (lane_busy_stage[3] != 2'b00) || (lane_idle != 2'b11);
++      busy    <= beat_here || (lane_busy_stage[2] != 2'b00) || (lane_idle != 2'b11);
      end
    end
  

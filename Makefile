@@ -93,21 +93,25 @@ ci-top:
 # From a clean checkout: release 1.0's tile and top to GDS, their pictures and views, and their whole sign-off
 # runs (the tile's first, which the top's check of its blocks reads); then the rail-loss ECO on the released
 # top, its views and its own sign-off run; then the hand-off views and the project's own checks on the ECO'd
-# top, with the rail-loss run on release 1.0's top as a bad input. The steps run in this order; the own checks
-# all run even where one fails, and make then fails. SIGNOFF_FLAGS passes --release or --record to the
-# sign-off runs.
+# top, with the rail-loss runs on release 1.0 as bad inputs. The tile's sign-off runs beside the top's layout
+# and the ECO, whose stages keep THREADS so that they repeat exactly, and the top's and the ECO's sign-off
+# runs side by side; the sign-off runs take half the threads each. The own checks all run even where one
+# fails, and make then fails. SIGNOFF_FLAGS passes --release or --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-own
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+.PHONY: signoff signoff-own signoff-layouts
 signoff:
 	$(MAKE) tile-final tile-views tile-picture
-	$(MAKE) tile-signoff
-	$(MAKE) top-final top-views top-picture
-	$(MAKE) top-signoff
-	$(MAKE) eco-src eco-synth
-	$(MAKE) eco-final eco-views eco-picture
-	$(MAKE) eco-signoff
+	$(MAKE) -j 2 tile-signoff signoff-layouts SIGNOFF_JOBS=$(SIGNOFF_HALF)
+	$(MAKE) -j 2 top-signoff eco-signoff SIGNOFF_JOBS=$(SIGNOFF_HALF)
 	$(MAKE) handoff
 	$(MAKE) -k signoff-own
+
+signoff-layouts:
+	$(MAKE) top-final top-views top-picture
+	$(MAKE) eco-src eco-synth
+	$(MAKE) eco-final eco-views eco-picture
 
 signoff-own: scan-shift-tile scan-shift-top power-sim power-sim-rail-loss-release rail-loss-hostile rail-loss-hostile-release \
   xcheck flat-timing measure \

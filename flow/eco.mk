@@ -132,7 +132,7 @@ eco-picture: $(ECO_BUILD)/final.png
 # change's size as goals. It reads the tile's whole run, as the top's does.
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb eco-synth eco-src
 	@test -f $(TILE_BUILD)/signoff_run/report.json || { echo "eco-signoff: run make tile-signoff first"; exit 1; }
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff_run
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff_run
 
 eco-clean:
 	rm -rf $(ECO_BUILD)

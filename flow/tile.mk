@@ -223,7 +223,7 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.odb scripts/layout_picture.tcl
 # SIGN-OFF
 # A whole run, kept apart from the early runs, for the top's check of its hardened blocks.
 tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.odb
-	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff_run
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff_run
 
 # EQUIVALENCE
 # The prover refuses paths through links, so it runs in the real folder behind build/.

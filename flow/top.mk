@@ -278,7 +278,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb scripts/layout_picture.tcl
 # The whole run reads the tile's own whole run for its check of the levels, so the tile signs off first.
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 	@test -f $(TILE_BUILD)/signoff_run/report.json || { echo "top-signoff: run make tile-signoff first"; exit 1; }
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff_run
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff_run
 
 # BUMPS
 # The map follows the placed grid and cell area; flow/top/bumps.csv is its committed copy.

@@ -16,6 +16,14 @@ byte for byte those of runs 9g and 9h, and where these notes name 9g or 9h the f
 in 11a or 11b. In the source of this file each figure carries a ``figure-source`` comment naming the
 report key or file it came from.
 
+Release 1.1 is release 1.0 with the rail-loss ECO on the top (``eco/rail_loss``, runs/011-rail-loss-eco.rst).
+The tile and its views are unchanged. The top keeps its outline, pins, pin order and placement; it
+gains 1,472 cells beside the slices and the power sequencer, and its GDS, netlists, SPEF and Liberty
+models are new. Its LEF is written again with the same outline and pins, the SDC and UPF are
+unchanged, and the power manager must keep the acknowledge rule under Rail handshake. The top's
+figures below are release 1.0's; the ECO moves setup by about 1 ps and leaves hold and the hold
+buffers as they were (runs/011).
+
 Outline
 -------
 
@@ -193,10 +201,11 @@ In normal operation software drives the rail through the registers of ``doc/inte
   that arrives while the link closes runs first, and power-down is tried again when the array is
   idle.
 
-An acknowledge that falls while ``rail_req`` is high (in TILE_RST, ON or DRAIN) is a rail loss.
+An acknowledge that falls while ``rail_req`` is high (in TILE_RST, ON, DRAIN, or DOWN before it lowers
+``rail_req``) is a rail loss.
 
-* The clamps and the input forcing close within 3 cycles of the fall at the pin, and the link
-  closes.
+* The clamps close at the fall, through gates from the pin. The input forcing and the link close
+  within 3 cycles.
 * RAIL_ERROR sets and ARRAY_ON clears.
 * The tiles and the always-on side of the array are reset, and each open job ends with an ABORTED
   summary, with the credits of the beats held in the array returned.
@@ -204,12 +213,16 @@ An acknowledge that falls while ``rail_req`` is high (in TILE_RST, ON or DRAIN) 
 * The array powers up again only after RAIL_ERROR is cleared (STATUS_CLEAR[4]) and ARRAY_ON is
   written 1.
 
-The tile outputs are not protected in the cycles before the clamps close. The four-state run of the
-``rail_loss`` case on the final netlists shows what this costs (runs/power_sim_2.rst). Unknown
-values from the falling tiles reach the slices' credit registers and ``fetch_credit_valid`` at the
-pin, and the credit state of the read link is not recovered by the array reset. On silicon the
-same cycles can return a credit that was never due. Until this is closed, we recommend recovering
-from a rail loss with ``rst_n`` of the block and the feeder together, which restores all credits.
+Since release 1.1 no unknown value from the falling tiles reaches a block output or outlives the
+array reset, and every context's credits come back without a reset of the block or the feeder. The
+clamps close from the pin, and the slices delay the tiles' credits and busy flags by three register
+stages, so that a value caught in transit at the closing edge never reaches the read link's credits
+(``doc/interface.rst``, Tile outputs across a rail loss). This asks one thing of the power manager:
+``rail_ack`` must come from a register, must not glitch, must hold each level for at least three
+``clk`` cycles, and once it falls while ``rail_req`` is high must stay low until ``rail_req`` falls.
+Release 1.0 lacks this ECO. Its four-state rail-loss run shows unknown credits at
+``fetch_credit_valid`` (runs/011-rail-loss-eco.rst), and a chip built with it must recover from a rail
+loss with ``rst_n`` of the block and the feeder together.
 
 ``scan_mode`` forces ``rail_req`` high and the clamps open, so the rail must be up before
 ``scan_mode`` is set.
@@ -479,9 +492,6 @@ Estimates:
 
 Open:
 
-* A rail loss can leave the read link's credit state unknown, as described under Rail handshake.
-  The specification leaves the cycles before the clamps close unprotected, and the effect on the
-  credits is not yet handled in the design.
 * DRC and LVS are those of sign-off on ASAP7. Its deck ran on 271 of the top's 1,353 windows, and
   209,141 markers lie in 14 rules that stock blocks also break. LVS traced the metal to the cells'
   pins and extracted no device. The macros are black boxes, and the kit has no antenna rules.

@@ -43,3 +43,26 @@ asm_top,synth_cells,50684
 asm_top,throughput_margin,0
 asm_top,timed_endpoints,81062
 asm_top,wire_length_um,762517
+asm_top_eco,bench_aligned_bases,12288
+asm_top_eco,bench_aligned_cycles,1536
+asm_top_eco,bench_cycles,7460
+asm_top_eco,bench_job150_bases,6336
+asm_top_eco,bench_job150_cycles,859
+asm_top_eco,bench_job150_millibases_per_cycle,7376
+asm_top_eco,bench_steady_from_ns,1521
+asm_top_eco,bench_steady_to_ns,2967
+asm_top_eco,bench_window_bases,48
+asm_top_eco,cell_area_um2,11279.7
+asm_top_eco,core_area_um2,126186
+asm_top_eco,die_area_um2,129787
+asm_top_eco,excepted_endpoints,5614
+asm_top_eco,exceptions,12
+asm_top_eco,hold_slack_ns,0.008937
+asm_top_eco,max_delays_ns,12.823
+asm_top_eco,period_ns,0.941
+asm_top_eco,power_mw,117.983
+asm_top_eco,setup_slack_ns,0.01072
+asm_top_eco,synth_cells,50603
+asm_top_eco,throughput_margin,0
+asm_top_eco,timed_endpoints,82510
+asm_top_eco,wire_length_um,773542

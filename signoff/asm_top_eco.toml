@@ -10,7 +10,7 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # The released top's final database is the start. The new registers are sinks of the clock tree's leaves,
-# and a buffer that the routed repair sized up moved by two sites to stay legal.
+# and two cells that the routed repair sized up moved by one site to stay legal.
 # The acknowledge also closes the clamps from the pin while it is expected. What the registers behind the
 # clamps take at the one edge that can meet the clamps in transit is carried into the array reset by the
 # status stages, or is data read only after the register loads again (doc/interface.rst, Tile outputs
@@ -30,8 +30,8 @@ reason = "power-good from the board regulator's power manager, asynchronous to c
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_slice*.credit_valid_stage*", "u_slice*.credit_pair_stage*", "u_slice*.credit_kind_stage*",
-  "u_slice*.lane_busy_stage*", "u_power_seq.array_rst_late*", "rebuffer16548"]
-reason = "The clock tree gains the patch's 241 registers as sinks of the leaves of the registers they serve. rebuffer16548 was sized up by the routed repair and moved by two sites (0.108 um) to stay legal."
+  "u_slice*.lane_busy_stage*", "u_power_seq.array_rst_late*", "_071267_", "rebuffer19654"]
+reason = "The clock tree gains the patch's 241 registers as sinks of the leaves of the registers they serve. _071267_ and rebuffer19654 were sized up by the routed repair and moved by one site (0.054 um) to stay legal."
 
 # TARGETS OF THE CHANGE
 # From the patch: 240 stage registers with an inverter each, a register and two gates for the array reset,

@@ -37,7 +37,10 @@ endef
 $(IDLE_BUILD)/rtl/files.f: FORCE
 	$(call idle_prepare,$(@D),$(IDLE_RTL))
 
-$(IDLE_BUILD)/bad/files.f: rtl/tile/asm_tile.sv FORCE
+# The tile's file as the design list names it, in the working tree or in the ECO's copy
+IDLE_TILE_RTL := $(filter %rtl/tile/asm_tile.sv,$(IDLE_RTL))
+
+$(IDLE_BUILD)/bad/files.f: $(IDLE_TILE_RTL) FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	sed 's/$(IDLE_GATE_TERM)/$(IDLE_BAD_TERM)/' $< > $(@D)/asm_tile.sv
 	@test "$$(diff $< $(@D)/asm_tile.sv | grep -c '^>')" = 1 || \

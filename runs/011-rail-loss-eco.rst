@@ -1,5 +1,5 @@
-Rail-loss ECO on the released top (runs 12a to 12e)
-====================================================
+Rail-loss ECO on the released top (runs 12a to 12d)
+===================================================
 
 Release 1.0 lets the tile outputs of the cycles before a rail loss closes the clamps reach the read
 link's credits. This record follows the ECO that closes it, from the failing run to the ECO'd top's
@@ -67,7 +67,7 @@ again on incremental guides, detailed routing, the routed repair of the released
 and fill. It takes about four minutes.
 
 =====================================  ===================  ===================
-Figure                                 release 1.0 final    ECO'd top (12a)
+Figure                                 release 1.0 final    ECO'd top (12c)
 =====================================  ===================  ===================
 setup at SS, flow's extraction         +12.6 ps             +2.4 ps after the edits,
                                                             +13.7 ps after repair
@@ -94,11 +94,27 @@ resized and 3 moved, at most 5,000 nets rerouted).
   up to ``grid`` (equivalence, crossings, frozen, gate simulation, mutants, coverage, placement,
   LVS, RTL, slack 54 of 54, electrical, corners), but power and IR stopped at "the parasitics do not
   fit the layout": the new registers' names lacked the escaped brackets of the database's own
-  flattened names. The stage now escapes them.
-* 12c, on the layout of 2b06ef0 (clamps from the pin): equivalence 6 of 6 and crossings 9 of 9 passed
-  (``rail_ack``'s path to the clamps listed as other, not verified by sign-off); frozen failed on one
-  cell that the routed repair moved by two sites, now listed under ``except`` with its reason.
-* 12d, on the final layout (three stages), the whole run with ``--record``: see runs.rst.
+  flattened names. The stage now escapes them, and a second run of that layout passed power and IR
+  before it was stopped for the next version.
+* On the layout of 2b06ef0 (clamps from the pin, four stages) equivalence (6 of 6) and crossings (9
+  of 9) passed, with ``rail_ack``'s path to the clamps listed as other, which sign-off does not
+  verify. Its synthesis came to 51,034 cells, over the 51,000 allowed, so the stages were cut to three.
+* 12d, the whole run of the final layout with ``--record``: 29 checks passed and ``frozen`` failed on
+  two cells moved by the repair (``_071267_``, ``rebuffer19654``, one site each), which the
+  configuration now lists; ``frozen`` alone was run again on the same layout (below).
+
+=====================================  ===================  =====================================
+Sign-off figure                        release 1.0 (11b)    ECO'd top (12d)
+=====================================  ===================  =====================================
+setup, worst mode and corner           +5.6 ps              +10.7 ps
+hold, worst                            +8.9 ps              +8.9 ps
+static drop VDD, VDD_SW, VSS           1.15, 1.24, 1.59%    1.15, 1.24, 1.59%
+power                                  117.6 mW             118.0 mW
+logic cells of the synthesis           50,684               50,578 (at most 51,000)
+mutants, control                       93.3%, 95%           93.3%, 95%
+cells added, removed, resized, moved                        1,472, 0, 17, 2
+nets rerouted                                               3,807 (goal at most 5,000)
+=====================================  ===================  =====================================
 
 Own checks on the ECO'd top
 ---------------------------

@@ -42,6 +42,10 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 10c  1504f38*  top    route, ECO          -125.0    -4340  +10.3    87        0      10,510      009-hold-buffers.rst
 11a  403e6ff   tile   release sign-off    +36.7     0      +14.9    n/a       0      3,791       010-release-1.0.rst
 11b  403e6ff   top    release sign-off    +5.6      0      +8.9     n/a       0      11,097      010-release-1.0.rst
+12a  6607ead   top    ECO stage, first    +12.2     0      +10.0    n/a       0      11,223      011-rail-loss-eco.rst
+12b  6607ead   top    ECO whole sign-off  n/a       n/a    n/a      n/a       n/a    n/a         011-rail-loss-eco.rst
+12c  3eeeb91   top    ECO stage, final    +13.7     0      +10.0    n/a       0      11,190      011-rail-loss-eco.rst
+12d  3eeeb91   top    ECO whole sign-off  +10.7     0      +8.9     n/a       0      11,280      011-rail-loss-eco.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -53,3 +57,9 @@ Runs 9a and 9b judged other bump maps on the layout of 8d from scratch copies of
 Runs 10a to 10c were built from copies of the flow in a separate work tree and build folder; 10c
 placed the write clock buffers beside the macro pins, a change that was never committed. The change
 of 1504f38 was reverted (runs/009-hold-buffers.rst).
+
+Runs 12a to 12d are of the rail-loss ECO on the released top: 12a and 12c are the ECO stage's own
+figures (the flow's extraction) for the first version (four stages, clamps from the synchroniser) and
+the final one, 12b the whole sign-off run of the first layout, which stopped at power and IR on the
+new registers' names, and 12d the whole run with ``--record`` of the final layout, in which only
+``frozen`` failed, on the names of two cells that the repair moved, since listed.

@@ -13,31 +13,41 @@ rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 The picture is the routed top of release 1.0, drawn by `scripts/layout_picture.tcl` at 0.69 um a
 pixel; doc/images/asm_tile.png shows the routed tile at 0.215 um a pixel.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 403e6ff (tag `v1.0`); later commits change only documents and run records.
-A clean clone of it, built with
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS with the release bars at both
-levels (runs 11a and 11b, runs/010-release-1.0.rst), and every own check passed. The figures below
-come from those runs; signoff/pending is empty.
+Release 1.0 is commit 403e6ff. This repository holds no tag for it. A clean clone of that commit,
+built with `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS with the release bars
+at both levels (runs 11a and 11b, runs/010-release-1.0.rst), and every own check passed. Its RTL,
+bench and layout scripts are still the repository's, so the tile and top targets rebuild its
+databases byte for byte.
 
-| Target | Specification | Measured | Run |
+Release 1.1 adds the rail-loss ECO on the top (eco/rail_loss, runs/011-rail-loss-eco.rst). Release
+1.0 lets unknown tile outputs of the cycles before a rail loss closes the clamps reach the read
+link's credits. The ECO closes the clamps from the pin, delays the tiles' credits and busy flags by
+three stages, holds the array reset three cycles, resets the traceback word register and takes a
+falling acknowledge in DOWN as a rail loss. It is a patch on a copy of the frozen RTL and bench and a
+scripted stage on the released top's final database. The power manager must keep `rail_ack` free of
+glitches (doc/integration.rst, Rail handshake). Release 1.1 is not yet released. The ECO's layout of 3eeeb91 passed its whole sign-off run (12d) but for the frozen list, which then named two cells that the repair moved and has since been corrected (frozen passes alone on the same layout), and every own check on it passes but the scan chain balance (signoff/pending). The build of one commit from a clean clone with `--release` at all three configurations has not been run. The figures of release 1.1 below come from run 12d and the own checks on its layout.
+
+| Target | Specification | Release 1.0 (11a, 11b) | Release 1.1, ECO'd top (12d) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +5.6 ps in sign-off | 11a, 11b |
-| Hold at FF | met | tile +14.9 ps, top +8.9 ps in sign-off | 11a, 11b |
-| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles), goal margin 0 | 11b (bench workload) |
-| Window width | 48 to 64 | 48 | 1 |
-| Cells | about 185,000 | 198,692 at synthesis (8 x 18,501 + 50,684) | 11a, 11b |
-| Top's own cells | at most 1.5 x 34,000 counted | 50,684 | 11b |
-| SLVT share | at most 32% | tile 2.0%, top 8.9% (routed) | own, 11 |
-| Tile outline (goal 5,700 um2) | 56% starting utilisation | 103.356 x 55.08 um, 5,692.8 um2; 71.3% routed | 11a |
-| Top outline (goal 129,800 um2) | L with a quarter notch | 321.74 x 403.392 um (129,787 um2 box), notch 160.87 x 201.6 um | 11b |
-| Channels between tiles | at most 12 um | 11.928 um | own, 11 |
-| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7, supply pins on M9 only | 11b |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | 11a, 11b |
-| Flat timing across the hierarchy | met in every mode | setup +5.2 ps at SS, hold +10.0 ps at FF | own, 11 |
-| Mutants | 85% (70% control) | 93.3% (28 of 30), control 95% | 11b |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS with --release | 11a, 11b |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +5.6 ps | top +10.7 ps |
+| Hold at FF | met | tile +14.9 ps, top +8.9 ps | top +8.9 ps |
+| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles) | 8.00 (12,288 in 1,536 cycles) |
+| Window width | 48 to 64 | 48 | 48 |
+| Cells | about 185,000 | 198,692 at synthesis (8 x 18,501 + 50,684) | 198,651 (8 x 18,501 + 50,643) |
+| Top's own cells | at most 1.5 x 34,000 counted | 50,684 | 50,578 counted |
+| Change on the released top | as small as the patch allows | | 1,472 cells added (goal 1,500), 17 resized, 2 moved by a site, 0 removed |
+| SLVT share | at most 32% | tile 2.0%, top 8.9% (routed) | top 9.0% (flow's count) |
+| Tile outline (goal 5,700 um2) | 56% starting utilisation | 103.356 x 55.08 um, 5,692.8 um2 | unchanged |
+| Top outline (goal 129,800 um2) | L with a quarter notch | 321.74 x 403.392 um (129,787 um2 box) | unchanged (frozen) |
+| Channels between tiles | at most 12 um | 11.928 um | unchanged |
+| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7, supply pins on M9 only | unchanged |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | tile 0.23%; top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% |
+| Rail loss, four states | no unknown output; no unknown register after the array reset; credits home | fails (`fetch_credit_valid` unknown) | passes, 34 losses (make power-sim) |
+| Flat timing across the hierarchy | met in every mode | setup +5.2 ps at SS, hold +10.0 ps at FF | setup +10.3 ps, hold +10.0 ps |
+| Mutants | 85% (70% control) | 93.3% (28 of 30), control 95% | 93.3%, control 95% |
+| Sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS with --release | 12d: 29 checks pass, frozen failed on two names (corrected; frozen alone passes); no --release run yet |
 
 ## Status
 
@@ -59,15 +69,23 @@ Closed:
 * the floorplan rules, the pin band rule included once filler counts as room (runs/009);
 * the project's own checks on the final layouts: scan shift through every chain of both levels, the
   four-state power sequence and unknown-value runs, flat timing, SLVT share, utilisation,
-  channels, the clock at the tile boundary and the tile idle check.
+  channels, the clock at the tile boundary and the tile idle check;
+* for release 1.1, the rail-loss ECO (eco/rail_loss): specification, two reviews (E1 to E8), the
+  patches, the scripted stage on the released top, its sign-off configuration, and the four-state
+  and hostile rail-loss runs, which pass on the ECO and fail on release 1.0 (runs/011).
 
 Open, not a sign-off item:
 
 * the top carries 10,247 hold buffers, about twice the plan's budget. A write clock taken earlier
   cut them to 3,908 but failed the static drop on VSS (1.99%) and was reverted (runs/009);
 * the macro's timing model is typical only, so top timing figures that rest on it are estimates;
-* a rail loss with jobs open can let unknown tile outputs reach the read link's credits in a
-  four-state run (doc/integration.rst); the cycles before the clamps close are not protected.
+* release 1.0 only: a rail loss can let unknown tile outputs reach the read link's credits, which
+  release 1.1's ECO closes;
+* release 1.1 is not released: the scan chains of the ECO'd top are out of balance (spread 55
+  against 1, signoff/pending), and the build of one commit from a clean clone with `--release` at
+  the tile, the top and the ECO's configuration has not been run;
+* an acknowledge that glitches would defeat the clamps' path from the pin; the interface rules it
+  out, and a latch on that path is not built (doc/design_review.rst, E7).
 
 ## Building and testing
 
@@ -76,15 +94,20 @@ bench and mutants checks, the tile's flow to global placement with the equivalen
 netlist, the floorplan and scan rule check and the tile's early sign-off, and the top's synthesis
 with its early sign-off on the netlist.
 
-`make signoff THREADS=8` runs both levels to GDS and views, the tile's and the top's whole sign-off
-runs, the hand-off views and the project's own checks, in that order; `SIGNOFF_FLAGS=--release`
-gives both sign-off runs the release bars. The layouts repeat exactly only at a fixed thread count,
-and the figures here are from 8. It took 46 minutes here (runs/010).
+`make signoff THREADS=8` runs both levels of release 1.0 to GDS and views with their whole sign-off
+runs, then the rail-loss ECO (patched copy, its synthesis, the stage on the released top, views and
+the ECO's sign-off run), the hand-off views of release 1.1 and the project's own checks on the ECO'd
+top, with release 1.0's rail-loss runs as bad inputs; `SIGNOFF_FLAGS=--release` gives every sign-off
+run the release bars. The layouts repeat exactly only at a fixed thread count, and the figures here
+are from 8. The own checks judge release 1.0 with `CHECK_TOP=build/top CHECK_SOURCE=.
+HOLD_STAGES="cts grt final"`, where the rail-loss runs fail as described. CI also runs the ECO
+configuration's lock, design, bench, coverage and mutants checks on the patched copy.
 
 Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views`,
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,
 `make top-bumps`, `make check-floorplan-tile`, `make handoff`, `make handoff-check`,
-`make hold-buffers`, `make tile-idle-check`. Build results go to `build/`.
+`make hold-buffers`, `make tile-idle-check`, `make eco-src`, `make eco-synth`, `make eco-final`,
+`make eco-signoff`, `make power-sim`, `make rail-loss-hostile`. Build results go to `build/`.
 
 ## Tools
 
@@ -107,4 +130,5 @@ OpenROAD platform are read from `$FLOW_HOME/platforms/asap7`.
 | tools/ | tool command lines, synthesis script, hooks |
 | scripts/ | floorplan check, bump map, macro view, picture, hand-off views and their checks |
 | signoff/ | sign-off configurations, locked limits, pending misses |
+| eco/ | the rail-loss ECO of release 1.1: patches and its layout stage |
 | runs/ | run table and records |

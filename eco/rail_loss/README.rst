@@ -20,7 +20,8 @@ File                Content
                     outputs through a rail loss, the rail-loss cases, and the four-state power
                     bench's rule for registers during a loss
 ``edits.tcl``       the netlist edits on the released top's database, one procedure for each
-                    part of the RTL change
+                    part of the RTL change, and the balance of the clk scan chains, which the
+                    stage registers lengthen unevenly
 ``layout.tcl``      the ECO stage: edits, placement of the new cells alone, incremental global
                     and detailed routing, routed repair of setup and hold, fill, views
 ==================  ==========================================================================

@@ -361,3 +361,133 @@ proc eco_clamp_from_pin {} {
   eco_move_loads $readers $still_open
   puts "eco: clamps open from [$open getName] and the pin, [llength $readers] loads moved"
 }
+
+# CHAIN BALANCE
+# The stage registers join the chain of the register that they serve, and the slices lie unevenly over the
+# chains of one clock. A longer chain gives a run of its registers to a shorter one where that passes close
+# by: three scan inputs exchange their nets, so that the giver's chain closes over the gap and the run sits
+# between two neighbouring registers of the taker. Each chain still runs from its own scan input port to its
+# own scan output port and ends on the register it ended on, so no chain comes to end on a synchroniser.
+# Shift hold is repaired with the rest.
+proc eco_chain_links {net {depth 0}} {
+  set found {}
+  foreach iterm [eco_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+      lappend found $iterm
+    } elseif {([string match BUF* $master] || [string match HB* $master]) && $depth < 32} {
+      set found [concat $found [eco_chain_links [eco_pin_net $inst Y] [expr {$depth + 1}]]]
+    }
+  }
+  return $found
+}
+
+# The registers of a chain in order, from its scan input port to its scan output gate.
+proc eco_chain_trace {chain} {
+  set port [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} { error "eco: no port scan_in\[$chain\]" }
+  set net [$port getNet]
+  set flops {}
+  while 1 {
+    set links [eco_chain_links $net]
+    if {[llength $links] != 1} { error "eco: chain $chain forks or breaks after [llength $flops] registers" }
+    set iterm [lindex $links 0]
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      return $flops
+    }
+    if {[llength $flops] > 100000} { error "eco: chain $chain loops" }
+    set inst [$iterm getInst]
+    lappend flops $inst
+    set net [eco_pin_net $inst QN]
+  }
+}
+
+proc eco_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# Chain a gives its registers a[i + 1] to a[i + k] to chain b, between b[j] and b[j + 1]. The cut chosen
+# adds the least wire between register origins; b's registers are looked up in squares of 20 um.
+proc eco_chain_move {a b k} {
+  set flops_a [eco_chain_trace $a]
+  set flops_b [eco_chain_trace $b]
+  set square [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set grid {}
+  for {set j 0} {$j + 1 < [llength $flops_b]} {incr j} {
+    lassign [[lindex $flops_b $j] getLocation] x y
+    dict lappend grid "[expr {$x / $square}] [expr {$y / $square}]" $j
+  }
+  set best {}
+  for {set i 0} {$i + $k + 1 < [llength $flops_a]} {incr i} {
+    set before [lindex $flops_a $i]
+    set first [lindex $flops_a [expr {$i + 1}]]
+    set last [lindex $flops_a [expr {$i + $k}]]
+    set after [lindex $flops_a [expr {$i + $k + 1}]]
+    set closed [expr {[eco_distance $before $after] - [eco_distance $before $first] - [eco_distance $last $after]}]
+    lassign [$first getLocation] x y
+    set column [expr {$x / $square}]
+    set row [expr {$y / $square}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![dict exists $grid "[expr {$column + $dx}] [expr {$row + $dy}]"]} continue
+        foreach j [dict get $grid "[expr {$column + $dx}] [expr {$row + $dy}]"] {
+          set here [lindex $flops_b $j]
+          set next [lindex $flops_b [expr {$j + 1}]]
+          set cost [expr {$closed + [eco_distance $here $first] + [eco_distance $last $next] - [eco_distance $here $next]}]
+          if {$best eq "" || $cost < [lindex $best 2]} { set best [list $i $j $cost] }
+        }
+      }
+    }
+  }
+  if {$best eq ""} { error "eco: no register of chain $b near a run of $k registers of chain $a" }
+  lassign $best i j cost
+  set first [[lindex $flops_a [expr {$i + 1}]] findITerm SI]
+  set after [[lindex $flops_a [expr {$i + $k + 1}]] findITerm SI]
+  set next [[lindex $flops_b [expr {$j + 1}]] findITerm SI]
+  set nets [list [$first getNet] [$after getNet] [$next getNet]]
+  foreach iterm [list $first $after $next] { $iterm disconnect }
+  $after connect [lindex $nets 0]
+  $first connect [lindex $nets 2]
+  $next connect [lindex $nets 1]
+  foreach net $nets { eco_touch $net }
+  puts "eco: chain $a gives [[lindex $flops_a [expr {$i + 1}]] getName] and the [expr {$k - 1}] registers after it to\
+    chain $b after [[lindex $flops_b $j] getName]; the wire between register origins changes by\
+    [format %.1f [expr {$cost / double([[ord::get_db_block] getDbUnitsPerMicron])}]] um"
+}
+
+# The chains are named in the order of the bands that they cover, and registers move only between
+# neighbours: across each border, as many as the chains on one side hold over their share.
+proc eco_balance_chains {chains} {
+  foreach chain $chains {
+    dict set length $chain [llength [eco_chain_trace $chain]]
+  }
+  puts "eco: chains $chains before balance: [dict values $length]"
+  set total [tcl::mathop::+ {*}[dict values $length]]
+  set base [expr {$total / [llength $chains]}]
+  set extra [expr {$total % [llength $chains]}]
+  # The longest chains keep the extra registers.
+  set rank 0
+  foreach {chain count} [lsort -integer -decreasing -stride 2 -index 1 $length] {
+    dict set target $chain [expr {$base + ($rank < $extra ? 1 : 0)}]
+    incr rank
+  }
+  set over 0
+  for {set border 0} {$border + 1 < [llength $chains]} {incr border} {
+    set near [lindex $chains $border]
+    set far [lindex $chains [expr {$border + 1}]]
+    incr over [expr {[dict get $length $near] - [dict get $target $near]}]
+    if {$over > 0} {
+      eco_chain_move $near $far $over
+    } elseif {$over < 0} {
+      eco_chain_move $far $near [expr {-$over}]
+    }
+  }
+  foreach chain $chains {
+    dict set length $chain [llength [eco_chain_trace $chain]]
+    if {[dict get $length $chain] != [dict get $target $chain]} { error "eco: chain $chain is [dict get $length $chain] long" }
+  }
+  puts "eco: chains $chains after balance: [dict values $length]"
+}

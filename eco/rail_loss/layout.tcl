@@ -28,6 +28,8 @@ eco_array_reset
 eco_ack_expected
 eco_clamp_from_pin
 set word_bits [eco_word_reset $slices]
+# The chains of clk, in the order of their bands from the south edge.
+eco_balance_chains {16 17 18}
 connect_top_supplies
 
 # PLACEMENT

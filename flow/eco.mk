@@ -8,7 +8,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-views eco-picture eco-signoff eco-clean
+.PHONY: eco-src eco-synth eco-layout eco-final eco-views eco-picture eco-doc-picture eco-signoff eco-clean
 
 # PATCHED COPY
 # design.json of the copy names the copy's files, so that sign-off reads the patched RTL and bench.
@@ -126,6 +126,10 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb scripts/layout_picture.tcl
 eco-final: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 eco-views: $(ECO_BUILD)/final.gds $(ECO_VIEWS)/$(TOP).lef $(foreach corner,ss tt ff,$(ECO_VIEWS)/$(TOP)_$(corner).lib)
 eco-picture: $(ECO_BUILD)/final.png
+
+# The README's picture of the ECO'd top: the layout picture reduced to 512 pixels wide (ImageMagick).
+eco-doc-picture: $(ECO_BUILD)/final.png
+	convert $< -resize 512x doc/images/asm_top_eco.png
 
 # SIGN-OFF
 # The ECO's own configuration: the top's locked limits, the released database as the frozen start, and the

@@ -16,13 +16,18 @@ byte for byte those of runs 9g and 9h, and where these notes name 9g or 9h the f
 in 11a or 11b. In the source of this file each figure carries a ``figure-source`` comment naming the
 report key or file it came from.
 
-Release 1.1 is release 1.0 with the rail-loss ECO on the top (``eco/rail_loss``, runs/011-rail-loss-eco.rst).
-The tile and its views are unchanged. The top keeps its outline, pins, pin order and placement; it
-gains 1,472 cells beside the slices and the power sequencer, and its GDS, netlists, SPEF and Liberty
-models are new. Its LEF is written again with the same outline and pins, the SDC and UPF are
-unchanged, and the power manager must keep the acknowledge rule under Rail handshake. The top's
-figures below are release 1.0's; the ECO moves setup by about 1 ps and leaves hold and the hold
-buffers as they were (runs/011).
+Release 1.1 is release 1.0 with the rail-loss ECO on the top (``eco/rail_loss``, runs/011-rail-loss-eco.rst),
+built from a clean clone of 4f052f0 and signed off with the release bars at the tile, the top and
+the ECO'd top (runs 13a to 13c, runs/012-release-1.1.rst). The tile and its views are unchanged.
+The top keeps its outline, pins, pin order and placement; it gains 1,468 cells beside the slices and
+the power sequencer (17 resized, 2 moved by a site, 3,833 nets routed again). These views of the top
+are new in release 1.1: GDS, netlists, SPEF, the Liberty models at SS, TT and FF, and the LEF, which
+is written again with the same outline and pins. The SDC of each mode and the UPF are unchanged. The
+scan chains 16 to 18 are longer and chain 17 changes polarity (Scan). The power manager must keep
+the acknowledge rule under Rail handshake. The top's figures below are release 1.0's; release 1.1's
+differ in setup (+10.7 ps at sign-off, against +5.6), power (118.0 mW, against 117.6), cell area
+(11,280 um2, against 11,097) and the scan chains, and keep hold (+8.9 ps), the drop on each rail
+within 0.01 points, and the hold buffers (10,247).
 
 Outline
 -------
@@ -343,19 +348,24 @@ Scan
 
 .. figure-source: build/checks/scan_top/chains.json
 
-=========  ============  ======  ==========  ===========================================
-Chains     Port bits     Flops   Inverting   Domain
-=========  ============  ======  ==========  ===========================================
-0 to 15    bits 0-15     2,967   yes         tile t holds chains 2t and 2t+1, on
-                                             ``VDD_SW``, through the clamps
-16, 17     bits 16, 17   3,993   yes         core (``clk``)
-18         bit 18        3,994   no          core (``clk``)
-19         bit 19        133     yes         AXI engine (``clk_axi``)
-=========  ============  ======  ==========  ===========================================
+=========  ============  =======================  ==========  ====================================
+Chains     Port bits     Flops (1.0, 1.1)         Inverting   Domain
+                                                  (1.0, 1.1)
+=========  ============  =======================  ==========  ====================================
+0 to 15    bits 0-15     2,967, 2,967             yes, yes    tile t holds chains 2t and 2t+1, on
+                                                              ``VDD_SW``, through the clamps
+16         bit 16        3,993, 4,073             yes, yes    core (``clk``)
+17         bit 17        3,993, 4,074             yes, no     core (``clk``)
+18         bit 18        3,994, 4,074             no, no      core (``clk``)
+19         bit 19        133, 133                 yes, yes    AXI engine (``clk_axi``)
+=========  ============  =======================  ==========  ====================================
 
 An inverting chain delivers the complement of the bit shifted in. The longest chain takes 3,994
-shift cycles, about 40 us at 100 MHz. No chain crosses a power or clock domain, or ends on the first
-stage of a synchroniser.
+shift cycles in release 1.0 and 4,074 in release 1.1, about 41 us at 100 MHz. The ECO's 241 new
+registers join the core chains, and its stage moves runs of registers between neighbouring core
+chains to keep them within one flop of each other; chain 17 changes its polarity, so a tester
+program of release 1.0 does not fit release 1.1. No chain crosses a power or clock domain, or ends on
+the first stage of a synchroniser.
 
 * ``scan_en`` high selects the scan input of the flops and opens the clock gates. It is 0 in
   functional mode.
@@ -367,8 +377,9 @@ stage of a synchroniser.
 .. figure-source: build/checks/scan_top/sim.log
 
 ``make scan-shift-top`` shifts a pattern through each chain of the final netlists with ``scan_en``,
-``scan_mode``, both resets and ``rail_ack`` held high. In its last run (on the netlists of run 9h)
-all 20 chains passed, with no mismatch and no unknown bit.
+``scan_mode``, both resets and ``rail_ack`` held high. On the netlists of run 9h (release 1.0) and
+on the ECO'd top's (release 1.1, ``CHECK_TOP=build/eco``, the default) all 20 chains passed, with no
+mismatch and no unknown bit.
 
 Power-sequence simulation
 -------------------------

@@ -56,7 +56,7 @@ suffice: four had taken the patched top to 51,034 cells against the 51,000 that 
 The patch as built: 240 stage registers with an inverter each, a register and two gates for the array
 reset, 12 gates for the expected acknowledge, 2 for the clamps, 784 AND gates on the word bits that
 synthesis keeps (49 a lane) and 80 reset buffers, 1,361 cells. Synthesis of the patched copy gives
-50,643 cells (release 1.0: 50,684).
+50,643 cells by its own count and 50,603 by sign-off's (release 1.0: 50,724 and 50,684).
 
 ECO stage
 ---------
@@ -116,6 +116,40 @@ cells added, removed, resized, moved                        1,472, 0, 17, 2
 nets rerouted                                               3,807 (goal at most 5,000)
 =====================================  ===================  =====================================
 
+Scan chain balance (runs 12e, 12f)
+----------------------------------
+
+The floorplan rule check on the layout of 12c (``make check-floorplan-top-latest``) failed its
+item "chain balance per clock" with a spread of 55 flops on ``clk``, where the rule allows 1. The
+stage registers join the chain of the register that they serve, and the slices lie unevenly
+over the chains' bands: chains 16, 17 and 18 grew from 3,993, 3,993 and 3,994 flops to 4,053, 4,060
+and 4,108. The stage (``eco_balance_chains`` in ``eco/rail_loss/edits.tcl``, 4f052f0) now moves runs
+of registers between neighbouring chains, at the cut that adds the least wire: the scan inputs of
+three registers exchange nets, so that each chain keeps its ports and its last register.
+
+.. code-block:: text
+
+   eco: chains 16 17 18 before balance: 4053 4060 4108
+   eco: chain 17 gives u_slice4.g_lane\[0\].u_traceback.word_p\[10\]$_DFFE_PP_ and the 19 registers after it to
+     chain 16 after u_slice4.g_lane\[0\].u_traceback.word_p\[4\]$_DFFE_PP_; the wire between register origins
+     changes by -4.6 um
+   eco: chain 18 gives u_slice2.g_lane\[0\].u_traceback.word_p\[60\]$_DFFE_PP_ and the 33 registers after it to
+     chain 17 after u_slice2.g_lane\[0\].u_traceback.offset\[9\]$_DFFE_PP_; the wire between register origins
+     changes by -21.8 um
+   eco: chains 16 17 18 after balance: 4073 4074 4074
+
+A first version, tried on 12c's database without routing, swapped two chains' tails and found its
+best cut between registers 182 um apart; chains 16 and 18 cover bands that do not meet, so the moves
+are now made between neighbours only.
+
+12e is that stage at 8 threads: 1,468 cells added, 17 resized, 1,036 nets routed again, 0 router
+markers, setup +2.3 ps after the edits and +13.5 ps after repair, hold +10.0 ps, hold buffers
+10,247, cell area 11,189.6 um2. The chain balance passes (spread 1 on ``clk``), ``make
+scan-shift-top`` passes through all 20 chains (16 to 18 at 4,073, 4,074 and 4,074 flops, chain 17
+now true at the output), and 12f, sign-off's ``frozen``, ``slack`` and ``electrical`` alone on that
+layout, passed: setup +10.7 ps, hold +8.9 ps, 54 of 54 slack items, 19 of 19 electrical items,
+frozen 7 of 7 with the same two moved cells.
+
 Own checks on the ECO'd top
 ---------------------------
 
@@ -136,6 +170,14 @@ Check                                    Result on the final ECO layout
 
 The throughput of the sustained workload on the patched RTL is 12,288 bases in 1,536 cycles, 8.00
 bases a cycle.
+
+Release
+-------
+
+The layout of 12e, rebuilt byte for byte from a clean clone of 4f052f0, gave SIGNOFF PASS with the
+release bars (13c, runs/012-release-1.1.rst): setup +10.7 ps, hold +8.9 ps, drop 1.15, 1.24 and
+1.59%, 118.0 mW, 1,468 cells added, 0 removed, 17 resized, 2 moved, 3,833 nets rerouted. Every own
+check above passed again in that build, and the release 1.0 runs failed as they must.
 
 Not run or unchecked
 --------------------

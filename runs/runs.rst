@@ -46,6 +46,11 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 12b  6607ead   top    ECO whole sign-off  n/a       n/a    n/a      n/a       n/a    n/a         011-rail-loss-eco.rst
 12c  3eeeb91   top    ECO stage, final    +13.7     0      +10.0    n/a       0      11,190      011-rail-loss-eco.rst
 12d  3eeeb91   top    ECO whole sign-off  +10.7     0      +8.9     n/a       0      11,280      011-rail-loss-eco.rst
+12e  4f052f0   top    ECO stage, balance  +13.5     0      +10.0    n/a       0      11,190      011-rail-loss-eco.rst
+12f  4f052f0   top    ECO sign-off part   +10.7     0      +8.9     n/a       n/a    n/a         011-rail-loss-eco.rst
+13a  4f052f0   tile   release sign-off    +36.7     0      +14.9    n/a       0      3,791       012-release-1.1.rst
+13b  4f052f0   top    release sign-off    +5.6      0      +8.9     n/a       0      11,097      012-release-1.1.rst
+13c  4f052f0   top    ECO release s-off   +10.7     0      +8.9     n/a       0      11,280      012-release-1.1.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -62,4 +67,9 @@ Runs 12a to 12d are of the rail-loss ECO on the released top: 12a and 12c are th
 figures (the flow's extraction) for the first version (four stages, clamps from the synchroniser) and
 the final one, 12b the whole sign-off run of the first layout, which stopped at power and IR on the
 new registers' names, and 12d the whole run with ``--record`` of the final layout, in which only
-``frozen`` failed, on the names of two cells that the repair moved, since listed.
+``frozen`` failed, on the names of two cells that the repair moved, since listed. 12e is the stage
+that also balances the scan chains, and 12f sign-off's ``frozen``, ``slack`` and ``electrical``
+alone on its layout.
+
+Runs 13a to 13c are release 1.1, built from a clean clone of 4f052f0 with the release bars: release
+1.0's tile and top, and the ECO'd top with its own configuration.

@@ -11,7 +11,9 @@ rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 ![The routed top: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
 
 The picture is the routed top of release 1.0, drawn by `scripts/layout_picture.tcl` at 0.69 um a
-pixel; doc/images/asm_tile.png shows the routed tile at 0.215 um a pixel.
+pixel; doc/images/asm_tile.png shows the routed tile at 0.215 um a pixel, and
+doc/images/asm_top_eco.png the ECO'd top of release 1.1 (run 13c's layout, drawn by the same script
+and reduced to 512 pixels wide by `make eco-doc-picture`).
 
 ## Releases
 
@@ -21,24 +23,30 @@ at both levels (runs 11a and 11b, runs/010-release-1.0.rst), and every own check
 bench and layout scripts are still the repository's, so the tile and top targets rebuild its
 databases byte for byte.
 
-Release 1.1 adds the rail-loss ECO on the top (eco/rail_loss, runs/011-rail-loss-eco.rst). Release
-1.0 lets unknown tile outputs of the cycles before a rail loss closes the clamps reach the read
-link's credits. The ECO closes the clamps from the pin, delays the tiles' credits and busy flags by
-three stages, holds the array reset three cycles, resets the traceback word register and takes a
-falling acknowledge in DOWN as a rail loss. It is a patch on a copy of the frozen RTL and bench and a
-scripted stage on the released top's final database. The power manager must keep `rail_ack` free of
-glitches (doc/integration.rst, Rail handshake). Release 1.1 is not yet released. The ECO's layout of 3eeeb91 passed its whole sign-off run (12d) but for the frozen list, which then named two cells that the repair moved and has since been corrected (frozen passes alone on the same layout), and every own check on it passes but the scan chain balance (signoff/pending). The build of one commit from a clean clone with `--release` at all three configurations has not been run. The figures of release 1.1 below come from run 12d and the own checks on its layout.
+Release 1.1 is commit 4f052f0, and adds the rail-loss ECO on the top (eco/rail_loss,
+runs/011-rail-loss-eco.rst). This repository holds no tag for it. Release 1.0 lets unknown tile
+outputs of the cycles before a rail loss closes the clamps reach the read link's credits. The ECO
+closes the clamps from the pin, delays the tiles' credits and busy flags by three stages, holds the
+array reset three cycles, resets the traceback word register and takes a falling acknowledge in
+DOWN as a rail loss. It is a patch on a copy of the frozen RTL and bench and a scripted stage on the
+released top's final database, which also keeps the scan chains in balance. The power manager must
+keep `rail_ack` free of glitches (doc/integration.rst, Rail handshake). A clean clone of 4f052f0,
+built with `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS with the release bars
+at the tile, the top and the ECO'd top (runs 13a, 13b and 13c, runs/012-release-1.1.rst), and every
+own check passed on the ECO'd top, the four-state rail-loss run included, which fails on release
+1.0's netlists as it must. The figures below come from that build. Release 1.0 stays buildable from
+the same commit: its tile and top came out byte for byte as before.
 
-| Target | Specification | Release 1.0 (11a, 11b) | Release 1.1, ECO'd top (12d) |
+| Target | Specification | Release 1.0 (11a, 11b) | Release 1.1, ECO'd top (13c) |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps | 941 ps | tile +36.7 ps, top +5.6 ps | top +10.7 ps |
 | Hold at FF | met | tile +14.9 ps, top +8.9 ps | top +8.9 ps |
 | Throughput | at least 16 (W-24)/W bases a cycle | 8.00 bases a cycle at W = 48 (12,288 in 1,536 cycles) | 8.00 (12,288 in 1,536 cycles) |
 | Window width | 48 to 64 | 48 | 48 |
-| Cells | about 185,000 | 198,692 at synthesis (8 x 18,501 + 50,684) | 198,651 (8 x 18,501 + 50,643) |
+| Cells | about 185,000 | 198,692 at synthesis (8 x 18,501 + 50,684) | 198,611 (8 x 18,501 + 50,603) |
 | Top's own cells | at most 1.5 x 34,000 counted | 50,684 | 50,578 counted |
-| Change on the released top | as small as the patch allows | | 1,472 cells added (goal 1,500), 17 resized, 2 moved by a site, 0 removed |
-| SLVT share | at most 32% | tile 2.0%, top 8.9% (routed) | top 9.0% (flow's count) |
+| Change on the released top | as small as the patch allows | | 1,468 cells added (goal 1,500), 17 resized, 2 moved by a site, 0 removed, 3,833 nets rerouted (goal 5,000) |
+| SLVT share | at most 32% | tile 2.0%, top 8.9% (routed) | top 8.8% (routed) |
 | Tile outline (goal 5,700 um2) | 56% starting utilisation | 103.356 x 55.08 um, 5,692.8 um2 | unchanged |
 | Top outline (goal 129,800 um2) | L with a quarter notch | 321.74 x 403.392 um (129,787 um2 box) | unchanged (frozen) |
 | Channels between tiles | at most 12 um | 11.928 um | unchanged |
@@ -47,7 +55,9 @@ glitches (doc/integration.rst, Rail handshake). Release 1.1 is not yet released.
 | Rail loss, four states | no unknown output; no unknown register after the array reset; credits home | fails (`fetch_credit_valid` unknown) | passes, 34 losses (make power-sim) |
 | Flat timing across the hierarchy | met in every mode | setup +5.2 ps at SS, hold +10.0 ps at FF | setup +10.3 ps, hold +10.0 ps |
 | Mutants | 85% (70% control) | 93.3% (28 of 30), control 95% | 93.3%, control 95% |
-| Sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS with --release | 12d: 29 checks pass, frozen failed on two names (corrected; frozen alone passes); no --release run yet |
+| Scan chains | floorplan rule: at most one flop apart on a clock | clk chains 3,993 to 3,994 | clk chains 4,073 to 4,074 |
+| Power, sign-off estimate | none | top 117.6 mW | 118.0 mW |
+| Sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS with --release | tile, top and ECO'd top SIGNOFF PASS with --release (30 checks at the ECO'd top) |
 
 ## Status
 
@@ -72,7 +82,8 @@ Closed:
   channels, the clock at the tile boundary and the tile idle check;
 * for release 1.1, the rail-loss ECO (eco/rail_loss): specification, two reviews (E1 to E8), the
   patches, the scripted stage on the released top, its sign-off configuration, and the four-state
-  and hostile rail-loss runs, which pass on the ECO and fail on release 1.0 (runs/011).
+  and hostile rail-loss runs, which pass on the ECO and fail on release 1.0 (runs/011); release
+  1.1 signed off from a clean clone of 4f052f0 (runs/012), with the pending list empty.
 
 Open, not a sign-off item:
 
@@ -81,9 +92,6 @@ Open, not a sign-off item:
 * the macro's timing model is typical only, so top timing figures that rest on it are estimates;
 * release 1.0 only: a rail loss can let unknown tile outputs reach the read link's credits, which
   release 1.1's ECO closes;
-* release 1.1 is not released: the scan chains of the ECO'd top are out of balance (spread 55
-  against 1, signoff/pending), and the build of one commit from a clean clone with `--release` at
-  the tile, the top and the ECO's configuration has not been run;
 * an acknowledge that glitches would defeat the clamps' path from the pin; the interface rules it
   out, and a latch on that path is not built (doc/design_review.rst, E7).
 
@@ -107,7 +115,7 @@ Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make ti
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-early`, `make top-picture`,
 `make top-bumps`, `make check-floorplan-tile`, `make handoff`, `make handoff-check`,
 `make hold-buffers`, `make tile-idle-check`, `make eco-src`, `make eco-synth`, `make eco-final`,
-`make eco-signoff`, `make power-sim`, `make rail-loss-hostile`. Build results go to `build/`.
+`make eco-signoff`, `make eco-doc-picture`, `make power-sim`, `make rail-loss-hostile`. Build results go to `build/`.
 
 ## Tools
 

@@ -57,30 +57,25 @@ FORCE:
 help:
 	@echo "tile-synth tile-gpl tile-place tile-equiv tile-early check-floorplan-tile ci"
 
-# The own checks judge the current release: the rail-loss ECO's top layout, RTL and bench. Release 1.0's are
-# judged with CHECK_TOP=$(BUILD)/top CHECK_SOURCE=. HOLD_STAGES="cts grt final".
-CHECK_TOP ?= $(BUILD)/eco
-CHECK_SOURCE ?= $(BUILD)/eco/src
-HOLD_STAGES ?= final
+# The own checks judge the top's layout in CHECK_TOP and the RTL and bench that CHECK_SOURCE/design.json names.
+CHECK_TOP ?= $(BUILD)/top
+CHECK_SOURCE ?= .
 
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
--include flow/checks.mk flow/sims.mk flow/idle.mk flow/eco.mk flow/handoff.mk
+-include flow/checks.mk flow/sims.mk flow/idle.mk flow/handoff.mk
 
 # LANDING CHECK
-# The function checks, release 1.0's and the ECO's, run beside the tile's flow, which stops after global
-# placement, and the top's synthesis with its early sign-off on the netlist.
+# The function checks run beside the tile's flow, which stops after global placement, and the top's synthesis
+# with its early sign-off on the netlist.
 .PHONY: ci ci-function ci-tile ci-top
 ci:
 	$(MAKE) -k -j 3 ci-function ci-tile ci-top
 
-# The ECO's patched RTL and bench get the same function checks as release 1.0's.
 ci-function:
 	signoff run signoff/asm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top_function
 	signoff run signoff/asm_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
-	$(MAKE) eco-src
-	signoff run signoff/asm_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco_function
 
 ci-tile:
 	$(MAKE) -k tile-gpl tile-equiv check-floorplan-tile tile-early TILE_CHECK_STAGE=4_gpl
@@ -90,13 +85,12 @@ ci-top:
 	signoff run signoff/asm_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early_synth
 
 # WHOLE SIGN-OFF
-# From a clean checkout: release 1.0's tile and top to GDS, their pictures and views, and their whole sign-off
-# runs (the tile's first, which the top's check of its blocks reads); then the rail-loss ECO on the released
-# top, its views and its own sign-off run; then the hand-off views and the project's own checks on the ECO'd
-# top, with the rail-loss runs on release 1.0 as bad inputs. The tile's sign-off runs beside the top's layout
-# and the ECO, whose stages keep THREADS so that they repeat exactly, and the top's and the ECO's sign-off
-# runs side by side; the sign-off runs take half the threads each. The own checks all run even where one
-# fails, and make then fails. SIGNOFF_FLAGS passes --release or --record to the sign-off runs.
+# From a clean checkout: the tile and the top to GDS, their pictures and views, and their whole sign-off runs
+# (the tile's first, which the top's check of its blocks reads); then the hand-off views and the project's own
+# checks, with release 1.0's RTL as the bad input of the rail-loss runs. The tile's sign-off runs beside the
+# top's layout, whose stages keep THREADS so that they repeat exactly, with half the threads each. The own
+# checks all run even where one fails, and make then fails. SIGNOFF_FLAGS passes --release or --record to the
+# sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -104,14 +98,12 @@ SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	$(MAKE) tile-final tile-views tile-picture
 	$(MAKE) -j 2 tile-signoff signoff-layouts SIGNOFF_JOBS=$(SIGNOFF_HALF)
-	$(MAKE) -j 2 top-signoff eco-signoff SIGNOFF_JOBS=$(SIGNOFF_HALF)
+	$(MAKE) top-signoff
 	$(MAKE) handoff
 	$(MAKE) -k signoff-own
 
 signoff-layouts:
 	$(MAKE) top-final top-views top-picture
-	$(MAKE) eco-src eco-synth
-	$(MAKE) eco-final eco-views eco-picture
 
 signoff-own: scan-shift-tile scan-shift-top power-sim power-sim-rail-loss-release rail-loss-hostile rail-loss-hostile-release \
   xcheck flat-timing measure \

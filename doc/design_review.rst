@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each fault below was shown with a failing case and has its fix in the plan or in
 ``doc/interface.rst``. Rows B are budgets, O ordinary operation and L limits and mode changes.
-R1 to R6 came from a second pass over the plan. E1 to E5 came from the review of the rail-loss ECO
-of release 1.1 (``eco/rail_loss``), which worked the cases of a rail loss through the specification
+R1 to R6 came from a second pass over the plan. E1 to E5 came from the review of the rail-loss fix
+of release 1.1, an ECO then and part of the RTL since release 1.2, which worked the cases of a rail loss through the specification
 and the change alone, E6 from the four-state run of its first layout, and E7 and E8 from a second
 review of the revised change. No requirement was eased.
 

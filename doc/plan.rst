@@ -184,8 +184,7 @@ synchronously, because ASAP7 scan flops have no asynchronous reset. The tile res
 sequencer.
 
 ``rail_ack`` is asynchronous. It enters a two-stage synchroniser, which drives the sequencer, and
-since the rail-loss ECO it also closes the output clamps through gates while the acknowledge is
-expected. That second path ends at every slice register behind a clamp. It is listed as a crossing
+it also closes the output clamps through gates while the acknowledge is expected. That second path ends at every slice register behind a clamp. It is listed as a crossing
 of its own kind: what those registers capture at the one edge that can meet the clamps in transit is
 either kept from the job table by the status stages or read only after the register loads again. Its delay from the pin is bounded by one ``clk`` period, as the path to the synchroniser is.
 
@@ -471,10 +470,11 @@ a47efcc  top global route, runs/004: setup     ``asm_skid`` between each slice's
                                                engine's result registers; pending window information loads
                                                a cycle early; event contexts register only the pair bit;
                                                broadcast stages alternate in polarity. 50,684 cells
-eco      four-state rail_loss run        ECO of release 1.1 (``eco/rail_loss/rtl.patch``, applied to a copy;
-         (runs/power_sim_2.rst, runs/011):     the frozen RTL is unchanged): clamps closed from the pin while the
-         unknown tile credits reach the read   acknowledge is expected, three stages on each tile credit and busy
-         link; review E1 to E6                 bit, the array reset held three cycles, the traceback word register
-                                               reset, a falling acknowledge in DOWN before the request falls taken
+fold     four-state rail_loss run        the rail-loss fix, an ECO on release 1.0's layout in release 1.1
+         (runs/power_sim_2.rst, runs/011):     and part of the RTL since release 1.2: clamps closed from the pin
+         unknown tile credits reach the read   while the acknowledge is expected, three stages on each tile
+         link; review E1 to E6                 credit and busy bit, the array reset held three cycles, the
+                                               traceback word register reset, a falling acknowledge in DOWN
+                                               before the request falls taken
                                                as a rail loss. 50,643 cells
 =======  ====================================  ===============================================================

@@ -10,12 +10,10 @@ HANDOFF_TILE_MODES := func shift
 # Reference registers of the port budgets are chosen at both sign-off corners.
 HANDOFF_CORNERS := ss ff
 
-# The top's views are those of the current release, the rail-loss ECO's layout. Release 1.0's are handed off
-# with HANDOFF_TOP_BUILD=$(TOP_BUILD) HANDOFF_TOP_VIEWS=$(TOP_VIEWS) HANDOFF=$(BUILD)/handoff_1.0.
-HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
-HANDOFF_TOP_VIEWS ?= $(ECO_VIEWS)
-HANDOFF_TOP_ROLE ?= $(if $(filter $(ECO_BUILD),$(HANDOFF_TOP_BUILD)),the top of the approximate-match array with the rail-loss ECO of release 1.1,the top of the approximate-match array)
-HANDOFF_TOP_TARGETS := $(if $(filter $(ECO_BUILD),$(HANDOFF_TOP_BUILD)),eco-final eco-views,top-final top-views)
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_TOP_ROLE ?= the top of the approximate-match array
+HANDOFF_TOP_TARGETS := top-final top-views
 
 HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds \
   $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/reports/final.spef $(HANDOFF_TOP_VIEWS)/$(TOP).lef \

@@ -37,7 +37,7 @@ endef
 $(IDLE_BUILD)/rtl/files.f: FORCE
 	$(call idle_prepare,$(@D),$(IDLE_RTL))
 
-# The tile's file as the design list names it, in the working tree or in the ECO's copy
+# The tile's file as the design list names it
 IDLE_TILE_RTL := $(filter %rtl/tile/asm_tile.sv,$(IDLE_RTL))
 
 $(IDLE_BUILD)/bad/files.f: $(IDLE_TILE_RTL) FORCE

@@ -9,10 +9,32 @@ endif
 
 sims_latest = $(firstword $(wildcard $(1)))
 
-# The ECO's copy is made by make eco-src, so its list is empty until then.
-RTL_FILES := $(if $(wildcard $(CHECK_SOURCE)/design.json),\
-  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_SOURCE)/design.json'))['files']))"))
+design_files = $(if $(wildcard $(1)/design.json),\
+  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))"))
+RTL_FILES := $(call design_files,$(CHECK_SOURCE))
 MACRO_MODEL := rtl/macro/fakeregfile_128x64.sv
+
+# RELEASE 1.0
+# The bad input of the rail-loss runs: release 1.0's RTL, made on a copy by taking the rail-loss fix out of
+# rtl/top, and its top synthesised as the current one is.
+RELEASE_BUILD := $(BUILD)/release_1.0
+RELEASE_SRC := $(RELEASE_BUILD)/src
+RELEASE_PATCH := tests/release_1.0/rail_loss.patch
+RELEASE_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RELEASE_SRC)/design.json'))['files']))")
+RELEASE_TOP_NETLIST := $(RELEASE_BUILD)/synth.v
+
+.PHONY: release-1.0-src release-1.0-synth
+release-1.0-src: $(RELEASE_SRC)/design.json
+
+$(RELEASE_BUILD)/stamps/src.sum: $(RELEASE_PATCH) $(call design_files,.) design.json FORCE
+	$(call content_stamp,)
+
+$(RELEASE_SRC)/design.json: $(RELEASE_BUILD)/stamps/src.sum scripts/patched_copy.py
+	rm -rf $(RELEASE_SRC)
+	$(PYTHON) scripts/patched_copy.py --out $(RELEASE_SRC) --design design.json --patch $(RELEASE_PATCH) rtl
+
+release-1.0-synth: $(RELEASE_SRC)/design.json
+	$(MAKE) top-synth TOP_BUILD=$(RELEASE_BUILD) TOP_RTL="$(addprefix $(RELEASE_SRC)/,$(TOP_RTL))"
 
 # NETLISTS
 # Each level defaults to its latest netlist.
@@ -23,13 +45,12 @@ SIM_TILE_NETLIST ?= $(call sims_latest,$(BUILD)/tile/final.v $(BUILD)/tile/5_pla
 # The main testbench's power and rail-loss runs on the netlists, with the tiles' outputs and registers unknown
 # while the array rail is down (from a cycle ahead of the acknowledge's fall in a rail loss). power-sim-open-clamps
 # repeats the power run on a copy of the top netlist whose clamps never close, stops at the first unknown value,
-# and passes only if that run fails. power-sim-rail-loss-release runs the rail loss on release 1.0's top netlist,
-# whose tile credits reach the read link unknown, and passes only if that run fails.
+# and passes only if that run fails. power-sim-rail-loss-release runs the rail loss on release 1.0's synthesised
+# top, whose tile credits reach the read link unknown, and passes only if that run fails.
 POWER_SIM_DIR := $(SIMS_BUILD)/power
 POWER_BENCH := $(MACRO_MODEL) $(addprefix $(CHECK_SOURCE)/tb/,asm_rail_model.sv asm_tb.sv power/asm_tile_shell.sv power/asm_power_tb.sv)
 POWER_LEAST := power_ups=2 power_downs=1 off_cycles=100 checked_cycles=1000 tile_unknown_at_power_up_least=1
 RAIL_LOSS_LEAST := power_ups=2 off_cycles=100 checked_cycles=1000 rail_losses=4
-RELEASE_TOP_NETLIST ?= $(BUILD)/top/final.v
 
 # $(1) run folder, $(2) test, $(3) extra preparation options, $(4) extra plusargs, $(5) top netlist
 define power_sim
@@ -60,7 +81,7 @@ power-sim-open-clamps:
 	$(call power_sim,$(SIMS_BUILD)/power_open_clamps,power,--open-clamps,+stop_on_x,$(SIM_TOP_NETLIST))
 	$(call power_judge,$(SIMS_BUILD)/power_open_clamps,$(POWER_LEAST),--expect-failure)
 
-power-sim-rail-loss-release:
+power-sim-rail-loss-release: release-1.0-synth
 	$(call power_sim,$(SIMS_BUILD)/rail_loss_release,rail_loss,,,$(RELEASE_TOP_NETLIST))
 	$(call power_judge,$(SIMS_BUILD)/rail_loss_release,$(RAIL_LOSS_LEAST),--expect-failure \
 	  --expect-line 'BENCH FAIL .*fetch_credit_valid is x|POWER SIM FAIL .*: outputs')
@@ -71,7 +92,6 @@ power-sim-rail-loss-release:
 # RTL, which counts credits that the tiles drove before the clamps closed, and passes only if that run
 # fails on such a credit.
 HOSTILE_BENCH := $(MACRO_MODEL) $(addprefix $(CHECK_SOURCE)/tb/,asm_rail_model.sv asm_tb.sv hostile/asm_hostile_tb.sv)
-RELEASE_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # $(1) run folder, $(2) RTL files
 define hostile_sim
@@ -85,7 +105,7 @@ rail-loss-hostile:
 	$(PYTHON) scripts/power_sim.py judge --log $(SIMS_BUILD)/hostile/sim.log --exit-code $(SIMS_BUILD)/hostile/sim.log.exit \
 	  --pass-line "BENCH PASS"
 
-rail-loss-hostile-release:
+rail-loss-hostile-release: release-1.0-src
 	$(call hostile_sim,$(SIMS_BUILD)/hostile_release,$(RELEASE_RTL_FILES))
 	$(PYTHON) scripts/power_sim.py judge --log $(SIMS_BUILD)/hostile_release/sim.log \
 	  --exit-code $(SIMS_BUILD)/hostile_release/sim.log.exit --pass-line "BENCH PASS" --expect-failure \

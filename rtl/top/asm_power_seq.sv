@@ -57,6 +57,7 @@ module asm_power_seq (
   logic        ack_expected;    // rail_req high and the acknowledge seen
   logic        rail_lost_q;
   logic [1:0]  array_rst_q;
+  logic        array_rst_late;
   logic        error_q;
   logic [15:0] holdoff_count;
   logic        ack_sync;
@@ -152,11 +153,10 @@ module asm_power_seq (
         TILE_RST: begin
           step <= step + 9'd1;
           if (!array_on) begin
-            state        <= DOWN;
-            step         <= '0;
-            clamp_q      <= 1'b1;
-            force_q      <= 1'b1;
-            ack_expected <= 1'b0;
+            state   <= DOWN;
+            step    <= '0;
+            clamp_q <= 1'b1;
+            force_q <= 1'b1;
           end else if (step == reset_cycles) begin
             clamp_q <= 1'b0;
             force_q <= 1'b0;
@@ -188,16 +188,16 @@ module asm_power_seq (
               state <= ON;
               retry <= !array_on;
             end else begin
-              state        <= DOWN;
-              step         <= '0;
-              clamp_q      <= 1'b1;
-              force_q      <= 1'b1;
-              ack_expected <= 1'b0;
+              state   <= DOWN;
+              step    <= '0;
+              clamp_q <= 1'b1;
+              force_q <= 1'b1;
             end
           end
         end
 
-        // clamps first, then tile reset with the clock running, clock off, request down
+        // Clamps first, then tile reset with the clock running, clock off, request down. Until the request
+        // falls, a falling acknowledge is still a rail loss.
         DOWN: begin
           if (step != STEP_DROP + 9'd1) begin
             step <= step + 9'd1;
@@ -207,7 +207,8 @@ module asm_power_seq (
           end else if (step == STEP_STOP) begin
             clk_en_q <= 1'b0;
           end else if (step == STEP_DROP) begin
-            rail_req_q <= 1'b0;
+            rail_req_q   <= 1'b0;
+            ack_expected <= 1'b0;
           end else if ((step > STEP_DROP) && !ack_sync) begin
             state <= OFF;
           end
@@ -215,7 +216,7 @@ module asm_power_seq (
 
         // the aborted jobs are marked in the receiver while the array reset is held
         ERROR: begin
-          if (array_rst_q[1]) begin
+          if (array_rst_n) begin
             state <= OFF;
           end
         end
@@ -228,8 +229,8 @@ module asm_power_seq (
   end
 
   // ARRAY RESET
-  // Held low for two cycles after a rail loss, so that the credit and end registers that captured
-  // tile outputs before the clamps closed are cleared too.
+  // Held low for three cycles after a rail loss, so that the registers that captured tile outputs
+  // before the clamps closed are cleared too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       array_rst_q <= 2'b00;
@@ -240,15 +241,23 @@ module asm_power_seq (
     end
   end
 
+  // A copy a cycle late holds the reset for a third cycle, a cycle of margin behind the last one in which
+  // the slices' status stages can still carry a value caught as the clamps closed.
+  always_ff @(posedge clk) begin
+    array_rst_late <= array_rst_q[1];
+  end
+
   // OUTPUTS
-  // In test mode the rail stays up and the tile boundary stays open for the scan chains.
+  // In test mode the rail stays up and the tile boundary stays open for the scan chains. The clamps also
+  // close straight from the pin when an expected acknowledge falls, so that they shut as the tile outputs
+  // are lost rather than after the synchroniser.
   assign rail_req    = rail_req_q || scan_mode;
-  assign clamp_en    = (clamp_q || ack_lost) && !scan_mode;
+  assign clamp_en    = (clamp_q || ack_lost || (ack_expected && !rail_ack)) && !scan_mode;
   assign force_en    = (force_q || ack_lost) && !scan_mode;
   assign tile_rst_n  = tile_rst_q;
   assign tile_clk_en = clk_en_q;
   assign link_open   = link_q && !ack_lost;
-  assign array_rst_n = array_rst_q[1];
+  assign array_rst_n = array_rst_q[1] && array_rst_late;
   assign rail_lost   = rail_lost_q;
   assign state_code  = state;
   assign ack_synced  = ack_sync;

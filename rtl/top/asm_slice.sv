@@ -128,6 +128,22 @@ module asm_slice #(
     .out  ({credit_valid_c, credit_pair_c, credit_kind_c, lane_busy_c, scan_out})
   );
 
+  // STATUS STAGES
+  // A tile's credits and busy flags pass three plain stages before the slice's registers, so that a value
+  // caught in transit as a rail loss closes the clamps reaches the job table only in the cycles in which it
+  // ignores lane credits (doc/interface.rst, Tile outputs across a rail loss).
+  logic [2:0][1:0]      credit_valid_stage;
+  logic [2:0][1:0]      credit_pair_stage;
+  logic [2:0][1:0][1:0] credit_kind_stage;
+  logic [2:0][1:0]      lane_busy_stage;
+
+  always_ff @(posedge clk) begin
+    credit_valid_stage <= {credit_valid_stage[1:0], credit_valid_c};
+    credit_pair_stage  <= {credit_pair_stage[1:0], credit_pair_c};
+    credit_kind_stage  <= {credit_kind_stage[1:0], credit_kind_c};
+    lane_busy_stage    <= {lane_busy_stage[1:0], lane_busy_c};
+  end
+
   // Bit 15 of the window information is reserved and always 0.
   logic [1:0] reserved_info_unused;
 
@@ -648,15 +664,15 @@ module asm_slice #(
       busy          <= 1'b0;
     end else begin
       for (int j = 0; j < 2; j++) begin
-        credit_valid[j]  <= credit_valid_c[j];
-        credit_pair_q[j] <= credit_pair_c[j];
-        credit_kind[j]   <= credit_kind_c[j];
+        credit_valid[j]  <= credit_valid_stage[2][j];
+        credit_pair_q[j] <= credit_pair_stage[2][j];
+        credit_kind[j]   <= credit_kind_stage[2][j];
         end_valid[j]     <= sent && queue_summary && (queue_lane == 1'(j));
         end_pair_q[j]    <= queue_pair;
       end
       win_inc <= sent && rec_last && !queue_summary;
       bases_q <= (sent && rec_last && !queue_summary) ? queue_bases[5:0] : 6'd0;
-      busy    <= beat_here || (lane_busy_c != 2'b00) || (lane_idle != 2'b11);
+      busy    <= beat_here || (lane_busy_stage[2] != 2'b00) || (lane_idle != 2'b11);
     end
   end
 

@@ -271,9 +271,11 @@ module asm_traceback (
 
   // WORD P
   // Word p is the previous cycle's word p + 1 whenever p moved on, and word 0 after the first read.
-  // It has no reset because the insertion select is all zeros until the first read has loaded it.
+  // The reset clears a word that a rail loss left half loaded.
   always_ff @(posedge clk) begin
-    if ((state == FIRST) || (step && advance_p)) begin
+    if (!rst_n) begin
+      word_p <= '0;
+    end else if ((state == FIRST) || (step && advance_p)) begin
       word_p <= word_next;
     end
   end

@@ -9,12 +9,12 @@ import sys
 
 
 def fail(message):
-    print(f"eco_copy: {message}", file=sys.stderr)
+    print(f"patched_copy: {message}", file=sys.stderr)
     sys.exit(1)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copies the RTL and bench, applies an ECO's patches and "
+    parser = argparse.ArgumentParser(description="Copies source folders, applies patches to the copy and "
                                      "writes a design.json that names the copy.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--design", required=True)
@@ -49,7 +49,7 @@ def main():
     with open(os.path.join(args.out, "design.json"), "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"eco_copy: {len(args.patch)} patches applied in {args.out}")
+    print(f"patched_copy: {len(args.patch)} patches applied in {args.out}")
 
 
 if __name__ == "__main__":

@@ -53,9 +53,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The macro has a typical Liberty view only, so its arcs carry 10% at every corner.
+# The macro has a typical Liberty view only, so its arcs carry 10% at every corner, its hold checks included
+# (the early check derate scales them).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST STRAPS
 # scan_en and scan_mode are static within a mode: shift holds both high, the functional modes hold both low.

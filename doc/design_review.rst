@@ -7,7 +7,10 @@ through it. Each fault below was shown with a failing case and has its fix in th
 R1 to R6 came from a second pass over the plan. E1 to E5 came from the review of the rail-loss fix
 of release 1.1, an ECO then and part of the RTL since release 1.2, which worked the cases of a rail loss through the specification
 and the change alone, E6 from the four-state run of its first layout, and E7 and E8 from a second
-review of the revised change. No requirement was eased.
+review of the revised change. C1 to C5 came from the review of the top's clock structure of release
+1.2 (``doc/plan.rst``, Clock structure of the top), which worked the write hold at FF, the read loop at
+SS, shift through a macro's neighbours, the tiles' launch against the top's leaves and clock buffers
+under one strap through the specification and the change alone. No requirement was eased.
 
 Runs named below are testbench runs unless a record in runs/ is named.
 
@@ -261,3 +264,54 @@ Runs named below are testbench runs unless a record in runs/ is named.
      - medium
      - Rewritten in ``doc/interface.rst``.
      - none (documents)
+   * - C1
+     - The tile clock delay was judged against hold into the tile at FF only. A BUFx2 delays the
+       tile about 25 to 31 ps at SS and 13 to 18 ps at FF, so the cells that lift hold from the
+       tile at FF can take hold into the tile at SS below its margin, and the tile inputs then take
+       hold buffers that the budget does not hold.
+     - medium
+     - Hold into the tile is read at both corners before a delay cell is kept, and the plan says
+       that hold into the tile at SS and setup out of the tile stop the delay.
+     - per-tile slacks of the tree and global-routing stages and the hold-buffer class of the tile
+       inputs (runs/013-release-1.2-layout.rst); sign-off hold at SS and FF
+   * - C2
+     - The constraints derated the macro's arcs by 10% but not its setup and hold checks, so the
+       flow and sign-off held the macro pins to 50 ps of hold, not the 55 ps of the plan. A flop
+       into a macro pin at FF could pass with up to 5 ps less hold than planned.
+     - medium
+     - ``constraints/asm_top.sdc`` derates the macro's hold checks by 1.10, as its arcs. The same
+       derate on its setup checks changed the top's synthesis, and that layout overflowed 743
+       gcells at global routing with setup at -78 ps in the shared logic (run 14e), so it is not
+       applied: the traceback loop's address setup keeps the 50 ps of the view, against the
+       plan's 55 ps, inside a loop with about 350 ps to spare. Open.
+     - sign-off timing of release 1.2, hold at FF on every macro pin
+       (runs/013-release-1.2-layout.rst); the setup side none
+   * - C3
+     - The climb from the band registers' leaf to the write clock's tap took a cell's first input,
+       which for a clock gate is its enable, and could reach the clock port's net, which has no
+       driving cell to place the buffer by. It also climbed inverters, which would hand the macro
+       the inverted clock (found while fixing the first two).
+     - medium
+     - The climb takes the input on a clock net, passes buffers only and ends below a net without a
+       driving cell; a macro without a tap stops the stage.
+     - tree stage log of every write clock's level and size (runs/013-release-1.2-layout.rst)
+   * - C4
+     - Nothing kept clock cells apart under one strap. The spacing of the write clock buffers
+       covered one tap only, the read clock buffers at the top edge grew to BUFx24, and the move
+       under the straps stacked two BUFx8 of the tree within two rows under one strap, which set
+       the worst static drop of VSS in the first layout (9.73 mV at ``clkbuf_10_30__f_clk``).
+     - medium
+     - The move under the straps refuses a place within 2 um across and two rows of another clock
+       cell, the read clock buffers take the smallest size within 5 ps of their best match, and the
+       global-routing and final stages solve the static drop of each rail and list its worst cells
+       (``flow/top/drop.tcl``).
+     - the flow's drop at global routing and sign-off's IR check
+       (runs/013-release-1.2-layout.rst)
+   * - C5
+     - The tile delay code and the plan differed: the 12-cell cap applied to each stage, the
+       global-routing stage could add cells but never remove the tree stage's, and a cell came out
+       for hold into the tile only when the worse of the two holds also got worse.
+     - low
+     - The cap counts the cells of all stages, and the plan states the removal rule and that the
+       delay only grows at global routing.
+     - none (documents and the stage's own count, ``tile_clock_delay_buffers``)

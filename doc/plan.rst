@@ -379,23 +379,86 @@ right column, vertical             up to 520     on M7 over the right tiles and 
 Tile signals stay on M1 to M6. Top signals use M1 to M7 and cross the tiles on M7 only. M8 and M9
 carry power only. The vertical channel between the tile columns carries no bus.
 
-Hold padding
-~~~~~~~~~~~~
+Clock structure of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every macro input needs 50 ps of hold at every corner. At FF a scan flop gives 35 to 50 ps of
-clock-to-output after the early derate, against 50 ps plus 8 ps of uncertainty, so the
-32 x 72 = 2,304 write inputs (64 data, 7 address, write enable) need one or two hold buffers
-each. The top's layout budget holds 2,300 to 4,600 cells and room beside the macro pins for them.
-The read addresses come from the traceback's next-address logic and are expected to need none
-(to be checked at FF).
+The tree builder balances the top's registers and the tiles' clock pins on one tree, with the tiles'
+own insertion counted. The macros and the tiles then get their clocks as follows, from release 1.2
+on. The figures that decide the choices are the flow's own, at FF for hold and at SS for setup,
+with the sign-off margins of 10 ps kept for the difference between the flow's parasitics and
+sign-off's.
 
-The floorplan rule keeps a band of 2 um before each macro's pins with at least 12.6 um2 of its rows
-free for hold buffers from placement until the last repair.
-Cells of every kind count against the room except buffers and filler. Filler is placed at the
-final stage, after the last repair, in whatever is left, so it stands for free room. Counted so,
-the least room of the 32 bands was 43.0 um2 after placement and 42.8 um2 after the tree, global
-routing and the final stage of run 9h. Counted with filler as taken, the final stage read
-2.3 um2, which had been listed as a miss (runs/009).
+=====================  ==================================================  =====================================
+Clock pin              Taken from                                          Bound
+=====================  ==================================================  =====================================
+macro ``rclk``         a buffer of its own beside the pin, on the branch   the traceback loop stays single-cycle
+                       that feeds the leaf of the registers behind the     at SS
+                       read address, the smallest size within 5 ps of
+                       those registers' arrival
+macro ``wclk``         a small buffer of its own (BUFx2 to BUFx4), tapped  write hold at FF reaches 25 ps in the
+                       one to six levels above the band registers' leaf    flow, write setup at SS keeps 25 ps
+                       and never above a clock gate, standing 3 um from
+                       its tap's driver towards the macro
+tile ``clk``           the tile's clock gate in its slice, then up to 12   hold from the tile at FF reaches
+                       BUFx2 delay cells beside the pin                    30 ps in the flow, setup both ways
+                                                                           and hold into the tile at SS and FF
+                                                                           keep 10 ps
+=====================  ==================================================  =====================================
+
+Macro clocks. Every macro input needs 50 ps of hold, 55 ps with the 10% derate that the
+constraints put on the macro's hold checks as on its arcs. Its setup checks are not derated
+(doc/design_review.rst, C2). At FF a scan flop gives
+35 to 50 ps of clock-to-output after the early derate, so with the band registers and the macro on
+one arrival each of the 32 x 72 = 2,304 write inputs (64 data, 7 address, write enable) took one
+or two hold buffers (4,421 at release 1.0, runs/009). The write path has about 500 ps of setup
+slack at SS, so the write clock is taken earlier instead, by the tap level and buffer size that
+give the least advance reaching the hold target. A few tens of ps is enough, far less than a cycle,
+so the word is still written on the edge after it reaches the slice pipeline register, two cycles
+after it left the lane, within the four allowed. The read clock stays with the registers that
+drive the read address and take the read word, so the traceback loop of the timing budget above
+(macro clock to data, selection, next address) keeps one arrival at both ends. The two clock pins
+of a macro have no timing arc between them, and the band is written and read at different
+addresses (a pair's window is read only after its last word is written, in the other pair's
+window), so the two arrivals need not match.
+
+The write clock buffer stands next to its tap and not next to the macro. A buffer beside the macro
+pin hangs a long branch on an upper net of the tree and spread the registers below it by over
+100 ps (runs/009, run 10c, and the first attempt of release 1.2). Only small sizes are used, and
+buffers on one tap stand 3 um apart, because large buffers standing together set the worst static
+drop on VSS (runs/009, run 10b). The clock cells then move under the straps as below.
+
+Tile clock delay. The tiles' own trees speed up more than the top's from SS to FF, so at FF a
+tile's outputs reach the band registers early. The delay cells between the clock gate and the pin
+are added while the worst hold from the tile at FF is below 30 ps. A cell is taken out again where
+setup into or out of the tile at SS falls below its 10 ps margin and gets worse, or where hold into
+the tile at either corner falls below its margin while the worse of the two holds gets worse. A
+BUFx2 delays the tile about 25 to 31 ps at SS and 13 to 18 ps at FF, so hold into the tile at SS
+and setup out of the tile are what stop the delay, and 12 cells are the cap over all stages. The
+delay is set at the tree stage, between setup and hold repair, on placement parasitics, and can
+only grow at global routing, where it is set again between setup and hold repair, because that
+stage's repair buffers the long wires out of the tiles and the top's leaves come later on the
+global routes. Set once before any repair, it left 3,994 hold buffers on the band registers fed
+by the tiles (runs/009). In ``array_off`` the tiles' clocks are gated off and the delay cells carry
+no clock. In ``shift`` both clocks run at 10 ns, so setup has ample room, and hold between
+registers does not change because no register moves to another leaf. The macros have no scan
+cells, and the band registers that write them keep their leaf.
+
+Hold buffers. The plan's budget is 2,300 to 4,600 at the top. With the write inputs no longer
+padded, the count comes from the ports, the tile outputs and the registers on different leaves,
+and ``make hold-buffers`` judges it against 4,600 at the final stage.
+
+Pin bands. The floorplan rule keeps a band of 2 um before each macro's pins with at least
+12.6 um2 of its rows free for hold buffers from placement until the last repair. Cells of every
+kind count against the room except buffers and filler. Filler is placed at the final stage, after
+the last repair, in whatever is left, so it stands for free room (runs/009).
+
+Drop under the clock cells. Two clock cells under one strap within two rows draw their current
+through the same vias. The move under the straps (below) therefore refuses a place within 2 um
+across and two rows up or down of another clock cell, and the read clock buffers take the smallest
+size that comes within 5 ps of their best match to the registers. The global-routing and final
+stages solve the static drop of each rail with the flow's own analysis (``flow/top/drop.tcl``),
+fed at the bumps and scaled to sign-off's solve of release 1.0, and list the worst cells. A group
+of clock cells that sets a rail's worst drop is a fault to fix before detailed routing.
 
 IR drop and bumps
 ~~~~~~~~~~~~~~~~~

@@ -7,7 +7,8 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles
   flow/top/pdn.tcl flow/common/scan.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
 TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/common/scan.tcl flow/common/timing.tcl \
   $(wildcard $(PNR_HOOK_DIR)/top_place_setup.tcl $(PNR_HOOK_DIR)/top_global_place.tcl $(PNR_HOOK_DIR)/top_repair.tcl)
-TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/common/open.tcl flow/common/timing.tcl
+TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/top/clock_tuning.tcl flow/common/open.tcl flow/common/timing.tcl \
+  flow/top/drop.tcl flow/top/bumps.csv
 
 # VIEWS
 # The tile is a hardened block read through its abstract and Liberty views. Either can be pointed at a
@@ -55,6 +56,7 @@ TOP_CTS_MAX_SKEW := 20
 # Sizes tried for the clock buffer of each macro, and the delay chain of clk_axi with the gap it may leave, in ps.
 TOP_RAM_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+TOP_RAM_CLOCK_TOLERANCE := 5
 TOP_AXI_CHAIN_CELL := BUFx2_ASAP7_75t_R
 TOP_AXI_CHAIN_STEP := 10
 # A cell of the clock tree that the M5 straps of either supply pass by more than this, in um, moves under them.
@@ -62,15 +64,35 @@ TOP_CLOCK_STRAP_GAP := 1.0
 # Cell and largest count of the delay between each tile's clock gate and its clock pin.
 TOP_TILE_DELAY_CELL := BUFx2_ASAP7_75t_R
 TOP_TILE_DELAY_MAX := 12
+# Worst hold from each tile at FF, in ps, up to which its clock is delayed.
+TOP_TILE_HOLD_TARGET := 30
+# Levels of the tree above the band registers' leaf that a macro's write clock may be taken from, and the
+# guard in ps that its hold and setup keep over the margins for the drift up to global routing.
+TOP_RAM_WRITE_LEVELS := 6
+TOP_RAM_WRITE_GUARD := 15
+# Sizes tried for the write clock buffers, and their spacing in um where several share a tap.
+TOP_RAM_WRITE_BUFFERS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+TOP_RAM_WRITE_SPREAD := 3.0
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
+# The routed repair keeps a wider setup margin: sign-off's setup read 7.0 ps below this flow's on release 1.0
+# (+5.6 against +12.6 ps) and 2.8 ps below on release 1.1's ECO.
+TOP_ECO_SETUP_MARGIN := 20
 TOP_GRT_ADJUSTMENT := 0.10
 TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# Static drop from global routing on, fed at the bumps of flow/top/bumps.csv. The activity and the tiles'
+# power are set so that the solve of release 1.0's final layout gave sign-off's drop on every rail (within
+# 10% on VDD and 1% on VSS and VDD_SW, runs/013). A tile counts 5.9 mW against its own run's 4.44 mW because
+# this solve spreads a tile's current over about twice as many vias. The workload's power is the peak.
+TOP_DROP_ACTIVITY := 0.15
+TOP_DROP_TILE_MW := 5.9
+TOP_DROP_SCALE := 1.0
 TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(call asap7_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call asap7_tag,$(vt)))
 
 TOP_SETTINGS := TOP_COLUMN_UTILISATION TOP_SLICE_PATTERN TOP_TRACEBACK_PATTERN TOP_TILE_TOP_MARGIN TOP_BLOCK_HALO TOP_PIN_ROOM \
   TOP_PIN_STEP TOP_M7_PITCH TOP_MESH_PITCH TOP_PLACE_DENSITY TOP_TILE_LEF TOP_TILE_LIB
-TOP_TREE_SETTINGS := TOP_CORNERS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_LIBS_SS TOP_LIBS_FF TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_RCX_RULES
+TOP_TREE_SETTINGS := TOP_CORNERS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_LIBS_SS TOP_LIBS_FF TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_RCX_RULES \
+  TOP_DROP_ACTIVITY TOP_DROP_TILE_MW TOP_DROP_SCALE
 
 $(TOP_BUILD)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_BUILD)/%: export TOP_FLOW := $(ROOT)/flow/top
@@ -100,15 +122,25 @@ $(TOP_BUILD)/%: export TOP_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 $(TOP_BUILD)/%: export TOP_CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP_BUILD)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
 $(TOP_BUILD)/%: export TOP_RAM_CLOCK_BUFFERS := $(TOP_RAM_CLOCK_BUFFERS)
+$(TOP_BUILD)/%: export TOP_RAM_CLOCK_TOLERANCE := $(TOP_RAM_CLOCK_TOLERANCE)
 $(TOP_BUILD)/%: export TOP_AXI_CHAIN_CELL := $(TOP_AXI_CHAIN_CELL)
 $(TOP_BUILD)/%: export TOP_AXI_CHAIN_STEP := $(TOP_AXI_CHAIN_STEP)
 $(TOP_BUILD)/%: export TOP_CLOCK_STRAP_GAP := $(TOP_CLOCK_STRAP_GAP)
 $(TOP_BUILD)/%: export TOP_TILE_DELAY_CELL := $(TOP_TILE_DELAY_CELL)
 $(TOP_BUILD)/%: export TOP_TILE_DELAY_MAX := $(TOP_TILE_DELAY_MAX)
+$(TOP_BUILD)/%: export TOP_TILE_HOLD_TARGET := $(TOP_TILE_HOLD_TARGET)
+$(TOP_BUILD)/%: export TOP_RAM_WRITE_LEVELS := $(TOP_RAM_WRITE_LEVELS)
+$(TOP_BUILD)/%: export TOP_RAM_WRITE_GUARD := $(TOP_RAM_WRITE_GUARD)
+$(TOP_BUILD)/%: export TOP_RAM_WRITE_BUFFERS := $(TOP_RAM_WRITE_BUFFERS)
+$(TOP_BUILD)/%: export TOP_RAM_WRITE_SPREAD := $(TOP_RAM_WRITE_SPREAD)
 $(TOP_BUILD)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 $(TOP_BUILD)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(TOP_BUILD)/%: export TOP_GRT_ADJUSTMENT := $(TOP_GRT_ADJUSTMENT)
 $(TOP_BUILD)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
+$(TOP_BUILD)/%: export TOP_DROP_ACTIVITY := $(TOP_DROP_ACTIVITY)
+$(TOP_BUILD)/%: export TOP_DROP_TILE_MW := $(TOP_DROP_TILE_MW)
+$(TOP_BUILD)/%: export TOP_DROP_SCALE := $(TOP_DROP_SCALE)
+$(TOP_BUILD)/%: export TOP_BUMPS := $(ROOT)/flow/top/bumps.csv
 $(TOP_BUILD)/%: export TOP_PHYSICAL_CELLS := $(TAP_CELL)
 # The shared helpers write their figures under FLOW_BUILD and extract with FLOW_RCX_RULES.
 $(TOP_BUILD)/%: export FLOW_BUILD := $(ROOT)/$(TOP_BUILD)
@@ -193,11 +225,13 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sum
 	$$(call pnr_run,flow/top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
 endef
 
-$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP \
-  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_CLOCK_STRAP_GAP))
-$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_RAM_CLOCK_TOLERANCE TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP \
+  TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET TOP_CLOCK_STRAP_GAP TOP_RAM_WRITE_LEVELS TOP_RAM_WRITE_GUARD \
+  TOP_RAM_WRITE_BUFFERS TOP_RAM_WRITE_SPREAD))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,TOP_ECO_SETUP_MARGIN))
+$(TOP_BUILD)/eco.odb: private export TOP_SETUP_MARGIN := $(TOP_ECO_SETUP_MARGIN)
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,TOP_FILL_CELLS))
 
 top-cts: $(TOP_BUILD)/cts.odb

@@ -2,6 +2,7 @@ source $::env(TOP_FLOW)/read.tcl
 source $::env(TOP_FLOW)/supplies.tcl
 source $::env(TOP_COMMON)/open.tcl
 source $::env(TOP_COMMON)/timing.tcl
+source $::env(TOP_FLOW)/clock_tuning.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_OUT)/reports
@@ -14,8 +15,9 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, balanced apart from the registers that
-# write them. Their clock pins are taken off the clock before the tree is built and hung on the leaf of
-# their lane's band registers after it, so that the write inputs see no skew against their 50 ps hold.
+# read and write them. Their clock pins are taken off the clock before the tree is built. The read clock is
+# hung on the leaf of the registers that drive the read address after it, and the write clock a few levels
+# higher on the branch of the band registers (MACRO WRITE CLOCKS).
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
@@ -32,10 +34,11 @@ if {![run_hook cts]} {
 }
 
 # MACRO LEAVES
-# Each macro gets a clock buffer of its own beside its clock pins, driven from the branch that feeds the leaf
-# of its lane's band registers. Hung on that leaf directly, the macro's two 25 fF pins at the far end of a
-# wire came 50 to 100 ps after the registers. The buffer is sized so that the macro and its write registers
-# see the same arrival.
+# Each macro gets a clock buffer of its own beside its read clock pin, driven from the branch that feeds the
+# leaf of the registers behind its read address, or of its band registers where logic stands between. Hung
+# on that leaf directly, the macro's clock pin at the far end of a wire came 50 to 100 ps after the
+# registers. The buffer is sized so that the macro and those registers see the same arrival, which keeps
+# the read loop (macro, traceback, next read address) on one arrival.
 proc is_register {inst} {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -47,6 +50,21 @@ proc net_driver {net} {
     }
   }
   return ""
+}
+
+# The clock input of a tree cell or clock gate, whose enable pin may come first.
+proc input_net {inst} {
+  set first ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+    if {$first eq ""} {
+      set first [$iterm getNet]
+    }
+  }
+  return $first
 }
 
 # The register that launches a net, found back through buffers and inverters.
@@ -81,32 +99,43 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-set clock_buffers $::env(TOP_RAM_CLOCK_BUFFERS)
-set ram_buffers {}
-foreach {inst pin old_net} $macro_clock_pins {
-  if {$pin ne "wclk"} continue
+# The leaf that clocks most of the registers behind a macro's pins of one pattern, with those registers'
+# clock pins.
+proc register_leaf {inst pattern} {
   set votes {}
   set register_clocks {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || ![string match {w*_in*} [[$iterm getMTerm] getName]]} continue
+    if {![$iterm isInputSignal] || ![string match $pattern [[$iterm getMTerm] getName]]} continue
     set register [launching_register [$iterm getNet]]
     if {$register eq ""} continue
     dict incr votes [[[$register findITerm CLK] getNet] getName]
     lappend register_clocks [get_pins [$register getName]/CLK]
   }
   if {![dict size $votes]} {
+    return {}
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  list [[ord::get_db_block] findNet $leaf] $register_clocks
+}
+
+set clock_buffers $::env(TOP_RAM_CLOCK_BUFFERS)
+set ram_buffers {}
+set write_macros {}
+foreach {inst pin old_net} $macro_clock_pins {
+  if {$pin ne "rclk"} continue
+  set write_side [register_leaf $inst {w*_in*}]
+  if {![llength $write_side]} {
     error "cts: no register writes [$inst getName]"
   }
-  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
-  set leaf_driver [net_driver $leaf]
-  set branch ""
-  foreach iterm [$leaf_driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set branch [$iterm getNet]
-    }
+  lappend write_macros $inst [net_driver [lindex $write_side 0]] [lindex $write_side 1]
+  set read_side [register_leaf $inst {r*_in*}]
+  if {![llength $read_side]} {
+    set read_side $write_side
   }
+  lassign $read_side leaf register_clocks
+  set branch [input_net [net_driver $leaf]]
 
-  set pin_box [[$inst findITerm wclk] getBBox]
+  set pin_box [[$inst findITerm rclk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] "clkbuf_ram_[llength $ram_buffers]"]
@@ -121,15 +150,15 @@ foreach {inst pin old_net} $macro_clock_pins {
       $iterm connect $ram_net
     }
   }
-  foreach clock_pin {rclk wclk} {
-    [$inst findITerm $clock_pin] connect $ram_net
-  }
-  lappend ram_buffers $buffer [get_pins [$inst getName]/wclk] $register_clocks
-  puts "cts: [$inst getName] beside [$leaf getName] ([dict get $votes [$leaf getName]] of [llength $register_clocks] write registers)"
+  [$inst findITerm rclk] connect $ram_net
+  lappend ram_buffers $buffer [get_pins [$inst getName]/rclk] $register_clocks
+  puts "cts: [$inst getName] read clock beside [$leaf getName] ([llength $register_clocks] registers)"
 }
 
-# Every size is tried on all buffers at once, and each buffer then keeps the size that matches best.
-set best {}
+# Every size is tried on all buffers at once, and each buffer then keeps the smallest size that comes within
+# TOP_RAM_CLOCK_TOLERANCE ps of its best match. Matched to the last ps, the buffers beside the top edge's
+# macros grew to BUFx24 and set the worst static drop of VDD at the corner macro.
+set gaps {}
 foreach master_name $clock_buffers {
   set master [[ord::get_db] findMaster $master_name]
   foreach {buffer macro_pin register_pins} $ram_buffers {
@@ -137,9 +166,16 @@ foreach master_name $clock_buffers {
   }
   estimate_parasitics -placement
   foreach {buffer macro_pin register_pins} $ram_buffers {
-    set gap [expr {abs([get_property $macro_pin arrival_max_rise] - [mean_arrival $register_pins])}]
-    if {![dict exists $best $buffer] || $gap < [lindex [dict get $best $buffer] 1]} {
+    dict lappend gaps $buffer $master [expr {abs([get_property $macro_pin arrival_max_rise] - [mean_arrival $register_pins])}]
+  }
+}
+set best {}
+dict for {buffer tries} $gaps {
+  set least [tcl::mathfunc::min {*}[lmap {master gap} $tries {set gap}]]
+  foreach {master gap} $tries {
+    if {$gap <= $least + $::env(TOP_RAM_CLOCK_TOLERANCE)} {
       dict set best $buffer [list $master $gap]
+      break
     }
   }
 }
@@ -149,7 +185,7 @@ dict for {buffer choice} $best {
   set worst_gap [expr {max($worst_gap, [lindex $choice 1])}]
 }
 estimate_parasitics -placement
-puts [format "cts: %d macro clock buffers, worst gap to the write registers %.1f ps" [dict size $best] $worst_gap]
+puts [format "cts: %d macro read clock buffers, worst gap to their registers %.1f ps" [dict size $best] $worst_gap]
 
 # CLOCK_AXI DELAY
 # clk_axi is synchronous to clk, but its tree is a few levels deep while the registers of clk wait for the
@@ -201,92 +237,152 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt
 
-# TILE CLOCK DELAY
-# The tiles' own trees speed up more than the top's from the slow to the fast corner, so at the fast corner the
-# tiles' outputs reach the band registers early, which cost about 9,000 hold buffers on the first top.
-# Buffers between each tile's clock gate and its clock pin delay the tile while the worst hold from the tile at
-# the fast corner is short of the margin, as long as setup both ways at the slow corner keeps its margin and
-# hold into the tile at the fast corner keeps its margin or stays above the hold from the tile; a buffer that
-# breaks one of these is taken out again. The slacks are read with the tree's latencies propagated.
-proc tile_worst_slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {![llength $paths]} {
-    return 1e9
+# MACRO WRITE CLOCKS
+# A band register launches its word into the macro at the fast corner about 40 ps after the clock, against
+# the macro's 50 ps hold (55 ps at its derate) and the uncertainty, so with both on one leaf every write
+# input needed one or two hold buffers (4,421 of them in run 9h, runs/009). The write paths have hundreds
+# of ps of setup slack, so the write clock is taken earlier instead. Each macro's write clock pin gets a
+# buffer of its own, driven from the branch of its band registers' leaf or from a net up to
+# TOP_RAM_WRITE_LEVELS buffers above it, never above a clock gate. Every level and size is tried on all
+# macros at once, and each macro keeps the smallest advance whose worst write hold at the fast corner
+# reaches the margin plus TOP_RAM_WRITE_GUARD, the drift seen from here to global routing, while its worst
+# write setup at the slow corner keeps the same guard over its margin. Where none reaches the hold target,
+# the best hold within the setup bound is kept. The read clock stays on its own leaf, and the macro's model
+# has no arc between the two clock pins.
+#
+# The buffer stands a few um from the cell that drives its tap, on the way to the macro, so that the tap
+# carries a short stub and one small input. Placed beside the macro pin, the long branches from the upper
+# nets spread the registers below them by over 100 ps. Buffers on one tap stand TOP_RAM_WRITE_SPREAD um
+# apart, and only the small sizes of TOP_RAM_WRITE_BUFFERS are tried, because large ones standing together
+# set the worst static drop on VSS in run 10b (runs/009).
+proc write_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [string match {w*_in*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
   }
-  get_property [lindex $paths 0] slack
+  return $pins
 }
 
-proc tile_slacks {tile} {
-  set clock_pin [get_pins $tile/clk]
-  set inputs [get_pins -of_objects [get_cells $tile] -filter "direction == input"]
-  dict create \
-    hold_from [tile_worst_slack -from $clock_pin -path_delay min -corner ff] \
-    hold_into [tile_worst_slack -to $inputs -path_delay min -corner ff] \
-    setup_from [tile_worst_slack -from $clock_pin -path_delay max -corner ss] \
-    setup_into [tile_worst_slack -to $inputs -path_delay max -corner ss]
+set write_guard $::env(TOP_RAM_WRITE_GUARD)
+set hold_target [expr {$::env(TOP_HOLD_MARGIN) + $write_guard}]
+set setup_floor [expr {$::env(TOP_SETUP_MARGIN) + $write_guard}]
+set write_sizes $::env(TOP_RAM_WRITE_BUFFERS)
+set write_buffers {}
+foreach {inst leaf_driver register_clocks} $write_macros {
+  # Taps from the leaf's branch upward, each with the cell that it feeds on the way down. Only buffers are
+  # climbed, so that every tap keeps the leaf's polarity, and a net without a driving cell is no tap.
+  set taps {}
+  set cell $leaf_driver
+  while {[llength $taps] < $::env(TOP_RAM_WRITE_LEVELS) && $cell ne ""} {
+    set net [input_net $cell]
+    if {$net eq "" || [net_driver $net] eq ""} break
+    lappend taps [list $net $cell]
+    set cell [net_driver $net]
+    if {![regexp {^BUF} [[$cell getMaster] getName]]} break
+  }
+  if {![llength $taps]} {
+    error "cts: no tap above the band registers' leaf of [$inst getName]"
+  }
+  set index [llength $write_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $write_sizes 0]] "clkbuf_ramw_$index"]
+  $buffer setPlacementStatus PLACED
+  set write_net [odb::dbNet_create $block "clknet_ramw_$index"]
+  $write_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $write_net
+    }
+  }
+  [$inst findITerm wclk] connect $write_net
+  lappend write_buffers [list $inst $buffer $taps [write_pins $inst]]
 }
 
-set tile_delay_cell $::env(TOP_TILE_DELAY_CELL)
-set tile_delay_max $::env(TOP_TILE_DELAY_MAX)
-set tile_delays {}
-set tile_delay_cells {}
-foreach tile_inst [lsort [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "asm_tile"} continue
-    $inst getName
-  }]] {
-  set count 0
-  set slacks [tile_slacks $tile_inst]
-  puts "cts: $tile_inst before delay $slacks"
-  while {$count < $tile_delay_max && [dict get $slacks hold_from] < $::env(TOP_HOLD_MARGIN)} {
-    set pin_iterm [[$block findInst $tile_inst] findITerm clk]
-    set old_net [$pin_iterm getNet]
-    set pin_box [$pin_iterm getBBox]
-    set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tile_delay_cell] "clkdelay_${tile_inst}_$count"]
-    $buffer setLocation [expr {[$pin_box xMin]}] [expr {[$pin_box yMin]}]
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block "clknet_delay_${tile_inst}_$count"]
-    $new_net setSigType CLOCK
-    $pin_iterm disconnect
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $old_net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $new_net
+proc tap_write_buffer {buffer tap macro rank} {
+  set net [lindex $tap 0]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set source [net_driver $net]
+  set from_x [[$source getBBox] xMin]
+  set from_y [[$source getBBox] yMin]
+  set pin_box [[$macro findITerm wclk] getBBox]
+  set to_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set to_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set length [expr {max(1.0, hypot($to_x - $from_x, $to_y - $from_y))}]
+  set step [expr {min($length, $::env(TOP_RAM_WRITE_SPREAD) * ($rank + 1) * $dbu)}]
+  $buffer setLocation [expr {round($from_x + ($to_x - $from_x) * $step / $length)}] \
+    [expr {round($from_y + ($to_y - $from_y) * $step / $length)}]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+}
+
+set write_choice {}
+for {set level 1} {$level <= $::env(TOP_RAM_WRITE_LEVELS)} {incr level} {
+  foreach master_name $write_sizes {
+    set master [[ord::get_db] findMaster $master_name]
+    set ranks {}
+    foreach entry $write_buffers {
+      lassign $entry inst buffer taps pins
+      set tap [lindex $taps [expr {min($level, [llength $taps]) - 1}]]
+      tap_write_buffer $buffer $tap $inst [expr {[dict exists $ranks [lindex $tap 0]] ? [dict get $ranks [lindex $tap 0]] : 0}]
+      dict incr ranks [lindex $tap 0]
+      $buffer swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach entry $write_buffers {
+      lassign $entry inst buffer taps pins
+      if {$level > [llength $taps]} continue
+      set hold [path_slack -to $pins -path_delay min -corner ff]
+      set setup [path_slack -to $pins -path_delay max -corner ss]
+      set candidate [list $level $master_name $hold $setup]
+      if {![dict exists $write_choice $buffer]} {
+        dict set write_choice $buffer $candidate
+        continue
+      }
+      lassign [dict get $write_choice $buffer] - - best_hold best_setup
+      set fits [expr {$setup >= $setup_floor}]
+      set best_fits [expr {$best_setup >= $setup_floor}]
+      if {$fits && !$best_fits
+          || $fits && $best_hold < $hold_target && $hold > $best_hold
+          || $fits && $hold >= $hold_target && $best_hold >= $hold_target && $hold < $best_hold} {
+        dict set write_choice $buffer $candidate
       }
     }
-    $pin_iterm connect $new_net
-    estimate_parasitics -placement
-    set next [tile_slacks $tile_inst]
-    set worse_hold [expr {min([dict get $next hold_from], [dict get $next hold_into]) <= \
-      min([dict get $slacks hold_from], [dict get $slacks hold_into])}]
-    if {[dict get $next hold_into] < $::env(TOP_HOLD_MARGIN) && $worse_hold \
-        || [dict get $next setup_from] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_from] < [dict get $slacks setup_from] \
-        || [dict get $next setup_into] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_into] < [dict get $slacks setup_into]} {
-      $pin_iterm disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $new_net
-      $pin_iterm connect $old_net
-      estimate_parasitics -placement
-      puts "cts: $tile_inst delay buffer [expr {$count + 1}] taken out again: $next"
-      break
-    }
-    lappend tile_delay_cells [$buffer getName]
-    set slacks $next
-    incr count
   }
-  dict set tile_delays $tile_inst $count
-  puts "cts: $tile_inst $count delay buffers, $slacks"
 }
-# Kept as built, like the tree, once their supplies are connected.
-if {[llength $tile_delay_cells]} {
-  connect_top_supplies
-  set_dont_touch $tile_delay_cells
+set write_levels {}
+set write_short 0
+set ranks {}
+foreach entry $write_buffers {
+  lassign $entry inst buffer taps pins
+  lassign [dict get $write_choice $buffer] level master_name hold setup
+  set tap [lindex $taps [expr {$level - 1}]]
+  tap_write_buffer $buffer $tap $inst [expr {[dict exists $ranks [lindex $tap 0]] ? [dict get $ranks [lindex $tap 0]] : 0}]
+  dict incr ranks [lindex $tap 0]
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  dict incr write_levels $level
+  if {$hold < $hold_target} {
+    incr write_short
+  }
+  puts [format "cts: %s write clock %d levels up, %s, hold %.1f ps, setup %.1f ps" [$inst getName] $level $master_name $hold $setup]
 }
+estimate_parasitics -placement
+connect_top_supplies
+set_dont_touch [lmap entry $write_buffers {[lindex $entry 1] getName}]
+puts "cts: macro write clocks by level $write_levels, $write_short short of the hold target"
 
 # REPAIR
+# The tiles' clock delay is set between setup and hold repair, once the buffering and sizing of the data
+# paths out of the tiles is done, since faster paths ask for a later tile clock.
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
+set tile_delays [tile_clock_delay cts {estimate_parasitics -placement}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 run_hook cts_repair
 
@@ -350,6 +446,21 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
+# Two clock cells under one strap within two rows draw their current through the same vias, and in the first
+# layout of release 1.2 two BUFx8 of the tree stacked so set the worst static drop of VSS. A strap place is
+# therefore refused where a clock cell already stands within 2 um across and two rows up or down.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_spots {}
+proc clock_spot_free {spots x y dbu row_height} {
+  foreach spot $spots {
+    lassign $spot other_x other_y
+    if {abs($other_x - $x) < 2 * $dbu && abs($other_y - $y) <= 2 * $row_height} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set moved_cells {}
 set unmoved 0
 foreach inst $clock_cells {
@@ -368,7 +479,10 @@ foreach inst $clock_cells {
   }
   lassign $row row_x0 row_x1 site
   if {max([strap_gap $straps_vdd $x0 $x1 $y0 $y1 $row_x0 $row_x1],
-          [strap_gap $straps_vss $x0 $x1 $y0 $y1 $row_x0 $row_x1]) <= $strap_limit} continue
+          [strap_gap $straps_vss $x0 $x1 $y0 $y1 $row_x0 $row_x1]) <= $strap_limit} {
+    lappend clock_spots [list [expr {($x0 + $x1) / 2}] $y0]
+    continue
+  }
   set strap_best ""
   foreach box $straps_vdd {
     lassign $box sx0 sx1 sy0 sy1
@@ -387,6 +501,9 @@ foreach inst $clock_cells {
         break
       }
     }
+    if {$free && ![clock_spot_free $clock_spots [expr {$new_x0 + $width / 2}] $y0 $dbu $row_height]} {
+      set free 0
+    }
     if {$free && ($strap_best eq "" || abs($new_x0 - $x0) < abs($strap_best - $x0))} {
       set strap_best $new_x0
     }
@@ -398,6 +515,7 @@ foreach inst $clock_cells {
   $inst setLocation [expr {$strap_best - ($x0 - [lindex [$inst getLocation] 0])}] [lindex [$inst getLocation] 1]
   $inst setPlacementStatus FIRM
   dict lappend taken $y0 [list $strap_best [expr {$strap_best + $width}]]
+  lappend clock_spots [list [expr {$strap_best + $width / 2}] $y0]
   lappend moved_cells [$inst getName]
 }
 puts "cts: [llength $clock_cells] clock cells, [llength $moved_cells] moved under the straps, $unmoved without room"
@@ -411,6 +529,8 @@ estimate_parasitics -placement
 set figures [timing_stage_reports cts clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
 dict set figures hold_buffers [hold_buffer_count]
 dict set figures macro_clock_buffers [dict size $best]
+dict set figures macro_write_clock_levels $write_levels
+dict set figures macro_write_clocks_short $write_short
 dict set figures macro_clock_gap_ps $worst_gap
 dict set figures clk_axi_delay_buffers $axi_delay_count
 dict set figures tile_clock_delay_buffers $tile_delays

@@ -3,6 +3,7 @@ source $::env(TOP_FLOW)/read.tcl
 source $::env(TOP_FLOW)/supplies.tcl
 source $::env(TOP_COMMON)/open.tcl
 source $::env(TOP_COMMON)/timing.tcl
+source $::env(TOP_FLOW)/drop.tcl
 set block [ord::get_db_block]
 set reports $::env(TOP_OUT)/reports
 
@@ -22,6 +23,7 @@ run_hook final_checks
 timing_extract $reports/final.spef $::env(TOP_CORNERS)
 set figures [timing_stage_reports final clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
 dict set figures hold_buffers [hold_buffer_count]
+set figures [dict merge $figures [stage_drop final]]
 dict set figures cell_area_um2 [flow_cell_area]
 dict set figures slvt_share [flow_slvt_share]
 dict set figures instances [llength [$block getInsts]]

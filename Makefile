@@ -108,4 +108,4 @@ signoff-layouts:
 signoff-own: scan-shift-tile scan-shift-top power-sim power-sim-rail-loss-release rail-loss-hostile rail-loss-hostile-release \
   xcheck flat-timing measure \
   check-floorplan-top-latest check-floorplan-bad tile-idle-check tile-idle-check-bad handoff-check handoff-check-bad \
-  hold-buffers
+  hold-buffers hold-buffers-bad

@@ -151,8 +151,16 @@ measure-clock:
 # through each, with the clock arrivals at FF at both ends (runs/009).
 HOLD_STAGES ?= cts grt final
 
+# The final count is judged against the plan's budget, and release 1.1's report (tests/release_1.1) must fail it.
+HOLD_BUFFER_MAX := 4600
+
+.PHONY: hold-buffers hold-buffers-bad
 hold-buffers: $(foreach stage,$(HOLD_STAGES),$(CHECKS_BUILD)/hold/$(stage).txt)
 	@cat $^
+	$(PYTHON) scripts/hold_budget.py --report $(CHECKS_BUILD)/hold/final.txt --max $(HOLD_BUFFER_MAX)
+
+hold-buffers-bad:
+	$(PYTHON) scripts/hold_budget.py --report tests/release_1.1/hold_buffers.txt --max $(HOLD_BUFFER_MAX) --expect-failure
 
 $(CHECKS_BUILD)/hold/%.txt: THREADS := 4
 $(CHECKS_BUILD)/hold/%.txt: export PLATFORM_DIR := $(PLATFORM_DIR)

@@ -21,3 +21,22 @@ scheme = "synchroniser"
 from = ["rail_ack"]
 reason = "power-good from the board regulator's power manager, asynchronous to clk"
 
+# TARGETS OF RELEASE 1.2
+# The top is laid out again from the RTL with the rail-loss fix, and must do better than release 1.1's ECO'd
+# top (run 13c): less cell area and power, with the bench's workload as the activity, and no less margin.
+# Hold buffers, which sign-off does not count, are judged by make hold-buffers against 4,600.
+[[goal]]
+figure = "cell_area_um2"
+max = 11279
+
+[[goal]]
+figure = "power_mw"
+max = 117.97
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0107
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0089

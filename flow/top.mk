@@ -5,10 +5,10 @@ TOP_SDC := constraints/asm_top.sdc
 TOP_UPF := upf/asm_top.upf
 TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/macros.tcl flow/top/straps.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/common/scan.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
-TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/common/scan.tcl flow/common/timing.tcl \
+TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/top/ports.tcl flow/common/scan.tcl flow/common/timing.tcl \
   $(wildcard $(PNR_HOOK_DIR)/top_place_setup.tcl $(PNR_HOOK_DIR)/top_global_place.tcl $(PNR_HOOK_DIR)/top_repair.tcl)
 TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/top/clock_tuning.tcl flow/common/open.tcl flow/common/timing.tcl \
-  flow/top/drop.tcl flow/top/bumps.csv
+  flow/top/drop.tcl flow/top/ports.tcl flow/top/bumps.csv
 
 # VIEWS
 # The tile is a hardened block read through its abstract and Liberty views. Either can be pointed at a

@@ -4,6 +4,7 @@ source $::env(TOP_FLOW)/supplies.tcl
 source $::env(TOP_COMMON)/open.tcl
 source $::env(TOP_COMMON)/timing.tcl
 source $::env(TOP_FLOW)/drop.tcl
+source $::env(TOP_FLOW)/ports.tcl
 source $::env(TOP_FLOW)/clock_tuning.tcl
 set block [ord::get_db_block]
 set reports $::env(TOP_OUT)/reports
@@ -29,6 +30,15 @@ repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
 set tile_delays [tile_clock_delay grt {estimate_parasitics -global_routing}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+
+# INPUT BUFFERS
+# Placement repair took out the buffer of edit_ready in release 1.2, and sign-off then found the port meeting
+# logic directly, as it had found the core reset before (kept since by the placement stage). Every input meets
+# a buffer again here, and the buffers stay through the routed repair.
+set inputs_buffered [buffer_inputs]
+foreach buffer [input_buffers] {
+  $buffer setDoNotTouch 1
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 check_placement -verbose
@@ -44,6 +54,7 @@ foreach report [glob -nocomplain $reports/grt_congestion*.rpt] {
 estimate_parasitics -global_routing
 set figures [timing_stage_reports grt clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
 dict set figures overflow_gcells $overflow
+dict set figures inputs_buffered [llength $inputs_buffered]
 set figures [dict merge $figures [stage_drop grt]]
 dict set figures hold_buffers [hold_buffer_count]
 dict set figures hold_buffers_added [expr {[hold_buffer_count] - $hold_buffers_before}]

@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/read.tcl
+source $::env(TOP_FLOW)/ports.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -22,24 +23,7 @@ foreach port {rst_n rst_axi_n rail_ack} {
 }
 
 # Any input other than a clock that still reaches a cell other than a buffer gets one beside its pin.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk clk_axi}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set direct 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
-    }
-  }
-  if {!$direct} continue
-  set name [string map {[ _ ] _} [$bterm getName]]
-  set box [$bterm getBBox]
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_$name -net_name ${name}_buffered \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  incr port_buffers
-}
+set port_buffers [llength [buffer_inputs]]
 puts "place: $port_buffers inputs buffered after buffer_ports"
 foreach tie $::env(TOP_TIE_PORTS) {
   repair_tie_fanout -separation 2.0 $tie

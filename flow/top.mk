@@ -152,7 +152,7 @@ top_settings_text = $(foreach name,$(1),'$(name)=$($(name))')
 # checksums alone, so that a new view reruns the top from the stage that reads it.
 top_view_sums = $(foreach view,$(1),'$(view)=$(firstword $(shell md5sum $(view) 2>/dev/null || echo missing))')
 
-.PHONY: top-synth top-vt-share top-floorplan top-place top-cts top-grt top-route top-final top-views top-early top-picture \
+.PHONY: top-synth top-vt-share top-floorplan top-place top-cts top-grt top-route top-final top-views top-early top-picture top-doc-picture \
   top-bumps top-signoff check-floorplan-top top-clean
 
 # MACRO VIEW
@@ -307,6 +307,10 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb scripts/layout_picture.tcl
 	  PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	@echo "picture: $@"
+
+# The README's picture: the layout picture reduced to 512 pixels wide (ImageMagick).
+top-doc-picture: $(TOP_BUILD)/final.png
+	convert $< -resize 512x doc/images/asm_top.png
 
 # SIGN-OFF
 # The whole run reads the tile's own whole run for its check of the levels, so the tile signs off first.

@@ -51,6 +51,16 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 13a  4f052f0   tile   release sign-off    +36.7     0      +14.9    n/a       0      3,791       012-release-1.1.rst
 13b  4f052f0   top    release sign-off    +5.6      0      +8.9     n/a       0      11,097      012-release-1.1.rst
 13c  4f052f0   top    ECO release s-off   +10.7     0      +8.9     n/a       0      11,280      012-release-1.1.rst
+14a  c9a0a29   top    global route        +4.9      0      +10.2    3         n/a    10,832      013-release-1.2-layout.rst
+14b  c9a0a29*  top    global route        +11.8     0      +10.9    12        n/a    n/a         013-release-1.2-layout.rst
+14c  c9a0a29*  top    global route        +38.8     0      +10.1    9         n/a    10,343      013-release-1.2-layout.rst
+14d  c9a0a29*  top    route, ECO, final   +39.4     0      +14.2    n/a       0      10,382      013-release-1.2-layout.rst
+14e  c9a0a29*  top    global route        -78.0     n/a    +10.1    743       n/a    10,734      013-release-1.2-layout.rst
+14f  c9a0a29*  top    global route        +26.3     0      +10.1    6         n/a    10,289      013-release-1.2-layout.rst
+14g  bef90e2   top    route, ECO, final   +25.0     0      +13.5    n/a       0      10,345      013-release-1.2-layout.rst
+14h  bef90e2   top    sign-off part       +26.6     0      +12.6    n/a       n/a    n/a         013-release-1.2-layout.rst
+14i  bef90e2*  top    route, ECO, final   +20.8     0      +14.3    n/a       0      10,571      013-release-1.2-layout.rst
+14j  9df7728   top    route, ECO, final   +24.3     0      +13.5    n/a       0      10,345      013-release-1.2-layout.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -73,3 +83,13 @@ alone on its layout.
 
 Runs 13a to 13c are release 1.1, built from a clean clone of 4f052f0 with the release bars: release
 1.0's tile and top, and the ECO'd top with its own configuration.
+
+Runs 14a to 14g lay out the top of release 1.2 from the RTL with the rail-loss fix (c9a0a29) in the
+working tree, with the clock changes of bef90e2 in part where starred: 14a with release 1.1's flow,
+14b with the tree of 1504f38, 14c and 14d with the write buffers beside their taps, 14e with the
+review's fixes and the macro check derate on setup and hold, stopped at global routing, 14f with the
+hold derate alone, and 14g, the layout of bef90e2, to the final stage. 14h is sign-off's ``slack``,
+``electrical``, ``ir`` and ``power`` alone on 14g, whose slacks are sign-off's. 14i kept every input's
+buffer from placement on, and 14j is the layout of 9df7728, which buffers them again after global
+routing (runs/013-release-1.2-layout.rst). The other slacks are the flow's.
+

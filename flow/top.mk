@@ -28,6 +28,11 @@ TOP_SLVT_MAX := 0.32
 # FLOORPLAN
 # Logic columns are sized from the slices' own cell area at this utilisation.
 TOP_COLUMN_UTILISATION := 0.40
+# Release 1.1's outline and pins (321.74 by 403.392 um) are kept. The rail-loss fix adds 241 registers to the
+# slices, which at 0.40 would widen the edge column by 8 sites to 21.276 um and the L by 0.864 um.
+TOP_EDGE_COLUMN := 20.844
+# The scan pins of release 1.1, which the pin placer would move with the netlist.
+TOP_SCAN_PINS := flow/top/scan_pins.csv
 TOP_SLICE_PATTERN := ^u_slice[0-7][./]
 TOP_TRACEBACK_PATTERN := u_traceback
 TOP_TILE_TOP_MARGIN := 0
@@ -89,7 +94,7 @@ TOP_DROP_TILE_MW := 5.9
 TOP_DROP_SCALE := 1.0
 TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(call asap7_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call asap7_tag,$(vt)))
 
-TOP_SETTINGS := TOP_COLUMN_UTILISATION TOP_SLICE_PATTERN TOP_TRACEBACK_PATTERN TOP_TILE_TOP_MARGIN TOP_BLOCK_HALO TOP_PIN_ROOM \
+TOP_SETTINGS := TOP_COLUMN_UTILISATION TOP_EDGE_COLUMN TOP_SLICE_PATTERN TOP_TRACEBACK_PATTERN TOP_TILE_TOP_MARGIN TOP_BLOCK_HALO TOP_PIN_ROOM \
   TOP_PIN_STEP TOP_M7_PITCH TOP_MESH_PITCH TOP_PLACE_DENSITY TOP_TILE_LEF TOP_TILE_LIB
 TOP_TREE_SETTINGS := TOP_CORNERS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_LIBS_SS TOP_LIBS_FF TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_RCX_RULES \
   TOP_DROP_ACTIVITY TOP_DROP_TILE_MW TOP_DROP_SCALE
@@ -109,6 +114,8 @@ $(TOP_BUILD)/%: export TOP_NETLIST := $(ROOT)/$(TOP_BUILD)/synth.v
 $(TOP_BUILD)/%: export TOP_SDC := $(ROOT)/$(TOP_SDC)
 $(TOP_BUILD)/%: export TOP_UPF := $(ROOT)/$(TOP_UPF)
 $(TOP_BUILD)/%: export TOP_COLUMN_UTILISATION := $(TOP_COLUMN_UTILISATION)
+$(TOP_BUILD)/%: export TOP_EDGE_COLUMN := $(TOP_EDGE_COLUMN)
+$(TOP_BUILD)/%: export TOP_SCAN_PINS := $(if $(TOP_SCAN_PINS),$(ROOT)/$(TOP_SCAN_PINS))
 $(TOP_BUILD)/%: export TOP_SLICE_PATTERN := $(TOP_SLICE_PATTERN)
 $(TOP_BUILD)/%: export TOP_TRACEBACK_PATTERN := $(TOP_TRACEBACK_PATTERN)
 $(TOP_BUILD)/%: export TOP_TILE_TOP_MARGIN := $(TOP_TILE_TOP_MARGIN)
@@ -193,7 +200,7 @@ top-vt-share:
 
 # LAYOUT STAGES
 # The tile's views are made first where they are missing, so that a top target works from a clean checkout.
-$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC) $(TOP_UPF) $(TOP_RAM_LIB) \
+$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SCAN_PINS) $(TOP_SDC) $(TOP_UPF) $(TOP_RAM_LIB) \
   $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) FORCE
 	$(call content_stamp,$(call top_settings_text,$(TOP_SETTINGS)) $(call top_view_sums,$(TOP_TILE_LEF) $(TOP_TILE_LIB)))
 

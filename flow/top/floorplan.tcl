@@ -77,6 +77,11 @@ while {abs([track_phase [expr {$ram_width + $traceback_column}]] - 0.026) > 1e-6
   set traceback_column [expr {$traceback_column + $site_width}]
 }
 set edge_column [snap [expr {$edge_column + $site_width}] $site_width]
+# A released outline is kept so that the chip's floorplan needs no change: the edge column then stays at the
+# width that gave it, and its logic starts a little denser.
+if {$::env(TOP_EDGE_COLUMN) ne ""} {
+  set edge_column $::env(TOP_EDGE_COLUMN)
+}
 set strip_width [expr {2 * $ram_width + $traceback_column + $edge_column}]
 
 # Tile columns meet at a channel as wide as the row channel, and the L's notch is a quarter of the box.

@@ -102,7 +102,32 @@ proc scan_clearance {layer} {
 set scan_exclusions [concat \
   [strap_exclusions top M5 $die_width [scan_clearance M5]] [strap_exclusions bottom M5 $die_width [scan_clearance M5]] \
   [strap_exclusions left M6 $die_height [scan_clearance M6]] [strap_exclusions right M6 $die_height [scan_clearance M6]]]
-place_pins -hor_layers M6 -ver_layers M5 {*}$scan_exclusions
+# Once released, the scan pins keep their places (TOP_SCAN_PINS, written from the released layout by
+# scripts/scan_pins.py): the placer moves them with the netlist, and the chip's floorplan wires to them.
+if {$::env(TOP_SCAN_PINS) eq ""} {
+  place_pins -hor_layers M6 -ver_layers M5 {*}$scan_exclusions
+} else {
+  set file [open $::env(TOP_SCAN_PINS)]
+  set placed 0
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x_min y_min x_max y_max
+    # The released boxes are set exactly, since a pin centre on a half unit would be rounded outward.
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x_min + $x_max) / 2.0 / $dbu}] \
+      [expr {($y_min + $y_max) / 2.0 / $dbu}]] -pin_size [list [expr {($x_max - $x_min) / double($dbu)}] \
+      [expr {($y_max - $y_min) / double($dbu)}]]
+    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    foreach box [$pin getBoxes] {
+      odb::dbBox_destroy $box
+    }
+    odb::dbBox_create $pin [[$block getTech] findLayer $layer] $x_min $y_min $x_max $y_max
+    incr placed
+  }
+  close $file
+  if {$placed != 40} {
+    error "pins: $placed scan pins in $::env(TOP_SCAN_PINS), 40 expected"
+  }
+}
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {

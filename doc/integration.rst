@@ -29,6 +29,17 @@ differ in setup (+10.7 ps at sign-off, against +5.6), power (118.0 mW, against 1
 (11,280 um2, against 11,097) and the scan chains, and keep hold (+8.9 ps), the drop on each rail
 within 0.01 points, and the hold buffers (10,247).
 
+Release 1.2 is in work and not released. Its top is laid out again from the RTL with the rail-loss
+fix, by the mainline flow with a new clock structure (doc/plan.rst, Clock structure of the top;
+runs/013-release-1.2-layout.rst), and has not yet been built from a clean clone or signed off. For
+the chip team it keeps release 1.1's outline, all 371 pins with their layers and boxes, the bump map
+and the UPF, and the tile and all its views are unchanged. When it is released, these views of the
+top will be new: GDS, netlists, SPEF, the Liberty models at SS, TT and FF (the clock arrivals and
+port timing change with the new tree), the LEF, written again with the same outline and pins, and
+the SDC of each mode, whose macro hold checks now carry the 10% derate. The scan chains keep release
+1.1's lengths (4,073, 4,074, 4,074 and 133 on the core and AXI chains) and polarities in the layout
+of 8d94a34, but a new layout can move registers between the core chains.
+
 Outline
 -------
 
@@ -506,7 +517,9 @@ Open:
 * DRC and LVS are those of sign-off on ASAP7. Its deck ran on 271 of the top's 1,353 windows, and
   209,141 markers lie in 14 rules that stock blocks also break. LVS traced the metal to the cells'
   pins and extracted no device. The macros are black boxes, and the kit has no antenna rules.
-* The top carries 10,247 hold buffers, about twice the plan's budget (runs/009-hold-buffers.rst).
+* The top of releases 1.0 and 1.1 carries 10,247 hold buffers, about twice the plan's budget
+  (runs/009-hold-buffers.rst). The layout of release 1.2 in work carries 3,919
+  (runs/013-release-1.2-layout.rst).
 
 Pin map by bus
 --------------

@@ -30,11 +30,14 @@ Run  Layout                                          Setup   Hold    Overflow  H
      placement on
 14j  14g with the inputs buffered again after        +24.3   +13.5   8         3,782         10,345
      global routing's repair
+14k  14j in release 1.1's outline, with its scan     +20.6   +10.4   401       3,919         10,572
+     pins
 ===  ==============================================  ======  ======  ========  ============  =========
 
 Setup and hold are in ps at the stage named (after the routed repair for 14d and 14g), area is the
-flow's placed cell area. The overflow of 14i and 14j is at global routing. 14e was stopped before
-detailed routing. Run 14j's layout is the one that release 1.2 builds (9df7728).
+flow's placed cell area. The overflow of 14i to 14k is at global routing. 14e was stopped before
+detailed routing. Runs 14a to 14j stand in an outline 0.864 um wider than release 1.1's (below), and
+run 14k's layout, that of 8d94a34, is the one that release 1.2 builds.
 
 Where the hold buffers came from
 --------------------------------
@@ -170,6 +173,62 @@ changed the whole layout and left 5,285 hold buffers at the final stage. The glo
 now buffers every input that meets logic first after its hold repair, and keeps the buffers
 through the routed repair (14j): one buffer was added, the placement stage's result is byte for
 byte that of 14g, and the final stage keeps 3,782 hold buffers.
+
+The outline
+-----------
+
+The sign-off record of 14j (run 14l) read a die of 130,136 um2 against release 1.1's 129,787 um2.
+The floorplan sizes each strip's edge column from the slices' share of the top's cells at 40%, and
+the rail-loss fix's 241 registers widened it by 8 sites, from 20.844 to 21.276 um, so the L grew
+from 321.74 to 322.604 um. The pin placer had also moved 20 of the 40 scan pins with the netlist.
+The chip's floorplan must not change, so the edge column is now held at 20.844 um (a starting
+utilisation of 0.403 against the rule's 0.40 +- 0.005), and the scan pins take the boxes of release
+1.1's final DEF (``flow/top/scan_pins.csv``, written by ``scripts/scan_pins.py``). In 14k the die
+polygon and all 371 pins, layers and boxes included, equal release 1.1's.
+
+The narrower columns put the same logic closer: at global routing 14k read setup -46.4 ps and 401
+overflowing gcells, against +10.9 ps and 8 in 14j, with 3,918 hold buffers. These two figures were
+not on target when detailed routing started; the router left no marker, and the routed repair
+brought setup to +20.6 ps with one more hold buffer. The drop at the final stage:
+
+.. code-block:: text
+
+   VDD     1.244%  u_slice4.g_lane[0].u_ram_lo.u_macro   (the left strip's macro, as in release 1.0)
+   VDD_SW  1.234%  u_tile1
+   VSS     1.409%  clkbuf_10_7_0_clk, a lone upper buffer of the tree
+
+Sign-off on 14k, and the input buffer of edit_ready
+---------------------------------------------------
+
+Sign-off's ``placement``, ``routing``, ``power`` and ``slack`` with ``--record`` on 14k (run 14m):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed        cell area 10,662 um2, die 129,787 um2
+   PASS  power        4 of 4 items passed        113.41 mW
+   FAIL  slack        52 of 54 items passed
+           fail setup/func/SS: -0.000786 ns (at least 0), edit_ready to u_edit_out.edit_last$_DFFE_PP_/D;
+                1 of 28568 endpoints miss, by 0.000786 ns in all
+           fail setup/array_off/SS: the same path
+   hold +10.3 ps
+
+The flow read +20.6 ps at the final stage. The buffer that the global-routing stage had added
+after its repair to ``edit_ready`` was a BUFx2 driving the port's logic, and the buffer kept from
+the routed repair could not be sized, so the port's 375 ps budget, counted from the register that
+sign-off chose, ran 0.8 ps short. Adding the buffers ahead of that stage's repair, which sized the one of
+``edit_ready`` to a BUFx6f (14n, not kept), changed no flow figure at any stage and left sign-off's
+setup at the same -0.786 ps on the same path (``slack`` and ``electrical`` alone, both modes), so
+the buffer is not what limits the path. The path's start is the port at the 375 ps budget counted
+from the register that sign-off picks nearest the mean arrival, and its cause was not found in this
+session. It stands in signoff/pending.
+
+The own checks ran on 14k in a separate work tree and passed: the hold-buffer budget (3,919) and
+its bad input, the floorplan rules (0 failed) and their bad input, scan shift through 20 chains
+(4,073, 4,074, 4,074 and 133 flops on the top's chains, release 1.1's lengths and polarities), the
+four-state power run (30,745 checked cycles, 18 power-ups) and rail-loss run (34 losses), the
+rail-loss run on release 1.0's synthesised top failing on ``fetch_credit_valid``, the hostile
+rail-loss run on the RTL passing and on release 1.0's RTL failing, and ``xcheck`` on the RTL and the
+netlists. Flat timing, the hand-off read-back and the tile idle check were not run on it.
 
 Not checked
 -----------

@@ -61,6 +61,10 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 14h  bef90e2   top    sign-off part       +26.6     0      +12.6    n/a       n/a    n/a         013-release-1.2-layout.rst
 14i  bef90e2*  top    route, ECO, final   +20.8     0      +14.3    n/a       0      10,571      013-release-1.2-layout.rst
 14j  9df7728   top    route, ECO, final   +24.3     0      +13.5    n/a       0      10,345      013-release-1.2-layout.rst
+14k  8d94a34   top    route, ECO, final   +20.6     0      +10.4    n/a       0      10,572      013-release-1.2-layout.rst
+14l  9df7728   top    sign-off record     +26.1     0      +12.6    n/a       n/a    10,435      013-release-1.2-layout.rst
+14m  8d94a34   top    sign-off record     -0.8      -0.8   +10.3    n/a       n/a    10,662      013-release-1.2-layout.rst
+14n  8d94a34*  top    final, sign-off     -0.8      -0.8   +10.3    n/a       0      10,572      013-release-1.2-layout.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -91,5 +95,9 @@ review's fixes and the macro check derate on setup and hold, stopped at global r
 hold derate alone, and 14g, the layout of bef90e2, to the final stage. 14h is sign-off's ``slack``,
 ``electrical``, ``ir`` and ``power`` alone on 14g, whose slacks are sign-off's. 14i kept every input's
 buffer from placement on, and 14j is the layout of 9df7728, which buffers them again after global
-routing (runs/013-release-1.2-layout.rst). The other slacks are the flow's.
+routing. Runs 14a to 14j stand in an outline 0.864 um wider than release 1.1's; 14k is the layout of
+8d94a34 in release 1.1's outline and pins. 14l and 14m are sign-off runs with ``--record`` and
+``--only`` on 14j and 14k (placement, power, slack and more), whose slacks and areas are sign-off's.
+14n buffered the inputs at global routing ahead of that stage's repair and was not kept; its slack
+is sign-off's (runs/013-release-1.2-layout.rst). The other slacks are the flow's.
 

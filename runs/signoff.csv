@@ -22,27 +22,27 @@ asm_tile,timed_endpoints,24330
 asm_tile,wire_length_um,112941
 asm_top,bench_aligned_bases,12288
 asm_top,bench_aligned_cycles,1536
-asm_top,bench_cycles,7442
+asm_top,bench_cycles,7460
 asm_top,bench_job150_bases,6336
-asm_top,bench_job150_cycles,858
-asm_top,bench_job150_millibases_per_cycle,7384
+asm_top,bench_job150_cycles,859
+asm_top,bench_job150_millibases_per_cycle,7376
 asm_top,bench_steady_from_ns,1521
 asm_top,bench_steady_to_ns,2967
 asm_top,bench_window_bases,48
-asm_top,cell_area_um2,11096.5
-asm_top,core_area_um2,126186
-asm_top,die_area_um2,129787
-asm_top,excepted_endpoints,42
+asm_top,cell_area_um2,10435.4
+asm_top,core_area_um2,126535
+asm_top,die_area_um2,130136
+asm_top,excepted_endpoints,5618
 asm_top,exceptions,12
-asm_top,hold_slack_ns,0.008941
+asm_top,hold_slack_ns,0.01263
 asm_top,max_delays_ns,12.823
 asm_top,period_ns,0.941
-asm_top,power_mw,117.614
-asm_top,setup_slack_ns,0.005621
-asm_top,synth_cells,50684
+asm_top,power_mw,114.033
+asm_top,setup_slack_ns,0.026054
+asm_top,synth_cells,50603
 asm_top,throughput_margin,0
-asm_top,timed_endpoints,81062
-asm_top,wire_length_um,762517
+asm_top,timed_endpoints,82512
+asm_top,wire_length_um,726277
 asm_top_eco,bench_aligned_bases,12288
 asm_top_eco,bench_aligned_cycles,1536
 asm_top_eco,bench_cycles,7460

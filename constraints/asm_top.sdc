@@ -93,35 +93,68 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set axi_edge [at_mean_arrival clk_axi]
+# Sign-off loads one corner a session and counts each budget from the register nearest that corner's mean. The
+# layout flow loads the slow and the fast corner together, where the helper takes the register nearest both
+# means at once: on the result link that register launched 14 ps earlier at the slow corner than sign-off's
+# (runs/014), and the flow read +20.6 ps on edit_ready where sign-off read -0.8. So in the flow the late
+# budgets (-max) count from the register nearest the slow corner's mean and the early ones (-min) from the
+# one nearest the fast corner's, as sign-off counts setup at SS and hold at FF. A session with one corner
+# takes the helper's own choice.
+set core_late $core_edge
+set core_early $core_edge
+set axi_late $axi_edge
+set axi_early $axi_edge
+if {$mode eq "flow"} {
+  proc corner_reference {clock corner words} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+      error "asm_top.sdc: the arrival helper has no per-corner sinks in this session"
+    }
+    set sinks [::clock_arrival::sinks $clock]
+    if {[dict size $sinks] < 2} {
+      return $words
+    }
+    if {![dict exists $sinks $corner]} {
+      error "asm_top.sdc: no arrivals at corner $corner for $clock (corners [dict keys $sinks])"
+    }
+    set pins [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  }
+  set core_late [corner_reference clk ss $core_edge]
+  set core_early [corner_reference clk ff $core_edge]
+  set axi_late [corner_reference clk_axi ss $axi_edge]
+  set axi_early [corner_reference clk_axi ff $axi_edge]
+}
 
 # READ LINK
 set fetch_in [get_ports {fetch_valid fetch_data[*] fetch_ctx[*] fetch_kind[*]}]
 set fetch_out [get_ports {fetch_ready fetch_credit_valid fetch_credit_ctx[*] fetch_credit_kind[*]}]
-set_input_delay {*}$core_edge -max $fetch_budget $fetch_in
-set_input_delay {*}$core_edge -min 0 $fetch_in
-set_output_delay {*}$core_edge -max $fetch_budget $fetch_out
-set_output_delay {*}$core_edge -min 0 $fetch_out
+set_input_delay {*}$core_late -max $fetch_budget $fetch_in
+set_input_delay {*}$core_early -min 0 $fetch_in
+set_output_delay {*}$core_late -max $fetch_budget $fetch_out
+set_output_delay {*}$core_early -min 0 $fetch_out
 
 # RESULT LINK
 set edit_in [get_ports edit_ready]
 set edit_out [get_ports {edit_valid edit_data[*] edit_last}]
-set_input_delay {*}$core_edge -max $edit_budget $edit_in
-set_input_delay {*}$core_edge -min 0 $edit_in
-set_output_delay {*}$core_edge -max $edit_budget $edit_out
-set_output_delay {*}$core_edge -min 0 $edit_out
+set_input_delay {*}$core_late -max $edit_budget $edit_in
+set_input_delay {*}$core_early -min 0 $edit_in
+set_output_delay {*}$core_late -max $edit_budget $edit_out
+set_output_delay {*}$core_early -min 0 $edit_out
 
 # CONTROL PORT
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_input_delay {*}$axi_edge -max $axi_budget $axi_in
-set_input_delay {*}$axi_edge -min 0 $axi_in
-set_output_delay {*}$axi_edge -max $axi_budget $axi_out
-set_output_delay {*}$axi_edge -min 0 $axi_out
+set_input_delay {*}$axi_late -max $axi_budget $axi_in
+set_input_delay {*}$axi_early -min 0 $axi_in
+set_output_delay {*}$axi_late -max $axi_budget $axi_out
+set_output_delay {*}$axi_early -min 0 $axi_out
 
 # RAIL HANDSHAKE
 # rail_req leaves a register for the chip's power manager, which samples it at its own pace.
-set_output_delay {*}$core_edge -max $rail_budget [get_ports rail_req]
-set_output_delay {*}$core_edge -min 0 [get_ports rail_req]
+set_output_delay {*}$core_late -max $rail_budget [get_ports rail_req]
+set_output_delay {*}$core_early -min 0 [get_ports rail_req]
 # rail_ack is asynchronous and enters a two-stage synchroniser. The wire to its first stage is bounded by one
 # clk period so that the clamps close within three cycles of the pin, and hold has no meaning on this crossing.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rail_ack]
@@ -143,18 +176,19 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend scan_core_in "scan_in\[$chain\]"
   lappend scan_core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge -max $scan_budget [get_ports $scan_core_in]
-set_input_delay {*}$core_edge -min 0 [get_ports $scan_core_in]
-set_output_delay {*}$core_edge -max $scan_budget [get_ports $scan_core_out]
-set_output_delay {*}$core_edge -min 0 [get_ports $scan_core_out]
-set_input_delay {*}$axi_edge -max $scan_budget [get_ports {scan_in[19]}]
-set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$axi_edge -max $scan_budget [get_ports {scan_out[19]}]
-set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$core_late -max $scan_budget [get_ports $scan_core_in]
+set_input_delay {*}$core_early -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$core_late -max $scan_budget [get_ports $scan_core_out]
+set_output_delay {*}$core_early -min 0 [get_ports $scan_core_out]
+set_input_delay {*}$axi_late -max $scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$axi_early -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$axi_late -max $scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$axi_early -min 0 [get_ports {scan_out[19]}]
 # In the flow the test straps are free but static: they arrive with the clock edge, so that their fanout is
 # buffered without a feedthrough to rail_req counting as a path of the cycle.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_edge 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_late -max 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_early -min 0 [get_ports {scan_en scan_mode}]
 }
 # Outside shift the scan inputs carry no data. Case analysis cannot reach the scan multiplexers inside the
 # tile's timing model, so their paths through the tile are cut in the functional modes and timed in shift.

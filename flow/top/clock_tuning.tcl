@@ -10,6 +10,10 @@
 # the tiles a little faster than this reading does: with the target at the margin, repair still padded band
 # registers whose hold from the tile read 10 to 20 ps (runs/009). The slacks are read with the tree's
 # latencies propagated, and the stage passes the command that brings its parasitics up to date.
+# A buffer that takes hold into the tile below its margin still stays where it leaves fewer pins to repair:
+# the pins of the tile below the hold margin at either corner, with the registers that the tile feeds below
+# the target. On tiles 0 and 1 of release 1.2 a buffer took only scan_in[0] and scan_in[1] below the margin
+# and lifted 133 to 171 band registers above the target (runs/014).
 proc path_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {![llength $paths]} {
@@ -25,7 +29,23 @@ proc tile_slacks {tile} {
     hold_from [path_slack -from $clock_pin -path_delay min -corner ff] \
     hold_into [expr {min([path_slack -to $inputs -path_delay min -corner ff], [path_slack -to $inputs -path_delay min -corner ss])}] \
     setup_from [path_slack -from $clock_pin -path_delay max -corner ss] \
-    setup_into [path_slack -to $inputs -path_delay max -corner ss]
+    setup_into [path_slack -to $inputs -path_delay max -corner ss] \
+    short_pins [short_pins $tile $clock_pin $inputs]
+}
+
+# The endpoints that hold repair would pad: the tile's inputs below the hold margin at either corner, and the
+# registers fed by the tile below the target at the fast corner.
+proc short_pins {tile clock_pin inputs} {
+  set pins {}
+  foreach corner {ff ss} {
+    foreach path [find_timing_paths -to $inputs -path_delay min -corner $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(TOP_HOLD_MARGIN)] {
+      dict set pins [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  set from [find_timing_paths -from $clock_pin -path_delay min -corner ff -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::env(TOP_TILE_HOLD_TARGET)]
+  expr {[dict size $pins] + [llength $from]}
 }
 
 proc tile_clock_delay {stage estimate} {
@@ -64,7 +84,8 @@ proc tile_clock_delay {stage estimate} {
       set next [tile_slacks $tile_inst]
       set worse_hold [expr {min([dict get $next hold_from], [dict get $next hold_into]) <= \
         min([dict get $slacks hold_from], [dict get $slacks hold_into])}]
-      if {[dict get $next hold_into] < $::env(TOP_HOLD_MARGIN) && $worse_hold \
+      set fewer_pins [expr {[dict get $next short_pins] < [dict get $slacks short_pins]}]
+      if {[dict get $next hold_into] < $::env(TOP_HOLD_MARGIN) && $worse_hold && !$fewer_pins \
           || [dict get $next setup_from] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_from] < [dict get $slacks setup_from] \
           || [dict get $next setup_into] < $::env(TOP_SETUP_MARGIN) && [dict get $next setup_into] < [dict get $slacks setup_into]} {
         $pin_iterm disconnect

@@ -21,6 +21,11 @@ run_hook final_checks
 
 # REPORTS
 timing_extract $reports/final.spef $::env(TOP_CORNERS)
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
+# they are read; read before any wires, they picked a register that launched the read link 21 ps early
+# against sign-off's choice (runs/014). They are read again on this stage's wires.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 set figures [timing_stage_reports final clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
 dict set figures hold_buffers [hold_buffer_count]
 set figures [dict merge $figures [stage_drop final]]

@@ -271,7 +271,9 @@ Runs named below are testbench runs unless a record in runs/ is named.
        hold buffers that the budget does not hold.
      - medium
      - Hold into the tile is read at both corners before a delay cell is kept, and the plan says
-       that hold into the tile at SS and setup out of the tile stop the delay.
+       that hold into the tile at SS and setup out of the tile stop the delay. Since cba4203 a cell
+       that takes hold into the tile below its margin stays when it leaves fewer pins for hold
+       repair (tiles 0 and 1: two scan inputs against 133 to 171 band registers, runs/014).
      - per-tile slacks of the tree and global-routing stages and the hold-buffer class of the tile
        inputs (runs/013-release-1.2-layout.rst); sign-off hold at SS and FF
    * - C2
@@ -306,7 +308,9 @@ Runs named below are testbench runs unless a record in runs/ is named.
        global-routing and final stages solve the static drop of each rail and list its worst cells
        (``flow/top/drop.tcl``).
      - the flow's drop at global routing and sign-off's IR check
-       (runs/013-release-1.2-layout.rst)
+       (runs/013-release-1.2-layout.rst). Open in part: a tree buffer and the buffer that drives
+       it, 0.54 um apart and both already by the straps, set VSS's worst drop by 0.2 mV in 14k and
+       in release 1.2 (runs/014); moving such cells (15e) was not kept.
    * - C5
      - The tile delay code and the plan differed: the 12-cell cap applied to each stage, the
        global-routing stage could add cells but never remove the tree stage's, and a cell came out

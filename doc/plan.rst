@@ -431,7 +431,11 @@ Tile clock delay. The tiles' own trees speed up more than the top's from SS to F
 tile's outputs reach the band registers early. The delay cells between the clock gate and the pin
 are added while the worst hold from the tile at FF is below 30 ps. A cell is taken out again where
 setup into or out of the tile at SS falls below its 10 ps margin and gets worse, or where hold into
-the tile at either corner falls below its margin while the worse of the two holds gets worse. A
+the tile at either corner falls below its margin while the worse of the two holds gets worse, unless
+the cell leaves fewer pins for hold repair: the tile's inputs below the margin at either corner and
+the registers that the tile feeds below 30 ps at FF, counted before and after it. On tiles 0 and 1 a
+cell took only ``scan_in[0]`` and ``scan_in[1]`` below the margin and lifted 133 to 171 band
+registers above 30 ps (runs/014). A
 BUFx2 delays the tile about 25 to 31 ps at SS and 13 to 18 ps at FF, so hold into the tile at SS
 and setup out of the tile are what stop the delay, and 12 cells are the cap over all stages. The
 delay is set at the tree stage, between setup and hold repair, on placement parasitics, and can
@@ -442,6 +446,16 @@ by the tiles (runs/009). In ``array_off`` the tiles' clocks are gated off and th
 no clock. In ``shift`` both clocks run at 10 ns, so setup has ample room, and hold between
 registers does not change because no register moves to another leaf. The macros have no scan
 cells, and the band registers that write them keep their leaf.
+
+Port budgets in the flow. Sign-off counts each port budget from the register nearest the mean
+clock arrival, in a session with one corner. The layout flow holds SS and FF in one session, so its
+constraints count the late budgets from the register nearest the SS mean and the early ones from the
+register nearest the FF mean. The register nearest both means at once, which the flow took before,
+launched the result link 14 ps early at SS. The helper picks the register when the constraints are
+read, so the routed repair and the final reports read them again on the extracted wires; read on
+the database alone, they took a register 21 ps earlier than sign-off's (runs/014). The earlier
+stages keep the reading of the database alone: read again at global routing, that stage's repair
+missed setup by 107 ps (run 15g).
 
 Hold buffers. The plan's budget is 2,300 to 4,600 at the top. With the write inputs no longer
 padded, the count comes from the ports, the tile outputs and the registers on different leaves,

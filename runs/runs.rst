@@ -65,6 +65,14 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 14l  9df7728   top    sign-off record     +26.1     0      +12.6    n/a       n/a    10,435      013-release-1.2-layout.rst
 14m  8d94a34   top    sign-off record     -0.8      -0.8   +10.3    n/a       n/a    10,662      013-release-1.2-layout.rst
 14n  8d94a34*  top    final, sign-off     -0.8      -0.8   +10.3    n/a       0      10,572      013-release-1.2-layout.rst
+15a  1491857*  top    route, ECO, final   +20.7     0      +10.3    368       0      10,608      014-release-1.2.rst
+15b  1491857   top    route, ECO, final   -99.5     n/a    +10.1    398       n/a    10,638      014-release-1.2.rst
+15c  cba4203   top    route, ECO, final   +24.6     0      +10.1    455       0      10,441      014-release-1.2.rst
+15d  cba4203   top    sign-off part       +7.6      0      +7.8     n/a       n/a    n/a         014-release-1.2.rst
+15e  cba4203*  top    detailed route      -68.9     n/a    -8.3     427       n/a    n/a         014-release-1.2.rst
+15f  0a91788   top    route, ECO, final   +20.8     0      +10.2    455       0      10,441      014-release-1.2.rst
+15g  0a91788*  top    route, ECO, final   -63.9     n/a    +10.1    390       0      10,620      014-release-1.2.rst
+15h  0a91788   top    sign-off record     +24.6     0      +10.3    n/a       0      10,531      014-release-1.2.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -100,4 +108,13 @@ routing. Runs 14a to 14j stand in an outline 0.864 um wider than release 1.1's; 
 ``--only`` on 14j and 14k (placement, power, slack and more), whose slacks and areas are sign-off's.
 14n buffered the inputs at global routing ahead of that stage's repair and was not kept; its slack
 is sign-off's (runs/013-release-1.2-layout.rst). The other slacks are the flow's.
+
+Runs 15a to 15g close the setup miss of 14m (runs/014-release-1.2.rst). 15a took the slow corner's
+reference register for both port budgets, an earlier form of 1491857; 15e is cba4203 with a change
+to the move of clock cells under the straps that was not kept, stopped after detailed routing; 15g
+is 0a91788 with the constraints read again at global routing too, not kept. 15d is sign-off's
+``placement``, ``power``, ``electrical`` and ``slack`` on 15c, stopped before ``routing`` and
+``ir``; its setup and hold (the worst of all modes, hold in ``shift``) are sign-off's. 15h is
+sign-off with ``--record`` and ``--only`` (placement, routing, power, electrical, slack, ir) on 15f,
+whose figures stand in runs/signoff.csv.
 

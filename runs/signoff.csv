@@ -29,20 +29,20 @@ asm_top,bench_job150_millibases_per_cycle,7376
 asm_top,bench_steady_from_ns,1521
 asm_top,bench_steady_to_ns,2967
 asm_top,bench_window_bases,48
-asm_top,cell_area_um2,10435.4
-asm_top,core_area_um2,126535
-asm_top,die_area_um2,130136
+asm_top,cell_area_um2,10531.3
+asm_top,core_area_um2,126186
+asm_top,die_area_um2,129787
 asm_top,excepted_endpoints,5618
 asm_top,exceptions,12
-asm_top,hold_slack_ns,0.01263
+asm_top,hold_slack_ns,0.010349
 asm_top,max_delays_ns,12.823
 asm_top,period_ns,0.941
-asm_top,power_mw,114.033
-asm_top,setup_slack_ns,0.026054
+asm_top,power_mw,113.42
+asm_top,setup_slack_ns,0.024554
 asm_top,synth_cells,50603
 asm_top,throughput_margin,0
 asm_top,timed_endpoints,82512
-asm_top,wire_length_um,726277
+asm_top,wire_length_um,772673
 asm_top_eco,bench_aligned_bases,12288
 asm_top_eco,bench_aligned_cycles,1536
 asm_top_eco,bench_cycles,7460

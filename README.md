@@ -20,7 +20,7 @@ pixel.
 |---|---|---|---|
 | 1.0 | 403e6ff | tile and top | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at both levels (runs 11a, 11b, runs/010-release-1.0.rst) |
 | 1.1 | 4f052f0 | 1.0 with the rail-loss ECO on the released top | the same command gave SIGNOFF PASS at the tile, the top and the ECO'd top (runs 13a to 13c, runs/012-release-1.1.rst) |
-| 1.2 | in work, layout of 8d94a34 | the top laid out again from the RTL with the rail-loss fix, with a new clock structure | not yet built from a clean clone |
+| 1.2 | 0a91788's flow, release build pending | the top laid out again from the RTL with the rail-loss fix, with a new clock structure | the clean-clone build with the release bars is to run on the commit that records run 15h |
 
 No release has a tag in this repository. Releases 1.0 and 1.1 build from their own commits.
 Release 1.2 folds the rail-loss fix into the RTL (c9a0a29), so the ECO's patches, stage and
@@ -28,30 +28,29 @@ configuration are gone from the head, and lays the top out again by the mainline
 1.1's outline, pins, bump map and abstract pins (doc/plan.rst, Clock structure of the top;
 runs/013-release-1.2-layout.rst). The tile is byte for byte that of releases 1.0 and 1.1.
 
-Release 1.2 is not signed off. Its layout (run 14k, commit 8d94a34) misses setup at SS by 0.8 ps on
-one path, from `edit_ready` to `u_edit_out.edit_last` (run 14m, signoff/pending), and the
-clean-clone build with the release bars has not been run. Sign-off's `placement` and `power` and
-the project's own checks passed on it, and `electrical` on run 14n, which differs only in the size
-of one input buffer (runs/013-release-1.2-layout.rst); `ir` was run on the earlier, 0.864 um wider
-layout of 9df7728 (run 14h). The table gives release
-1.1's figures (run 13c) beside those of runs 14k and 14m.
+Release 1.2 is not signed off yet. The layout of 0a91788's flow (run 15f) met every target of
+the job in sign-off's `placement`, `routing`, `power`, `electrical`, `slack` and `ir` (run 15h,
+recorded in runs/signoff.csv); the clean-clone build with the release bars, which runs every check,
+has not run. The setup miss of 8d94a34 came from the reference register of the port budgets, which
+the flow picked with both corners loaded and before any wires (runs/014-release-1.2.rst). The table
+gives release 1.1's figures (run 13c) beside those of runs 15f and 15h.
 
-| Target | Specification or goal | Release 1.1, ECO'd top (13c) | Release 1.2 candidate (14k, 14m) |
+| Target | Specification or goal | Release 1.1, ECO'd top (13c) | Release 1.2 candidate (15f, 15h) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps; goal at least release 1.1's | top +10.7 ps | -0.8 ps (14m, one path, pending) |
-| Hold at FF | met; goal at least release 1.1's | top +8.9 ps | +10.3 ps (14m) |
-| Hold buffers at the top | plan 2,300 to 4,600 (`make hold-buffers`) | 10,247 | 3,919 |
-| Top cell area | goal below release 1.1's | 11,280 um2 | 10,662 um2 (14m) |
-| Power, workload, sign-off estimate | goal below release 1.1's | 118.0 mW | 113.4 mW (14m) |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | flow's solve VDD 1.24%, VDD_SW 1.23%, VSS 1.41%; sign-off not run on 14k (14h: 1.44%, 1.26%, 1.58%) |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps; goal at least release 1.1's | top +10.7 ps | +24.6 ps (15h) |
+| Hold at FF | met; goal at least release 1.1's | top +8.9 ps | +10.3 ps (15h, `shift`) |
+| Hold buffers at the top | plan 2,300 to 4,600 (`make hold-buffers`) | 10,247 | 2,914 |
+| Top cell area | goal below release 1.1's | 11,280 um2 | 10,531 um2 (15h) |
+| Power, workload, sign-off estimate | goal below release 1.1's | 118.0 mW | 113.4 mW (15h) |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | top VDD 1.21%, VDD_SW 1.24%, VSS 1.55% (15h) |
 | Throughput | at least 16 (W-24)/W bases a cycle | 8.00 (12,288 in 1,536 cycles) | 8.00 (bench) |
 | Cells | about 185,000 | 198,611 (8 x 18,501 + 50,603) | 198,611 (8 x 18,501 + 50,603) |
-| SLVT share | at most 32% | top 8.8% (routed) | 7.4% (the flow's count at the final stage) |
+| SLVT share | at most 32% | top 8.8% (routed) | 8.7% (the flow's count at the final stage) |
 | Outline, pins, bump map | as in release 1.1 | 321.74 x 403.392 um | the same polygon and all 371 pins, flow/top/bumps.csv unchanged |
 | Channels between tiles | at most 12 um | 11.928 um | 11.928 um |
-| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7 | signal wires up to M7, supply pins on M9 |
-| Scan chains | one clock a chain, at most one flop apart | clk chains 4,073 to 4,074 | clk chains 4,073 to 4,074, 20 chains shift |
-| Rail loss, four states | no unknown output or register after the array reset | passes, 34 losses | passes, 34 losses; fails on release 1.0 as required |
+| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7 | 0 nets above M7, supplies to M9 (15h) |
+| Scan chains | one clock a chain, at most one flop apart | clk chains 4,073 to 4,074 | clk chains 4,073 to 4,074, 20 chains shift (15c's placement, which 15f keeps) |
+| Rail loss, four states | no unknown output or register after the array reset | passes, 34 losses | passes on 14k, 34 losses; fails on release 1.0 as required |
 | Sign-off | SIGNOFF PASS at every level | tile, top and ECO'd top SIGNOFF PASS with --release | open: no clean-clone release build yet |
 
 ## Status
@@ -73,13 +72,17 @@ Closed:
 
 Open:
 
-* release 1.2 has no clean-clone build with the release bars, so it is not signed off; its layout
-  of 8d94a34 has not had sign-off's `electrical`, `ir`, DRC, LVS, equivalence or the other checks,
-  nor flat timing and the hand-off read-back;
+* release 1.2 has no clean-clone build with the release bars, so it is not signed off; sign-off's
+  DRC, LVS, equivalence and the other checks, flat timing and the hand-off read-back have not run
+  on its layout;
 * the macro's setup checks carry no 10% derate, only its hold checks and arcs
   (doc/design_review.rst, C2);
-* at global routing, 14k's setup (-46.4 ps) and overflow (401 gcells) were not on target when
-  detailed routing started; the router and the routed repair closed both;
+* at global routing the candidate's setup (-6.0 ps) and overflow (455 gcells) were not on target
+  when detailed routing started; the router and the routed repair closed both. Three runs of the
+  same flow with small changes (15b, 15e, 15g) failed in that stage's repair, for a cause not found
+  (runs/014-release-1.2.rst);
+* the flow's own drop solve puts VSS's worst place at a tree buffer and its driver 0.54 um apart
+  (9.88 mV, 0.2 mV above the next place); sign-off's puts it at `u_tile3` (run 15h);
 * the macro's timing model is typical only, so top timing figures that rest on it are estimates;
 * an acknowledge that glitches would defeat the clamps' path from the pin; the interface rules it
   out, and a latch on that path is not built (doc/design_review.rst, E7).

@@ -29,16 +29,28 @@ differ in setup (+10.7 ps at sign-off, against +5.6), power (118.0 mW, against 1
 (11,280 um2, against 11,097) and the scan chains, and keep hold (+8.9 ps), the drop on each rail
 within 0.01 points, and the hold buffers (10,247).
 
-Release 1.2 is in work and not released. Its top is laid out again from the RTL with the rail-loss
-fix, by the mainline flow with a new clock structure (doc/plan.rst, Clock structure of the top;
-runs/013-release-1.2-layout.rst), and has not yet been built from a clean clone or signed off. For
-the chip team it keeps release 1.1's outline, all 371 pins with their layers and boxes, the bump map
-and the UPF, and the tile and all its views are unchanged. When it is released, these views of the
-top will be new: GDS, netlists, SPEF, the Liberty models at SS, TT and FF (the clock arrivals and
-port timing change with the new tree), the LEF, written again with the same outline and pins, and
-the SDC of each mode, whose macro hold checks now carry the 10% derate. The scan chains keep release
-1.1's lengths (4,073, 4,074, 4,074 and 133 on the core and AXI chains) and polarities in the layout
-of 8d94a34, but a new layout can move registers between the core chains.
+Release 1.2 lays the top out again from the RTL with the rail-loss fix folded in (c9a0a29), by the
+mainline flow with a new clock structure (doc/plan.rst, Clock structure of the top;
+runs/013-release-1.2-layout.rst, runs/014-release-1.2.rst), built from a clean clone of 64b930b and
+signed off with the release bars at the tile and the top (runs 15i and 15j). For the chip team it
+keeps release 1.1's outline, all 371 pins with their layers and boxes, the pin order, the bump map
+(``flow/top/bumps.csv``), the UPF, the L abstract's pins, and the tile with all its views, byte for
+byte. These views of the top are new in release 1.2:
+
+* GDS, the netlists and the SPEF of each corner: the top's cells, tree and wires are laid out again
+  (2,914 hold buffers against 10,247);
+* the Liberty models at SS, TT and FF: the clock arrivals and port timing change with the new tree;
+* the LEF, written again with the same outline and pins;
+* the SDC of each mode, whose macro hold checks now carry the 10% derate of the macro's arcs; the
+  port budgets and clock definitions are those of release 1.1.
+
+The scan chains keep release 1.1's lengths (4,073, 4,074, 4,074 and 133 on the core and AXI chains)
+and polarities (16 inverting, 17 and 18 true, 19 inverting). Chain 19 starts, passes its middle and
+ends at the same registers as in release 1.1; the registers of the core chains 16 to 18 and their
+order differ, so a tester program must be generated again from release 1.2's netlist. The
+top's figures below are release 1.0's where not named; release 1.2's differ in setup (+24.6 ps at
+sign-off), hold (+10.3 ps), power (113.4 mW), cell area (10,531 um2) and the drop (VDD 1.21%,
+VDD_SW 1.23%, VSS 1.55% at the top, run 15j).
 
 Outline
 -------
@@ -389,8 +401,8 @@ the first stage of a synchroniser.
 
 ``make scan-shift-top`` shifts a pattern through each chain of the final netlists with ``scan_en``,
 ``scan_mode``, both resets and ``rail_ack`` held high. On the netlists of run 9h (release 1.0) and
-on the ECO'd top's (release 1.1, ``CHECK_TOP=build/eco``, the default) all 20 chains passed, with no
-mismatch and no unknown bit.
+on the ECO'd top's (release 1.1) all 20 chains passed, with no mismatch and no unknown bit, and on
+the top of release 1.2 (``CHECK_TOP=build/top``, the default) too (run 15j's build).
 
 Power-sequence simulation
 -------------------------
@@ -518,8 +530,7 @@ Open:
   209,141 markers lie in 14 rules that stock blocks also break. LVS traced the metal to the cells'
   pins and extracted no device. The macros are black boxes, and the kit has no antenna rules.
 * The top of releases 1.0 and 1.1 carries 10,247 hold buffers, about twice the plan's budget
-  (runs/009-hold-buffers.rst). The layout of release 1.2 in work carries 3,919
-  (runs/013-release-1.2-layout.rst).
+  (runs/009-hold-buffers.rst); release 1.2's carries 2,914, within it (runs/014-release-1.2.rst).
 
 Pin map by bus
 --------------

@@ -167,3 +167,44 @@ Setup by mode: func and array_off +24.6 ps at SS, shift +5,444 ps; hold: func an
 Sign-off's solve puts the worst place of VSS at ``u_tile3``, not at the clock pair of the flow's
 solve. Against release 1.1 (13c): setup +24.6 against +10.7 ps, hold +10.3 against +8.9 ps, cell
 area 10,531 against 11,280 um2, power 113.4 against 118.0 mW, hold buffers 2,914 against 10,247.
+
+Release 1.2 (runs 15i and 15j)
+------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone of 64b930b with HOME set to
+an empty folder, from 16:36 to 18:18 UTC on 2026-12-24. The top's final DEF equals 15f's byte for
+byte, and its LEF pins and outline equal release 1.1's.
+
+.. code-block:: text
+
+   SIGNOFF PASS asm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS asm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  goals        6 of 6 items passed
+   PASS  record       25 of 25 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 271 of the die's 1353 windows; --seed draws others
+           note: 208160 markers lie in 14 rules that stock blocks break too, and are not judged
+   top figures: setup_slack_ns=0.024554 hold_slack_ns=0.010349 cell_area_um2=10531 power_mw=113.35
+   top ir: VDD 1.2147 %, VDD_SW 1.2337 %, VSS 1.5469 % (at most 1.8)
+   tile figures: setup_slack_ns=0.036733 hold_slack_ns=0.014924 power_mw=4.427; ir 0.226 % (at most 0.6)
+
+The project's own checks in the same build all passed: scan shift through the tile's 2 chains and
+the top's 20 (16 to 19: 4,073 inverting, 4,074 true, 4,074 true, 133 inverting, as in release 1.1),
+the four-state power-sequence and rail-loss runs on the final netlists, release 1.0's RTL failing
+the rail-loss run (``fetch_credit_valid`` unknown) and the hostile run, the hostile run passing, the
+unknown-after-reset runs on RTL and netlists, flat timing, the SLVT share, the channels, the
+floorplan rules and their bad input, the tile idle check and its bad input, the hand-off read-back
+and its bad input, and the hold-buffer budget (2,914) with release 1.1's report failing it. Flat
+timing:
+
+.. code-block:: text
+
+   mode       corner check    flat ps    tns ps    reg ps    own ps
+   func       ss     setup       15.4       0.0      24.4      24.6
+   func       ff     hold        10.5       0.0      10.8      10.6
+   shift      ss     setup     5432.9       0.0    9083.6    5444.4
+   shift      ff     hold         9.3       0.0      10.8      10.3
+
+Against release 1.1's ECO'd top (13c): setup +24.6 against +10.7 ps, hold +10.3 against +8.9 ps,
+cell area 10,531 against 11,280 um2, power 113.4 against 118.0 mW, hold buffers 2,914 against
+10,247, drop VDD 1.21 against 1.15%, VDD_SW 1.23 against 1.24%, VSS 1.55 against 1.59%.

@@ -73,6 +73,8 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 15f  0a91788   top    route, ECO, final   +20.8     0      +10.2    455       0      10,441      014-release-1.2.rst
 15g  0a91788*  top    route, ECO, final   -63.9     n/a    +10.1    390       0      10,620      014-release-1.2.rst
 15h  0a91788   top    sign-off record     +24.6     0      +10.3    n/a       0      10,531      014-release-1.2.rst
+15i  64b930b   tile   release sign-off    +36.7     0      +14.9    n/a       0      3,791       014-release-1.2.rst
+15j  64b930b   top    release sign-off    +24.6     0      +10.3    n/a       0      10,531      014-release-1.2.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
@@ -116,5 +118,6 @@ is 0a91788 with the constraints read again at global routing too, not kept. 15d 
 ``placement``, ``power``, ``electrical`` and ``slack`` on 15c, stopped before ``routing`` and
 ``ir``; its setup and hold (the worst of all modes, hold in ``shift``) are sign-off's. 15h is
 sign-off with ``--record`` and ``--only`` (placement, routing, power, electrical, slack, ir) on 15f,
-whose figures stand in runs/signoff.csv.
+whose figures stand in runs/signoff.csv. Runs 15i and 15j are release 1.2, built from a clean clone
+of 64b930b with the release bars.
 

@@ -10,8 +10,8 @@ rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![The routed top: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
 
-The picture is the routed top of run 14j, drawn by `scripts/layout_picture.tcl` and reduced to 512
-pixels wide by `make top-doc-picture`; doc/images/asm_tile.png shows the routed tile at 0.215 um a
+The picture is the routed top of release 1.2 (run 15j), drawn by `scripts/layout_picture.tcl` and
+reduced to 512 pixels wide by `make top-doc-picture`; doc/images/asm_tile.png shows the routed tile at 0.215 um a
 pixel.
 
 ## Releases
@@ -20,38 +20,41 @@ pixel.
 |---|---|---|---|
 | 1.0 | 403e6ff | tile and top | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at both levels (runs 11a, 11b, runs/010-release-1.0.rst) |
 | 1.1 | 4f052f0 | 1.0 with the rail-loss ECO on the released top | the same command gave SIGNOFF PASS at the tile, the top and the ECO'd top (runs 13a to 13c, runs/012-release-1.1.rst) |
-| 1.2 | 0a91788's flow, release build pending | the top laid out again from the RTL with the rail-loss fix, with a new clock structure | the clean-clone build with the release bars is to run on the commit that records run 15h |
+| 1.2 | 64b930b | the top laid out again from the RTL with the rail-loss fix, with a new clock structure; tile as in 1.0 and 1.1 | the same command gave SIGNOFF PASS at the tile and the top, with every own check passing (runs 15i, 15j, runs/014-release-1.2.rst) |
 
-No release has a tag in this repository. Releases 1.0 and 1.1 build from their own commits.
+No release has a tag in this repository. Each release builds from its own commit with the command
+above: `git checkout 403e6ff` (1.0), `4f052f0` (1.1) or `64b930b` (1.2), then
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone.
+
 Release 1.2 folds the rail-loss fix into the RTL (c9a0a29), so the ECO's patches, stage and
 configuration are gone from the head, and lays the top out again by the mainline flow in release
 1.1's outline, pins, bump map and abstract pins (doc/plan.rst, Clock structure of the top;
 runs/013-release-1.2-layout.rst). The tile is byte for byte that of releases 1.0 and 1.1.
 
-Release 1.2 is not signed off yet. The layout of 0a91788's flow (run 15f) met every target of
-the job in sign-off's `placement`, `routing`, `power`, `electrical`, `slack` and `ir` (run 15h,
-recorded in runs/signoff.csv); the clean-clone build with the release bars, which runs every check,
-has not run. The setup miss of 8d94a34 came from the reference register of the port budgets, which
-the flow picked with both corners loaded and before any wires (runs/014-release-1.2.rst). The table
-gives release 1.1's figures (run 13c) beside those of runs 15f and 15h.
+Release 1.2 is signed off: the clean-clone build of 64b930b with the release bars gave SIGNOFF
+PASS at both levels and passed every own check (runs 15i and 15j, 2026-12-24). Its top's layout is
+byte for byte that of run 15f, whose sign-off record (15h) stands in runs/signoff.csv. The setup miss
+of 8d94a34 came from the reference register of the port budgets, which the flow picked with both
+corners loaded and before any wires (runs/014-release-1.2.rst). The table gives release 1.1's
+figures (run 13c) beside release 1.2's (run 15j and its own checks).
 
-| Target | Specification or goal | Release 1.1, ECO'd top (13c) | Release 1.2 candidate (15f, 15h) |
+| Target | Specification or goal | Release 1.1, ECO'd top (13c) | Release 1.2 (15j) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps; goal at least release 1.1's | top +10.7 ps | +24.6 ps (15h) |
-| Hold at FF | met; goal at least release 1.1's | top +8.9 ps | +10.3 ps (15h, `shift`) |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps; goal at least release 1.1's | top +10.7 ps | +24.6 ps; flat +15.4 ps |
+| Hold at FF | met; goal at least release 1.1's | top +8.9 ps | +10.3 ps (`shift`); flat +9.3 ps |
 | Hold buffers at the top | plan 2,300 to 4,600 (`make hold-buffers`) | 10,247 | 2,914 |
-| Top cell area | goal below release 1.1's | 11,280 um2 | 10,531 um2 (15h) |
-| Power, workload, sign-off estimate | goal below release 1.1's | 118.0 mW | 113.4 mW (15h) |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | top VDD 1.21%, VDD_SW 1.24%, VSS 1.55% (15h) |
+| Top cell area | goal below release 1.1's | 11,280 um2 | 10,531 um2 |
+| Power, workload, sign-off estimate | goal below release 1.1's | 118.0 mW | 113.4 mW |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | top VDD 1.21%, VDD_SW 1.23%, VSS 1.55%; tile 0.23% |
 | Throughput | at least 16 (W-24)/W bases a cycle | 8.00 (12,288 in 1,536 cycles) | 8.00 (bench) |
 | Cells | about 185,000 | 198,611 (8 x 18,501 + 50,603) | 198,611 (8 x 18,501 + 50,603) |
 | SLVT share | at most 32% | top 8.8% (routed) | 8.7% (the flow's count at the final stage) |
 | Outline, pins, bump map | as in release 1.1 | 321.74 x 403.392 um | the same polygon and all 371 pins, flow/top/bumps.csv unchanged |
 | Channels between tiles | at most 12 um | 11.928 um | 11.928 um |
-| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7 | 0 nets above M7, supplies to M9 (15h) |
-| Scan chains | one clock a chain, at most one flop apart | clk chains 4,073 to 4,074 | clk chains 4,073 to 4,074, 20 chains shift (15c's placement, which 15f keeps) |
-| Rail loss, four states | no unknown output or register after the array reset | passes, 34 losses | passes on 14k, 34 losses; fails on release 1.0 as required |
-| Sign-off | SIGNOFF PASS at every level | tile, top and ECO'd top SIGNOFF PASS with --release | open: no clean-clone release build yet |
+| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7 | 0 nets above M7, supplies to M9 |
+| Scan chains | one clock a chain, at most one flop apart | clk chains 4,073 to 4,074 | clk chains 4,073 to 4,074, 20 chains shift, release 1.1's lengths and polarities |
+| Rail loss, four states | no unknown output or register after the array reset | passes, 34 losses | passes on the final netlists; fails on release 1.0 as required |
+| Sign-off | SIGNOFF PASS at every level | tile, top and ECO'd top SIGNOFF PASS with --release | tile and top SIGNOFF PASS with --release |
 
 ## Status
 
@@ -65,19 +68,17 @@ Closed:
   100% of lines and 99.5% of branches at the top; the mutants' survivors 14, 19 and 92 have
   equivalence arguments in runs/mutants_2.rst;
 * releases 1.0 and 1.1, signed off from clean clones of their commits;
-* the top's clock structure of release 1.2: write clocks taken early, the tiles' clock delay set
-  at two stages, clock cells kept apart under the straps, and the flow's own static drop at global
-  routing and the final stage; its review (C1, C3 to C5) and the hold-buffer budget as an own
-  check.
+* release 1.2, signed off from a clean clone of 64b930b: the top's clock structure (write clocks
+  taken early, the tiles' clock delay set at two stages and kept where it leaves fewer pins to
+  repair, clock cells kept apart under the straps, the flow's own static drop), the port budgets
+  counted from each corner's reference register on the routed wires, its review (C1, C3 to C5) and
+  the hold-buffer budget as an own check.
 
 Open:
 
-* release 1.2 has no clean-clone build with the release bars, so it is not signed off; sign-off's
-  DRC, LVS, equivalence and the other checks, flat timing and the hand-off read-back have not run
-  on its layout;
 * the macro's setup checks carry no 10% derate, only its hold checks and arcs
   (doc/design_review.rst, C2);
-* at global routing the candidate's setup (-6.0 ps) and overflow (455 gcells) were not on target
+* at global routing release 1.2's setup (-6.0 ps) and overflow (455 gcells) were not on target
   when detailed routing started; the router and the routed repair closed both. Three runs of the
   same flow with small changes (15b, 15e, 15g) failed in that stage's repair, for a cause not found
   (runs/014-release-1.2.rst);

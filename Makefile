@@ -31,6 +31,12 @@ PRIMARY_TAG := $(call asap7_tag,$(firstword $(ASAP7_VTS)))
 TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
 SITE := asap7sc7p5t
 
+# Spare cells of one group and their counts, on the primary threshold. The kit has no multiplexer cell, so the
+# AO22 serves as one with a spare inverter on its select. The plain register is a scan flop, so that a register
+# made from it can join a chain; the kit has no scan flop with set and reset.
+SPARE_KIT := $(foreach cell,INVx2:2 BUFx2:1 NAND2x1:2 NOR2x1:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 AO22x1:1 \
+  SDFHx1:1 DFFASRHQNx1:1 TIEHIx1:1 TIELOx1:1,$(word 1,$(subst :, ,$(cell)))_ASAP7_75t_$(PRIMARY_TAG) $(word 2,$(subst :, ,$(cell))))
+
 # Threshold mix of a netlist by the kit's cell name endings. $(1) netlist, $(2) report, $(3) largest SLVT share
 define vt_share
 	@awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) / { n++; if ($$1 ~ /_SL$$/) s++; else if ($$1 ~ /_L$$/) l++; else r++ } \

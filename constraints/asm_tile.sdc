@@ -1,13 +1,13 @@
 # MODE
-# func and shift are the sign-off modes. Without a mode the layout flow reads its own view: the functional
-# clock with scan_en free and timed, so that it gets a buffer tree and the shift paths get hold repair.
-set mode flow
+# func and shift are the sign-off modes, and the layout flow times both. Without a mode, synthesis and the
+# timing views read the functional clock with scan_en free and timed, so that the views keep its checks.
+set mode free
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {flow func shift}} {
+if {$mode ni {free func shift}} {
   error "asm_tile.sdc: unknown mode $mode"
 }
 
@@ -72,7 +72,7 @@ set_input_delay {*}$tile_edge -max $port_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$tile_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$tile_edge -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$tile_edge -min 0 [get_ports {scan_out[*]}]
-if {$mode eq "flow"} {
+if {$mode eq "free"} {
   set_input_delay {*}$tile_edge -max $port_budget [get_ports scan_en]
   set_input_delay {*}$tile_edge -min 0 [get_ports scan_en]
 }

@@ -1,13 +1,13 @@
 # MODE
-# func, array_off and shift are the sign-off modes. Without a mode the layout flow reads its own view: func
-# clocks with scan_en and scan_mode left free, so that shift paths also get hold repair.
-set mode flow
+# func, array_off and shift are the sign-off modes, and the layout flow times func and shift. Without a mode,
+# synthesis and the timing views read func's clocks with scan_en and scan_mode free.
+set mode free
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {flow func array_off shift}} {
+if {$mode ni {free func array_off shift}} {
   error "asm_top.sdc: unknown mode $mode"
 }
 
@@ -42,9 +42,8 @@ if {$mode eq "shift"} {
   set rail_budget [expr {0.5 * $clk_period}]
   set scan_budget [expr {0.4 * $clk_period}]
 }
-# The flow times the scan ports at the functional clock, at a fifth of its period, so that the shift paths
-# through the tiles are buffered and repaired like the others.
-if {$mode eq "flow"} {
+# Without a mode the scan ports are timed at the functional clock, at a fifth of its period.
+if {$mode eq "free"} {
   set scan_budget [expr {0.2 * $clk_period}]
 }
 
@@ -53,18 +52,19 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The macro has a typical Liberty view only, so its arcs carry 10% at every corner, its hold checks included
-# (the early check derate scales them).
+# The macro has a typical Liberty view only, so its arcs and its setup and hold checks carry 10% at every
+# corner.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST STRAPS
 # scan_en and scan_mode are static within a mode: shift holds both high, the functional modes hold both low.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
-} elseif {$mode ne "flow"} {
+} elseif {$mode ne "free"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 }
@@ -96,15 +96,15 @@ set axi_edge [at_mean_arrival clk_axi]
 # Sign-off loads one corner a session and counts each budget from the register nearest that corner's mean. The
 # layout flow loads the slow and the fast corner together, where the helper takes the register nearest both
 # means at once: on the result link that register launched 14 ps earlier at the slow corner than sign-off's
-# (runs/014), and the flow read +20.6 ps on edit_ready where sign-off read -0.8. So in the flow the late
-# budgets (-max) count from the register nearest the slow corner's mean and the early ones (-min) from the
-# one nearest the fast corner's, as sign-off counts setup at SS and hold at FF. A session with one corner
-# takes the helper's own choice.
+# (runs/014), and the flow read +20.6 ps on edit_ready where sign-off read -0.8. So with several corners the
+# late budgets (-max) count from the register nearest the slow corner's mean and the early ones (-min) from
+# the one nearest the fast corner's, as sign-off counts setup at SS and hold at FF. The layout flow sets
+# ::layout_flow, and a session of it with one corner takes the helper's own choice.
 set core_late $core_edge
 set core_early $core_edge
 set axi_late $axi_edge
 set axi_early $axi_edge
-if {$mode eq "flow"} {
+if {[info exists ::layout_flow] && $::layout_flow} {
   proc corner_reference {clock corner words} {
     if {[info commands ::clock_arrival::sinks] eq ""} {
       error "asm_top.sdc: the arrival helper has no per-corner sinks in this session"
@@ -184,9 +184,9 @@ set_input_delay {*}$axi_late -max $scan_budget [get_ports {scan_in[19]}]
 set_input_delay {*}$axi_early -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$axi_late -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$axi_early -min 0 [get_ports {scan_out[19]}]
-# In the flow the test straps are free but static: they arrive with the clock edge, so that their fanout is
-# buffered without a feedthrough to rail_req counting as a path of the cycle.
-if {$mode eq "flow"} {
+# Without a mode the test straps are free but static: they arrive with the clock edge, so that a feedthrough
+# to rail_req does not count as a path of the cycle.
+if {$mode eq "free"} {
   set_input_delay {*}$core_late -max 0 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_early -min 0 [get_ports {scan_en scan_mode}]
 }

@@ -10,7 +10,10 @@ and the change alone, E6 from the four-state run of its first layout, and E7 and
 review of the revised change. C1 to C5 came from the review of the top's clock structure of release
 1.2 (``doc/plan.rst``, Clock structure of the top), which worked the write hold at FF, the read loop at
 SS, shift through a macro's neighbours, the tiles' launch against the top's leaves and clock buffers
-under one strap through the specification and the change alone. No requirement was eased.
+under one strap through the specification and the change alone. S1 to S4 came from the review of the
+spare cells of release 1.3 (``doc/plan.rst``, Spare cells), which worked a fix at the clamps' enable, a
+tile fix on the switched rail, what the checks and runs see of the spares, their cost and their place
+through the specification and the change alone. No requirement was eased.
 
 Runs named below are testbench runs unless a record in runs/ is named.
 
@@ -281,13 +284,14 @@ Runs named below are testbench runs unless a record in runs/ is named.
        flow and sign-off held the macro pins to 50 ps of hold, not the 55 ps of the plan. A flop
        into a macro pin at FF could pass with up to 5 ps less hold than planned.
      - medium
-     - ``constraints/asm_top.sdc`` derates the macro's hold checks by 1.10, as its arcs. The same
-       derate on its setup checks changed the top's synthesis, and that layout overflowed 743
-       gcells at global routing with setup at -78 ps in the shared logic (run 14e), so it is not
-       applied: the traceback loop's address setup keeps the 50 ps of the view, against the
-       plan's 55 ps, inside a loop with about 350 ps to spare. Open.
-     - sign-off timing of release 1.2, hold at FF on every macro pin
-       (runs/013-release-1.2-layout.rst); the setup side none
+     - ``constraints/asm_top.sdc`` derates the macro's setup and hold checks by 1.10, as its arcs,
+       in every mode and at every stage, synthesis included. Both the synthesis and the layout
+       timer read the setup derate exactly (2,560 macro checks from 50 to 55 ps, no flop check
+       moved). The new netlist of run 14e was another draw of synthesis, which changes a few
+       hundred cells after any change of its timing inputs (tools/README.rst), not a misreading.
+       Closed.
+     - sign-off timing of release 1.3 at every macro pin, setup at SS and hold at FF
+       (runs/015-release-1.3.rst)
    * - C3
      - The climb from the band registers' leaf to the write clock's tap took a cell's first input,
        which for a clock gate is its enable, and could reach the clock port's net, which has no
@@ -319,3 +323,40 @@ Runs named below are testbench runs unless a record in runs/ is named.
      - The cap counts the cells of all stages, and the plan states the removal rule and that the
        delay only grows at global routing.
      - none (documents and the stage's own count, ``tile_clock_delay_buffers``)
+   * - S1
+     - Every spare was marked dont-touch before its supply pins were joined. The layout tool then
+       refuses the connection (ODB-0369 on ``spare_00_sequencer_invx2_0`` in the top's placement),
+       and OpenROAD's ``global_connect`` skips such a cell, so 14 of the 16 cells of a group would
+       stand on no rail.
+     - high
+     - A group's supply pins are joined to the level's nets (``VDD_SW`` and ``VSS`` in a tile,
+       ``VDD`` and ``VSS`` at the top) when the group is made, and dont-touch is set last.
+     - the supply check of each stage (every supply pin on its net) and sign-off's LVS at both
+       levels (runs/015-release-1.3.rst)
+   * - S2
+     - A spare that a later change puts to use still passed every check: the clock check of each
+       stage dropped every ``spare_*/CLK`` line, and the floorplan rule asked only that the clock
+       sit on a tie-low net. A ``DFFASRHQNx1`` used as a hold latch on the clamps' enable, its clock
+       still tied low, would be untimed and off the chains with no check failing.
+     - medium
+     - A spare is left out of the clock check, the chain and flop rules, the scan-shift trace and
+       the four-state register lists only while all its outputs are open. A used spare is held to
+       the rules of any other cell.
+     - the floorplan and scan rules at both levels; their bad input clocks one unused spare flop
+       and has another drive a net, and both rules fail (``make check-floorplan-bad``)
+   * - S3
+     - The spare register was a ``DFFHQNx1``. A register made from it in a metal-only change could
+       never join a scan chain, against full scan.
+     - medium
+     - The plain spare register is an ``SDFHx1``, whose scan input and enable can be wired into a
+       chain in metal. The ``DFFASRHQNx1`` stays, since the kit has no scan flop with set and reset,
+       and a register made from it needs a written exemption.
+     - the scan-shift run through every chain and the chain rules, which count unused spares apart
+       (runs/015-release-1.3.rst)
+   * - S4
+     - A group stood at the mean of its cluster, which can fall on a macro: with two clusters over
+       one strip row, one centre landed on the near macro, and legalisation would push the group
+       into the macro's pin band.
+     - low
+     - Each group stands at the cell of its set nearest that mean, so it starts on placed logic.
+     - the floorplan rules (pin band room, placement) at both levels (runs/015-release-1.3.rst)

@@ -244,6 +244,11 @@ candidate-fetch block. The diagram shows the plan's first dimensions; the sizes 
 * The broadcast runs up the left strips, along the top edge and down the right strips, one
   register stage per slice. Records, credits and job ends run back to the shared region.
 * Channels between tiles are 12 um. The notch holds no cells, wires or grid.
+* East-west wires cross a tile column only in the row channels, on M2, M4 and M6, because the tiles
+  block M1 to M6 and M7 runs north-south. From release 1.3 a soft blockage keeps global placement out
+  of every channel between tiles, so that their tracks are left to the wires that pass through.
+  Without it the read link's logic filled the channel below T6 at the inner corner, and 62 to 241
+  gcells there stayed over capacity after the global-routing repair (runs/015).
 
 Test
 ----
@@ -255,6 +260,65 @@ In shift, ``scan_en`` and ``scan_mode`` are held by case analysis and both clock
 ``scan_mode`` forces ``rail_req`` high and the clamps open, so the array must be up before it is
 set. Timing modes are ``func``, ``array_off`` (only the clamp and forcing enables held, the tile
 clock gate left free) and ``shift``.
+
+Modes in the flow. From the clock tree on, each layout stage reads ``func`` at SS and FF and
+``shift`` at FF in one session, with three scenes. Setup is repaired in ``func``, and hold in both,
+so the scan paths get their hold repair at the shift clock and with the shift budgets. ``scan_en``
+and ``scan_mode`` are held by case analysis in both modes, so their buffer trees come from the
+design rules alone (load, slew and fanout). Stages before the tree read ``func`` alone, and
+``array_off`` is left to sign-off, since it only holds two enables of ``func``. Synthesis and the
+tile's timing views read the constraints without a mode, with the straps free, so that synthesis
+keeps every test path and the views keep the checks of ``scan_en``. Up to release 1.2 the layout
+flow read that view too, and its global-routing repair chased paths from the straps at the 941 ps
+period that no mode times (runs/015).
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.3 on, so that a later fix can be made in the metal
+layers alone. A spare group holds 16 cells of the primary threshold (LVT):
+
+===============================  =====  =========================================
+Cell                             Count  Use
+===============================  =====  =========================================
+``INVx2``                        2      inversion, the select of the multiplexer
+``BUFx2``                        1      a buffer or a short delay
+``NAND2x1``, ``NOR2x1``          2, 2   any small function
+``AOI21x1``, ``OAI21x1``         1, 1   an enable or a clear in front of a register
+``AOI22x1``, ``OAI22x1``         1, 1   two-way selection with inversion
+``AO22x1``                       1      the multiplexer (the kit has no multiplexer cell)
+``SDFHx1``                       1      a register, which can join a scan chain
+``DFFASRHQNx1``                  1      a register with asynchronous set and reset
+``TIELOx1``, ``TIEHIx1``         1, 1   the group's ties
+===============================  =====  =========================================
+
+A group covers 2.03 um2 and leaks about 9 nW at TT. We give each level about 1% of its cells:
+release 1.2 has 22,346 cells in a tile and 80,567 in the top, so a tile gets 14 groups (224 cells,
+28.4 um2) and the top 50 (800 cells, 101.3 um2). The kit has no scan flop with asynchronous set
+and reset, so a register made from the ``DFFASRHQNx1`` stays off the chains and needs a written
+exemption.
+
+Every input of a spare is tied low through its group's ``TIELOx1``, except the set and reset of
+``DFFASRHQNx1``, which are active low and tied high through the ``TIEHIx1``. Outputs are left open.
+The spares and the tie nets are marked dont-touch when they are made, after global placement,
+except the two flops, which the tree builder would refuse; they are marked once the tree is built.
+A spare flop's clock is tied low, so it is in no chain and is not seen by the shift run. The checks
+that expect every flop on a chain, the clock check of each stage and the four-state runs that watch
+every register leave out a flop named ``spare_*`` only while its outputs are open. Once a change
+uses a spare, it is held to the rules of any other cell.
+
+Groups are placed by the scripts, not by coordinates. In a tile one group stands at the cell
+nearest the mean location of each lane's level registers (``u_dc``), and the other twelve at the
+cells nearest the centres of twelve clusters of the placed cells, so that they follow the density
+of the logic and never start on a macro or in a channel. In the top one group
+each stands at the power sequencer, at the register that drives the clamps' enable
+(``u_power_seq.clamp_q``) and at the control port (``u_axi`` and ``u_regs``), and the other 47 at
+cluster centres of the top's own cells. The legaliser spreads each group into free sites around its
+point, under the straps or beside them. A tile's spares are on ``VDD_SW`` with the rest of the tile,
+and the top's on ``VDD``.
+
+Spare outputs drive nothing, so equivalence sees no change of function and the power figure takes
+their leakage only. Release 1.3's records state their area and count beside release 1.2's figures.
 
 Budgets
 -------
@@ -454,8 +518,9 @@ register nearest the FF mean. The register nearest both means at once, which the
 launched the result link 14 ps early at SS. The helper picks the register when the constraints are
 read, so the routed repair and the final reports read them again on the extracted wires; read on
 the database alone, they took a register 21 ps earlier than sign-off's (runs/014). The earlier
-stages keep the reading of the database alone: read again at global routing, that stage's repair
-missed setup by 107 ps (run 15g).
+stages keep the reading of the database alone. Read again at global routing (run 15g), that stage's
+repair missed setup by 107 ps, mostly on paths from the test straps, which no sign-off mode times
+and which the flow no longer times either (runs/015).
 
 Hold buffers. The plan's budget is 2,300 to 4,600 at the top. With the write inputs no longer
 padded, the count comes from the ports, the tile outputs and the registers on different leaves,

@@ -83,21 +83,21 @@ check-floorplan-top-latest:
 	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --stage placed $(TOP_FLOORPLAN_SETTINGS)
 
 # A copy of the top's DEF with a read-link pin moved off the notch, a left tile mirrored back, a wire across
-# the notch and its filler turned into logic. The pin group, orientation, bus edge, notch and pin band room
-# checks must each fail on it.
+# the notch, its filler turned into logic, a spare flop clocked and another put to use. The pin group,
+# orientation, bus edge, notch, pin band room, spare flop and plain flop checks must each fail on it.
+CHECK_BAD_FAILS := pins fetch_|block orientation|tile bus edges|notch free of wires|pin band room|spare flops|plain flops
 check-floorplan-bad:
 	@test -n "$(CHECK_TOP_DEF)" || { echo "floorplan rules: no placed or final DEF in $(CHECK_TOP)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/floorplan_bad
 	$(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json --def $(CHECK_TOP_DEF) \
-	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --break-def pin:fetch_valid,tile:u_tile2,wire:edit_valid,filler:INVx1_ASAP7_75t_R \
+	  --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports --break-def pin:fetch_valid,tile:u_tile2,wire:edit_valid,filler:INVx1_ASAP7_75t_R,spare_clock:spare_01_clamp_sdfhx1_0,spare_use:spare_02_control_dffasrhqnx1_0 \
 	  --out-def $(CHECKS_BUILD)/floorplan_bad/bad.def
 	@if $(PYTHON) scripts/check_floorplan.py --rules flow/top/floorplan_rules.json \
 	    --def $(CHECKS_BUILD)/floorplan_bad/bad.def --lef $(TOP_LAYOUT_LEFS) --reports $(BUILD)/top/reports \
 	    --stage placed $(TOP_FLOORPLAN_SETTINGS) > $(CHECKS_BUILD)/floorplan_bad/check.log 2>&1; then \
-	  echo "floorplan rules: passed a DEF with a moved pin, a mirrored tile and a band full of logic"; exit 1; fi
-	@grep -E '^FAIL  (pins fetch_|block orientation|tile bus edges|notch free of wires|pin band room)' $(CHECKS_BUILD)/floorplan_bad/check.log
-	@test $$(grep -cE '^FAIL  (pins fetch_|block orientation|tile bus edges|notch free of wires|pin band room)' \
-	  $(CHECKS_BUILD)/floorplan_bad/check.log) -eq 5
+	  echo "floorplan rules: passed a DEF with a moved pin, a mirrored tile, a band full of logic and a clocked or used spare"; exit 1; fi
+	@grep -E '^FAIL  ($(CHECK_BAD_FAILS))' $(CHECKS_BUILD)/floorplan_bad/check.log
+	@test $$(grep -cE '^FAIL  ($(CHECK_BAD_FAILS))' $(CHECKS_BUILD)/floorplan_bad/check.log) -eq 7
 
 # MEASUREMENTS
 # Figures that sign-off does not give, from the latest database of each level. The results land in

@@ -4,10 +4,12 @@ TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) 
 TOP_SDC := constraints/asm_top.sdc
 TOP_UPF := upf/asm_top.upf
 TOP_FLOORPLAN_SCRIPTS := flow/top/read.tcl flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/macros.tcl flow/top/straps.tcl flow/top/pins.tcl \
-  flow/top/pdn.tcl flow/common/scan.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
+  flow/top/pdn.tcl flow/common/scan.tcl flow/common/modes.tcl $(wildcard $(PNR_HOOK_DIR)/top_floorplan.tcl $(PNR_HOOK_DIR)/top_pdn.tcl)
 TOP_PLACE_SCRIPTS := flow/top/read.tcl flow/top/place.tcl flow/top/ports.tcl flow/common/scan.tcl flow/common/timing.tcl \
+  flow/common/spares.tcl flow/common/modes.tcl $(wildcard $(PNR_HOOK_DIR)/repair_design.tcl) \
   $(wildcard $(PNR_HOOK_DIR)/top_place_setup.tcl $(PNR_HOOK_DIR)/top_global_place.tcl $(PNR_HOOK_DIR)/top_repair.tcl)
 TOP_STAGE_SCRIPTS := flow/top/read.tcl flow/top/supplies.tcl flow/top/clock_tuning.tcl flow/common/open.tcl flow/common/timing.tcl \
+  flow/common/modes.tcl flow/common/spares.tcl $(wildcard $(PNR_HOOK_DIR)/repair_design.tcl) \
   flow/top/drop.tcl flow/top/ports.tcl flow/top/bumps.csv
 
 # VIEWS
@@ -47,6 +49,8 @@ TOP_MESH_PITCH := 9.0
 
 # PLACEMENT
 TOP_PLACE_DENSITY := 0.60
+# Spare groups of 16 cells: 50 groups are 800 cells, 1% of release 1.2's 80,567.
+TOP_SPARE_GROUPS := 50
 
 # CLOCK TREE AND ROUTING
 # From the tree on, setup is repaired at the slow corner and hold at the fast one. The margins in ps are
@@ -125,6 +129,8 @@ $(TOP_BUILD)/%: export TOP_PIN_STEP := $(TOP_PIN_STEP)
 $(TOP_BUILD)/%: export TOP_M7_PITCH := $(TOP_M7_PITCH)
 $(TOP_BUILD)/%: export TOP_MESH_PITCH := $(TOP_MESH_PITCH)
 $(TOP_BUILD)/%: export TOP_PLACE_DENSITY := $(TOP_PLACE_DENSITY)
+$(TOP_BUILD)/%: export TOP_SPARE_GROUPS := $(TOP_SPARE_GROUPS)
+$(TOP_BUILD)/%: export TOP_SPARE_KIT := $(SPARE_KIT)
 $(TOP_BUILD)/%: export TOP_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 $(TOP_BUILD)/%: export TOP_CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP_BUILD)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
@@ -208,7 +214,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sum
 	$(call pnr_run,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
 
 $(TOP_BUILD)/stamps/placed.sum: $(TOP_BUILD)/floorplan.odb $(TOP_PLACE_SCRIPTS) $(TOP_SDC) FORCE
-	$(call content_stamp,$(call top_settings_text,TOP_PLACE_DENSITY) $(call top_view_sums,$(TOP_TILE_LIB)))
+	$(call content_stamp,$(call top_settings_text,TOP_PLACE_DENSITY TOP_SPARE_GROUPS SPARE_KIT) $(call top_view_sums,$(TOP_TILE_LIB)))
 
 $(TOP_BUILD)/placed.odb: private export TOP_DB := $(ROOT)/$(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stamps/placed.sum

@@ -455,15 +455,42 @@ def check_taps(report, rules, design, macros, units):
                  f"{sum(len(v) for v in taps.values())} taps, {len(far)} cells beyond {rule['max_distance_um']} um {far[:5]}")
 
 
+# Unused spare flops stand outside the chains, with their output open and their clock pin on a tie-low net. A
+# spare whose output drives a net is held to the rules of any other flop.
+def check_spare_flops(report, rule, design, masters):
+    flops = rule["plain_flops"] + rule["scan_flops"]
+    spares = {name for name, master in masters.items()
+              if matches(unescape(name), rule.get("spares", [])) and matches(master, flops)}
+    tie_low = {name for name, master in masters.items() if matches(master, rule.get("tie_low", []))}
+    clock_net = {}
+    used = set()
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component in spares and pin == "CLK":
+                clock_net[component] = net
+            if component in spares and pin in ("Q", "QN"):
+                used.add(component)
+    unused = spares - used
+    loose = []
+    for name in sorted(unused):
+        net = clock_net.get(name)
+        if net is None or not any(component in tie_low for component, _ in design["nets"][net]):
+            loose.append(unescape(name))
+    report.check(not loose, "spare flops", f"{len(unused)} unused outside the chains, {len(used)} in use, "
+                 f"{len(loose)} unused with a clock not tied low {loose[:5]}")
+    return unused
+
+
 def check_scan(report, rules, design, macros, settings):
     rule = rules["scan"]
     count = int(settings.get("scan_chains", rule["chains"]))
     report.check(count == rule["chains"], "chain setting", f"{count}, rule {rule['chains']}")
 
     masters = {name: c["master"] for name, c in design["components"].items()}
-    plain = [name for name, master in masters.items() if matches(master, rule["plain_flops"])]
+    spares = check_spare_flops(report, rule, design, masters)
+    plain = [name for name, master in masters.items() if matches(master, rule["plain_flops"]) and name not in spares]
     report.check(not plain, "plain flops", f"{len(plain)} flops without scan {plain[:5]}")
-    scan = {name for name, master in masters.items() if matches(master, rule["scan_flops"])}
+    scan = {name for name, master in masters.items() if matches(master, rule["scan_flops"]) and name not in spares}
 
     loads = {}
     for net, connections in design["nets"].items():
@@ -881,9 +908,10 @@ def check_tiles(report, rules, design, macros, units):
 def check_scan_top(report, rules, design, macros, settings, mode):
     rule = rules["scan"]
     masters = {name: c["master"] for name, c in design["components"].items()}
-    plain = [name for name, master in masters.items() if matches(master, rule["plain_flops"])]
+    spares = check_spare_flops(report, rule, design, masters)
+    plain = [name for name, master in masters.items() if matches(master, rule["plain_flops"]) and name not in spares]
     report.check(not plain, "plain flops", f"{len(plain)} flops without scan {plain[:5]}")
-    scan = {name for name, master in masters.items() if matches(master, rule["scan_flops"])}
+    scan = {name for name, master in masters.items() if matches(master, rule["scan_flops"]) and name not in spares}
 
     def is_output(component, pin):
         return macros.get(masters.get(component, ""), {}).get("pins", {}).get(pin, {}).get("direction", "") == "OUTPUT"
@@ -1092,6 +1120,23 @@ def break_def(source, target, changes, units):
             if not count:
                 raise SystemExit("break: no filler cells")
             print(f"break: {count} filler cells become {name}")
+        elif kind == "spare_clock":
+            start = text.find("\nNETS ")
+            connection = re.compile(r"\(\s*(?:" + escaped + r")\s+CLK\s*\)")
+            found = connection.search(text, start)
+            clock = re.compile(r"^\s*- clk\s", flags=re.M).search(text, start)
+            if start < 0 or not found or not clock:
+                raise SystemExit(f"break: no clock pin of {name} or no net clk")
+            text = text[:found.start()] + text[found.end():]
+            text = text[:clock.end()] + f"( {name} CLK ) " + text[clock.end():]
+            print(f"break: {name}/CLK moved from its tie net to clk")
+        elif kind == "spare_use":
+            start = text.find("\nNETS ")
+            net = re.compile(r"^\s*- rail_req\s", flags=re.M).search(text, start)
+            if start < 0 or not net:
+                raise SystemExit("break: no net rail_req")
+            text = text[:net.end()] + f"( {name} QN ) " + text[net.end():]
+            print(f"break: {name}/QN drives rail_req")
         elif kind == "wire":
             die = read_def(source, wiring=False)
             notch = notch_of(die)
@@ -1120,7 +1165,7 @@ def main():
     parser.add_argument("--mode", choices=("placed", "floorplan"), default="placed",
                         help="floorplan: before placement, without the placed and scan chain checks")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE from the flow")
-    parser.add_argument("--break-def", help="write a broken copy instead: pin:NAME,tile:INSTANCE,wire:NET,filler:MASTER")
+    parser.add_argument("--break-def", help="write a broken copy instead: pin:NAME,tile:INSTANCE,wire:NET,filler:MASTER,spare_clock:INSTANCE,spare_use:INSTANCE")
     parser.add_argument("--out-def")
     args = parser.parse_args()
 

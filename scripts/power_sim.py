@@ -75,6 +75,10 @@ def registers(netlist):
             continue
         pins = dict((pin, net.strip()) for pin, net in PIN.findall(instance_text(text, match.end() - 1)))
         output = pins.get("QN", pins.get("Q"))
+        # An unused spare flop has its output open and holds an unknown for ever; once a change uses it, it
+        # is watched like any other register.
+        if output is None and name.lstrip("\\").startswith("spare_"):
+            continue
         if output is None:
             fail(f"register {name} in {netlist} has no output connected")
         found.append((name.lstrip("\\").strip(), output))

@@ -165,8 +165,10 @@ class Graph:
                         self.driven[(index, pin_bit)] = net
                     else:
                         self.loads.setdefault(net, []).append((index, pin_bit))
-        self.scan_flops = {index for index, (master, _, _) in enumerate(module.instances)
-                           if cell_kind(master) == ("scan", 1)}
+        # An unused spare flop has its output open and is on no chain.
+        self.scan_flops = {index for index, (master, name, pins) in enumerate(module.instances)
+                           if cell_kind(master) == ("scan", 1)
+                           and not (name.startswith("spare_") and not pins.get("QN"))}
 
     def output_net(self, index, pin="Y"):
         return self.driven.get((index, pin))

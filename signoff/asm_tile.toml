@@ -40,3 +40,25 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# TARGETS OF RELEASE 1.3
+# The tile is laid out again from release 1.2's RTL with 14 spare groups (224 cells, 28.4 um2, about 0.13 uW of
+# leakage at TT, doc/plan.rst). Area and power may grow by the spares alone over release 1.2 (run 15i: 3,791.06
+# um2, 4.43594 mW). Setup may give up 10 ps of release 1.2's +36.7 ps, and hold keeps release 1.1's +8.9 ps
+# margin, which the top's flat timing relies on.
+[[goal]]
+figure = "cell_area_um2"
+max = 3819.43
+
+[[goal]]
+figure = "power_mw"
+max = 4.43607
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0267
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0089
+

@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+
 # SETTINGS
 proc flow_setting {name {default "\x00"}} {
     if {[info exists ::env($name)]} { return $::env($name) }
@@ -17,6 +20,7 @@ proc flow_hook {name} {
 # Only the slow corner is loaded until the clock tree is built. Later stages name their corners, each read
 # from its own FLOW_LIBS_<CORNER>, so that setup is repaired at the slow one and hold at the fast one.
 proc flow_open {{corners ""}} {
+    set ::flow_corners $corners
     if {$corners eq ""} {
         foreach lib [flow_setting FLOW_LIBS] {
             read_liberty $lib
@@ -55,10 +59,17 @@ proc flow_open {{corners ""}} {
 
 # Behind a built tree the constraints are read with ::clock_tree_built set, so that port delays count from
 # the mean clock arrival at the registers, and the clocks are propagated.
-proc flow_constraints {} {
-    read_sdc [flow_setting FLOW_SDC]
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
+# A stage reads the sign-off modes, and the views the constraints without a mode (free).
+proc flow_constraints {{view modes}} {
+    if {$view eq "free"} {
+        read_sdc [flow_setting FLOW_SDC]
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+    } elseif {[info exists ::flow_corners] && [llength $::flow_corners] > 1} {
+        timing_read_modes [flow_setting FLOW_SDC] [flow_setting FLOW_LIBS_[string toupper [lindex $::flow_corners end]]]
+    } else {
+        timing_read_modes [flow_setting FLOW_SDC]
     }
     source [file join [flow_setting FLOW_PLATFORM_DIR] setRC.tcl]
     if {[[ord::get_db_block] getTrackGrids] ne ""} { flow_layers }
@@ -82,6 +93,7 @@ proc flow_connect_supplies {} {
 # loop stops the flow here rather than at sign-off.
 proc flow_check_constraints {report} {
     with_output_to_variable found { check_setup -verbose }
+    set found [spare_check_setup_filter $found]
     set file [open $report w]
     puts $file $found
     close $file

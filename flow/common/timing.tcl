@@ -96,4 +96,8 @@ proc timing_extract {spef {corners ""}} {
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
+    # The shift scene is a corner of its own for the timer, and keeps no wires unless it is named.
+    if {$corners ne "" && [info exists ::timing_shift_scene]} {
+        read_spef -corner shift $spef
+    }
 }

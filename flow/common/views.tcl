@@ -18,7 +18,7 @@ if {$view eq "lef"} {
     # The constraints here set no driving cell, since the model would count that cell into every arc from
     # the clock port.
     set ::clock_tree_built 1
-    flow_constraints
+    flow_constraints free
     timing_extract [file rootname $output].spef
     report_checks -path_delay max -group_path_count 5 -digits 1 > [file rootname $output].setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > [file rootname $output].hold.rpt

@@ -7,6 +7,7 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 clock_tree_synthesis -max_skew [flow_setting FLOW_CTS_MAX_SKEW]
+puts "cts: [spare_flops_keep spare] spare flops kept"
 
 # Port delays count from the mean arrival at the registers once the tree exists, so the constraints are
 # read again behind it.
@@ -15,7 +16,7 @@ flow_constraints
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+timing_repair_design
 repair_timing -setup -setup_margin [flow_setting FLOW_SETUP_MARGIN]
 repair_timing -hold -hold_margin [flow_setting FLOW_HOLD_MARGIN]
 

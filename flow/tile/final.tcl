@@ -22,7 +22,7 @@ flow_hook final_checks
 # REPORTS
 timing_extract $reports/final.spef [flow_setting FLOW_CORNERS]
 set figures [timing_stage_reports final clk scan_en]
-flow_figures final [dict merge $figures [dict create \
+flow_figures final [dict merge $figures [spare_figures spare] [dict create \
     cell_area_um2 [flow_cell_area] \
     slvt_share [flow_slvt_share] \
     utilisation [expr {[flow_cell_area {CORE CORE_WELLTAP}] / [flow_core_area]}] \

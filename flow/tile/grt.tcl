@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 
 # REPAIR
 global_route -start_incremental
-repair_design
+timing_repair_design
 repair_timing -setup -setup_margin [flow_setting FLOW_SETUP_MARGIN]
 repair_timing -hold -hold_margin [flow_setting FLOW_HOLD_MARGIN]
 detailed_placement

@@ -11,7 +11,7 @@ set reports [flow_setting FLOW_BUILD]/reports
 # against ideal clocks with a margin for the tree and the routes still to come.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+timing_repair_design
 repair_timing -setup -setup_margin [flow_setting FLOW_SETUP_MARGIN]
 
 # DETAILED PLACEMENT

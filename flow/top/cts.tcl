@@ -227,13 +227,13 @@ foreach inst [$block getInsts] {
 connect_top_supplies
 set_dont_touch $tree_cells
 puts "cts: [llength $tree_cells] tree cells kept"
+puts "cts: [spare_flops_keep spare] spare flops kept"
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers once the tree exists, so the constraints are
 # read again with the tree marked as built.
 set clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+timing_read_modes $::env(TOP_SDC)
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt
 
@@ -380,7 +380,7 @@ puts "cts: macro write clocks by level $write_levels, $write_short short of the 
 # REPAIR
 # The tiles' clock delay is set between setup and hold repair, once the buffering and sizing of the data
 # paths out of the tiles is done, since faster paths ask for a later tile clock.
-repair_design
+timing_repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
 set tile_delays [tile_clock_delay cts {estimate_parasitics -placement}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)

@@ -13,8 +13,7 @@ timing_extract $reports/eco_before.spef $::env(TOP_CORNERS)
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
 # they are read; read before any wires, they picked a register that launched the read link 21 ps early
 # against sign-off's choice (runs/014). They are read again on this stage's wires.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+timing_read_modes $::env(TOP_SDC)
 set before [timing_worst_paths 20 $reports/eco_before_paths.txt]
 set hold_buffers_before [hold_buffer_count]
 puts "eco: before repair $before"

@@ -24,13 +24,13 @@ timing_extract $reports/final.spef $::env(TOP_CORNERS)
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
 # they are read; read before any wires, they picked a register that launched the read link 21 ps early
 # against sign-off's choice (runs/014). They are read again on this stage's wires.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+timing_read_modes $::env(TOP_SDC)
 set figures [timing_stage_reports final clk {scan_en scan_mode rst_n rst_axi_n rail_ack}]
 dict set figures hold_buffers [hold_buffer_count]
 set figures [dict merge $figures [stage_drop final]]
 dict set figures cell_area_um2 [flow_cell_area]
 dict set figures slvt_share [flow_slvt_share]
 dict set figures instances [llength [$block getInsts]]
+set figures [dict merge $figures [spare_figures spare]]
 flow_figures final $figures
 puts "final: $figures"

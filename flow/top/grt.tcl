@@ -26,7 +26,7 @@ set hold_buffers_before [hold_buffer_count]
 # the tiles' words early at the fast corner: 3,880 of the 5,036 hold buffers that this stage added in
 # runs/008 sat on those paths. The delay is therefore set again between setup and hold repair.
 global_route -start_incremental
-repair_design
+timing_repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_pin_swap
 set tile_delays [tile_clock_delay grt {estimate_parasitics -global_routing}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)

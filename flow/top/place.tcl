@@ -71,9 +71,27 @@ scan_stitch [scan_order $core_flops 3] {scan_in[%d]} {scan_out[%d]} $end_exclude
 scan_stitch [scan_order $axi_flops 1] {scan_in[%d]} {scan_out[%d]} $end_exclude 19
 scan_gate_outputs {scan_out[*]} scan_mode AND2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
+# SPARE CELLS
+# Groups stand at the power sequencer, at the register that drives the clamps' enable and at the control
+# port, where the rail handshake and its registers would be mended, and the rest at the centres of the top's
+# own logic, all on the always-on rail.
+source $::env(TOP_COMMON)/spares.tcl
+set clamp_cells [get_cells -quiet u_power_seq.clamp_q*]
+if {[llength $clamp_cells] != 1} {
+  error "place: expected one clamp enable register u_power_seq.clamp_q, found [llength $clamp_cells]"
+}
+set clamp_driver [$block findInst [get_full_name $clamp_cells]]
+set points [list sequencer [spare_central_point [spare_cell_points {^u_power_seq\.}]] \
+  clamp [$clamp_driver getLocation] \
+  control [spare_central_point [spare_cell_points {^u_(axi|regs)\.}]]]
+foreach centre [spare_cluster_centres [spare_cell_points {.} 8] [expr {$::env(TOP_SPARE_GROUPS) - 3}]] {
+  lappend points logic $centre
+}
+spare_groups_place spare $points $::env(TOP_SPARE_KIT) {POWER VDD GROUND VSS}
+
 # REPAIR
 estimate_parasitics -placement
-repair_design
+timing_repair_design
 repair_timing -setup -skip_pin_swap
 run_hook repair
 
@@ -89,6 +107,7 @@ check_placement -verbose
 set report_dir $::env(TOP_OUT)/reports
 file mkdir $report_dir
 with_output_to_variable found { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
+set found [spare_check_setup_filter $found]
 set unconstrained {}
 foreach line [split $found "\n"] {
   set name [string trim $line]
@@ -97,6 +116,14 @@ foreach line [split $found "\n"] {
     continue
   }
   set pins [get_pins -quiet $name]
+  # The functional mode cuts the scan inputs, so the first flop of each chain is timed in shift alone.
+  if {[llength $pins] == 1 && [llength [set starts [get_fanin -to $pins -startpoints_only -flat]]]} {
+    set from_scan 1
+    foreach start $starts {
+      if {![string match {scan_in\[*} [get_full_name $start]]} { set from_scan 0 }
+    }
+    if {$from_scan} continue
+  }
   if {[llength $pins] == 1} {
     set bounded 0
     foreach path [find_timing_paths -to $pins -path_delay max] {

@@ -27,9 +27,16 @@ if {[info exists ::env(TOP_DB)]} {
   suppress_message UPF 24
   read_upf -file $::env(TOP_UPF)
 }
-read_sdc $::env(TOP_SDC)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+source $::env(TOP_COMMON)/modes.tcl
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  read_sdc $::env(TOP_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+} elseif {[info exists ::env(TOP_CORNERS)]} {
+  timing_read_modes $::env(TOP_SDC) $::env(TOP_LIBS_[string toupper [lindex $::env(TOP_CORNERS) end]])
+} else {
+  timing_read_modes $::env(TOP_SDC)
 }
 
 # PARASITICS

@@ -39,3 +39,26 @@ foreach inst [$block getInsts] {
 if {[dict size $tile_slots] != 8} {
   error "tiles: found [dict size $tile_slots] tiles, expected 8"
 }
+
+# CHANNELS
+# East-west wires cross a tile column only in the row channels, on M2, M4 and M6, since the tiles block M1 to
+# M6 and M7 runs north-south. A soft blockage keeps global placement out of the channels between tiles, so
+# that their tracks are left to the wires that pass through.
+set rows_by_side {}
+dict for {name slot} $tile_slots {
+  lassign $slot side row y
+  dict set rows_by_side $side $row $y
+}
+dict for {side rows} $rows_by_side {
+  set x [expr {$side eq "left" ? $left_tile_x : $right_tile_x}]
+  dict for {row y} $rows {
+    if {[dict exists $rows [expr {$row + 1}]]} {
+      set below [dict get $rows [expr {$row + 1}]]
+      create_blockage -region [list $x [expr {$below + $tile_height}] [expr {$x + $tile_width}] $y] -soft
+    }
+  }
+}
+set left_rows [dict get $rows_by_side left]
+set lowest [tcl::mathfunc::min {*}[dict values $left_rows]]
+set highest [tcl::mathfunc::max {*}[dict values $left_rows]]
+create_blockage -region [list [expr {$left_tile_x + $tile_width}] $lowest $right_tile_x [expr {$highest + $tile_height}]] -soft

@@ -52,6 +52,21 @@ top's figures below are release 1.0's where not named; release 1.2's differ in s
 sign-off), hold (+10.3 ps), power (113.4 mW), cell area (10,531 um2) and the drop (VDD 1.21%,
 VDD_SW 1.23%, VSS 1.55% at the top, run 15j).
 
+Release 1.3 lays out both levels again from release 1.2's RTL, with spare cells in the tile and
+the top for later metal-only changes (Spare cells below), a layout flow that times the sign-off modes
+alone, the macro's setup checks derated by 10%, and soft blockages over the channels between tiles
+(runs/015-release-1.3.rst). Both outlines, all pins with their layers and boxes, the pin order, the
+bump map, the UPF and the abstracts' pins are those of release 1.2. These views are new:
+
+* the tile's GDS, netlists, SPEF, LEF (written again, with the same outline and pins) and Liberty
+  models, since the tile is laid out again with 224 spare cells;
+* the top's GDS, netlists, SPEF, LEF (same outline and pins) and Liberty models, with 800 spare cells;
+* the SDC of each mode of the top, whose macro setup checks now carry the 10% derate (55 ps of setup
+  on the address and data pins, as the plan states); the tile's SDC is unchanged.
+
+The registers of the scan chains and their order differ from release 1.2 at both levels, so a tester
+program must be generated again from release 1.3's netlists. Spare flops are on no chain.
+
 Outline
 -------
 
@@ -465,6 +480,27 @@ last run.
 On the final netlists of run 9h (top ``final.v`` of 2026-12-23 06:20 UTC) the run passed: 30,737
 checked cycles, 18 power-ups and 17 power-downs, no unknown register, output or scan bit, and all
 records matched the model. ``xcheck`` passed on the RTL and on the netlists.
+
+Spare cells
+-----------
+
+Each level carries groups of 16 spare cells of the LVT threshold, for fixes in the metal layers
+alone: two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an
+``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` as a multiplexer, an ``SDFHx1``, a ``DFFASRHQNx1`` and one
+``TIEHIx1`` and ``TIELOx1``. Every input is tied low through the group's ``TIELOx1`` (the flop's clock
+too), except the set and reset of the ``DFFASRHQNx1``, which the ``TIEHIx1`` holds inactive. Outputs
+are open, and every spare and tie net is dont-touch. A tile's spares are on ``VDD_SW`` and lose their
+state with the array rail, the top's are on ``VDD``.
+
+A tile has 14 groups: one at each lane's level logic (``level0``, ``level1``) and 12 over the logic.
+The top has 50: one at the power sequencer (``sequencer``), one at the register that drives the
+clamps' enable (``clamp``), one at the control port (``control``) and 47 over its own logic. To use a
+spare, its inputs are taken off the tie net in metal and wired to the fix. A register made from the
+``SDFHx1`` can join a chain through its scan input and enable; one made from the ``DFFASRHQNx1``
+cannot, since the kit has no scan flop with set and reset. The tables below give each level's
+spares by kind and region and each group's extent.
+
+.. include:: integration_spares.rst
 
 Hand-off views
 --------------

@@ -176,3 +176,10 @@ handoff-check-bad: handoff
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff check: passed a cut timing model and a blocked notch"; exit 1; fi
 	@cat $(HANDOFF_BAD)/check.log
 	@test $$(grep -cE '^FAIL  $(TOP)(_ss\.lib +lib|\.lef +abstract) ' $(HANDOFF_BAD)/check.log) -eq 2
+
+# SPARE CELL TABLES
+# doc/integration_spares.rst is generated from the final layouts of both levels and committed.
+.PHONY: doc-spares
+doc-spares: $(BUILD)/tile/final.def $(BUILD)/top/final.def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --level asm_tile $(BUILD)/tile/final.def --level asm_top $(BUILD)/top/final.def \
+	  --out doc/integration_spares.rst

@@ -42,10 +42,12 @@ TILE_SETUP_MARGIN := 10
 
 # CLOCK TREE AND ROUTING
 # Skew bound of the tree in ps. Hold is repaired at the fast corner with 5 ps kept for flat timing and the
-# rest for the difference between the flow's extraction and sign-off's.
+# rest for the difference between the flow's extraction and sign-off's, which read 0.5 ps above the flow in
+# release 1.3. The tile's hold goal is +8.9 ps. With 15 ps the tree stage added 1,587 hold buffers and the
+# routed repair 274 cells more (23 um2), which put the tile over its area and power goals (runs/015).
 TILE_CORNERS := ss ff
 TILE_CTS_MAX_SKEW := 20
-TILE_HOLD_MARGIN := 15
+TILE_HOLD_MARGIN := 12
 TILE_GRT_ADJUSTMENT := 0.25
 TILE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # Fillers of every threshold, since a gap is filled to match the implant of the cells beside it.

@@ -82,6 +82,9 @@ TOP_RAM_WRITE_GUARD := 15
 # Sizes tried for the write clock buffers, and their spacing in um where several share a tap.
 TOP_RAM_WRITE_BUFFERS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 TOP_RAM_WRITE_SPREAD := 3.0
+# Largest output slew of a write clock buffer at SS on the placement's wires, in ps: sign-off allows 320 at a
+# clock pin, and routing added 6 to 12.
+TOP_RAM_WRITE_SLEW := 300
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 # The routed repair keeps a wider setup margin: sign-off's setup read 7.0 ps below this flow's on release 1.0
@@ -146,6 +149,7 @@ $(TOP_BUILD)/%: export TOP_RAM_WRITE_LEVELS := $(TOP_RAM_WRITE_LEVELS)
 $(TOP_BUILD)/%: export TOP_RAM_WRITE_GUARD := $(TOP_RAM_WRITE_GUARD)
 $(TOP_BUILD)/%: export TOP_RAM_WRITE_BUFFERS := $(TOP_RAM_WRITE_BUFFERS)
 $(TOP_BUILD)/%: export TOP_RAM_WRITE_SPREAD := $(TOP_RAM_WRITE_SPREAD)
+$(TOP_BUILD)/%: export TOP_RAM_WRITE_SLEW := $(TOP_RAM_WRITE_SLEW)
 $(TOP_BUILD)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 $(TOP_BUILD)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(TOP_BUILD)/%: export TOP_GRT_ADJUSTMENT := $(TOP_GRT_ADJUSTMENT)
@@ -240,7 +244,7 @@ endef
 
 $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLOCK_BUFFERS TOP_RAM_CLOCK_TOLERANCE TOP_AXI_CHAIN_CELL TOP_AXI_CHAIN_STEP \
   TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET TOP_CLOCK_STRAP_GAP TOP_RAM_WRITE_LEVELS TOP_RAM_WRITE_GUARD \
-  TOP_RAM_WRITE_BUFFERS TOP_RAM_WRITE_SPREAD))
+  TOP_RAM_WRITE_BUFFERS TOP_RAM_WRITE_SPREAD TOP_RAM_WRITE_SLEW))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,TOP_ECO_SETUP_MARGIN))

@@ -23,16 +23,16 @@ reason = "power-good from the board regulator's power manager, asynchronous to c
 
 # TARGETS OF RELEASE 1.3
 # The top is laid out again from release 1.2's RTL with 50 spare groups (800 cells, 101.3 um2, about 0.5 uW of
-# leakage at TT, doc/plan.rst). Area and power may grow by the spares alone over release 1.2 (run 15j: 10,531.3
-# um2, 113.42 mW with the workload's activity), and the margins stay at least release 1.1's, as for release
-# 1.2. Hold buffers, which sign-off does not count, are judged by make hold-buffers against 4,600.
+# leakage at TT, doc/plan.rst). Area and power may grow by the spares alone over release 1.2 (10,531.3 um2 in
+# run 15j, 113.4 mW with the workload's activity as its README states), and the margins stay at least
+# release 1.1's, as for release 1.2. Hold buffers, which sign-off does not count, are judged by make hold-buffers against 4,600.
 [[goal]]
 figure = "cell_area_um2"
 max = 10632.6
 
 [[goal]]
 figure = "power_mw"
-max = 113.4205
+max = 113.4005
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -373,6 +373,24 @@ foreach entry $write_buffers {
   puts [format "cts: %s write clock %d levels up, %s, hold %.1f ps, setup %.1f ps" [$inst getName] $level $master_name $hold $setup]
 }
 estimate_parasitics -placement
+
+# A BUFx2 six levels up drove its macro's clock pin at 388 ps at SS on the placement's wires and 394 ps after
+# routing, against sign-off's 320 ps at a clock pin (release 1.3's first layout). A chosen buffer whose output
+# slew is over TOP_RAM_WRITE_SLEW takes the next size up, at the same level and place.
+set slew_bound $::env(TOP_RAM_WRITE_SLEW)
+foreach entry $write_buffers {
+  set buffer [lindex $entry 1]
+  set pin [get_pins [$buffer getName]/Y]
+  while {[get_property $pin slew_max] > $slew_bound} {
+    set size [lsearch -exact $write_sizes [[$buffer getMaster] getName]]
+    if {$size < 0 || $size + 1 >= [llength $write_sizes]} break
+    set before [get_property $pin slew_max]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $write_sizes [expr {$size + 1}]]]
+    estimate_parasitics -placement
+    puts [format "cts: %s from %.1f ps to %.1f ps of slew as %s" [$buffer getName] $before [get_property $pin slew_max] \
+      [[$buffer getMaster] getName]]
+  }
+}
 connect_top_supplies
 set_dont_touch [lmap entry $write_buffers {[lindex $entry 1] getName}]
 puts "cts: macro write clocks by level $write_levels, $write_short short of the hold target"

@@ -65,7 +65,11 @@ bump map, the UPF and the abstracts' pins are those of release 1.2. These views 
   on the address and data pins, as the plan states); the tile's SDC is unchanged.
 
 The registers of the scan chains and their order differ from release 1.2 at both levels, so a tester
-program must be generated again from release 1.3's netlists. Spare flops are on no chain.
+program must be generated again from release 1.3's netlists. Spare flops are on no chain. Release
+1.3's figures come from the clean-clone build of e30806e (runs 16s and 16t): top setup +23.9 ps, hold
++10.0 ps, power 113.4 mW, cell area 10,634 um2, drop VDD 1.18%, VDD_SW 1.24%, VSS 1.43%; tile setup
++30.6 ps, hold +12.1 ps, power 4.44 mW, drop 0.22%. The top is not signed off: its cell area is 1.3
+um2 over its goal (runs/015-release-1.3.rst).
 
 Outline
 -------

@@ -75,9 +75,32 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 15h  0a91788   top    sign-off record     +24.6     0      +10.3    n/a       0      10,531      014-release-1.2.rst
 15i  64b930b   tile   release sign-off    +36.7     0      +14.9    n/a       0      3,791       014-release-1.2.rst
 15j  64b930b   top    release sign-off    +24.6     0      +10.3    n/a       0      10,531      014-release-1.2.rst
+16a  2dd5346*  tile   route, ECO, final   +23.5     0      +15.9    0         0      3,821       015-release-1.3.rst
+16b  2dd5346   tile   route, ECO, final   +25.0     0      +15.9    0         0      3,816       015-release-1.3.rst
+16c  2dd5346*  top    global route        +2.8      0      +10.6    125       n/a    10,374      015-release-1.3.rst
+16d  2dd5346*  top    global route        +1.8      0      +10.0    92        n/a    10,501      015-release-1.3.rst
+16e  2dd5346   top    global route        +11.3     0      +10.2    0         n/a    10,480      015-release-1.3.rst
+16f  2dd5346*  top    global route        +8.7      0      +10.2    3         n/a    10,726      015-release-1.3.rst
+16g  2dd5346   top    route, ECO, final   +22.6     0      +13.9    0         0      10,567      015-release-1.3.rst
+16h  2dd5346   tile   sign-off record     +33.8     0      +15.4    n/a       0      3,820       015-release-1.3.rst
+16i  2dd5346   top    sign-off part       +24.6     0      +13.8    n/a       0      10,661      015-release-1.3.rst
+16j  2dd5346*  top    global route        +3.3      0      +10.0    0         n/a    10,618      015-release-1.3.rst
+16k  2dd5346*  top    route, ECO, final   +22.6     0      +10.4    2         0      10,628      015-release-1.3.rst
+16l  2dd5346*  tile   whole sign-off      +34.2     0      +15.4    0         0      3,820       015-release-1.3.rst
+16m  2dd5346*  top    global route        +11.2     0      +10.1    2         n/a    10,535      015-release-1.3.rst
+16n  2dd5346*  top    global route        +14.6     0      +10.2    2         n/a    10,627      015-release-1.3.rst
+16o  2dd5346*  tile   route, ECO, final   +25.0     0      +13.8    0         0      3,793       015-release-1.3.rst
+16p  2dd5346*  tile   sign-off record     +33.8     0      +13.5    n/a       0      3,797       015-release-1.3.rst
+16q  2dd5346*  top    route, ECO, final   +21.3     0      +14.2    2         0      10,736      015-release-1.3.rst
+16r  e30806e   tile   route, ECO, final   +24.3     0      +12.2    0         0      3,784       015-release-1.3.rst
+16s  e30806e   tile   release sign-off    +30.6     0      +12.1    0         0      3,788       015-release-1.3.rst
+16t  e30806e   top    release sign-off    +23.9     0      +10.0    4         0      10,634      015-release-1.3.rst
+16u  e30806e   top    sign-off record     +23.9     0      +10.0    n/a       n/a    10,634      015-release-1.3.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
-\* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says.
+\* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says; in runs 14 and 15, with the
+working tree's changes that the row's record names; in runs 16, with changes of the working tree on the way
+to the next commit, which runs/015-release-1.3.rst names run by run.
 
 Runs 9a and 9b judged other bump maps on the layout of 8d from scratch copies of the configuration;
 9c and 9d were earlier versions of the clock cell move of e43b663, and 9d's slack is sign-off's
@@ -121,3 +144,9 @@ sign-off with ``--record`` and ``--only`` (placement, routing, power, electrical
 whose figures stand in runs/signoff.csv. Runs 15i and 15j are release 1.2, built from a clean clone
 of 64b930b with the release bars.
 
+Runs 16a to 16r lay out release 1.3 (runs/015-release-1.3.rst): spare cells at both levels, the flow
+in the sign-off modes, the macro's setup derate, and the channel blockages. 16c to 16f, 16j, 16m and
+16n were judged at global routing and stopped there; 16h, 16i, 16l and 16p are sign-off runs, whose
+slacks and areas are sign-off's (16i with ``--only`` placement, routing, power, electrical, slack and
+ir). 16s and 16t are the release build of e30806e from a clean clone, and 16u is sign-off's
+``--record`` run with the same ``--only`` on its top. The overflow is at global routing.

@@ -10,7 +10,7 @@ rail `VDD`. The target is ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
 
 ![The routed top: eight tiles, the strips of macros and slice logic, the empty notch at the lower left](doc/images/asm_top.png)
 
-The picture is the routed top of release 1.2 (run 15j), drawn by `scripts/layout_picture.tcl` and
+The picture is the routed top of release 1.3 (the clean-clone build of e30806e, run 16t), drawn by `scripts/layout_picture.tcl` and
 reduced to 512 pixels wide by `make top-doc-picture`; doc/images/asm_tile.png shows the routed tile at 0.215 um a
 pixel.
 
@@ -21,40 +21,46 @@ pixel.
 | 1.0 | 403e6ff | tile and top | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at both levels (runs 11a, 11b, runs/010-release-1.0.rst) |
 | 1.1 | 4f052f0 | 1.0 with the rail-loss ECO on the released top | the same command gave SIGNOFF PASS at the tile, the top and the ECO'd top (runs 13a to 13c, runs/012-release-1.1.rst) |
 | 1.2 | 64b930b | the top laid out again from the RTL with the rail-loss fix, with a new clock structure; tile as in 1.0 and 1.1 | the same command gave SIGNOFF PASS at the tile and the top, with every own check passing (runs 15i, 15j, runs/014-release-1.2.rst) |
+| 1.3 | e30806e | both levels laid out again from release 1.2's RTL with spare cells, the flow in the sign-off modes and the macro's setup checks derated | the same command gave SIGNOFF PASS at the tile and SIGNOFF FAIL at the top: its cell area is 1.3 um2 over its goal, and runs/signoff.csv held another layout's wire length (runs 16s, 16t, runs/015-release-1.3.rst) |
 
 No release has a tag in this repository. Each release builds from its own commit with the command
-above: `git checkout 403e6ff` (1.0), `4f052f0` (1.1) or `64b930b` (1.2), then
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone.
+above: `git checkout 403e6ff` (1.0), `4f052f0` (1.1), `64b930b` (1.2) or `e30806e` (1.3), then
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone with HOME set to an empty folder.
 
-Release 1.2 folds the rail-loss fix into the RTL (c9a0a29), so the ECO's patches, stage and
-configuration are gone from the head, and lays the top out again by the mainline flow in release
-1.1's outline, pins, bump map and abstract pins (doc/plan.rst, Clock structure of the top;
-runs/013-release-1.2-layout.rst). The tile is byte for byte that of releases 1.0 and 1.1.
+Release 1.3 lays out the tile and the top again from release 1.2's RTL in release 1.2's outlines,
+pins, bump map and abstract pins. Both levels carry spare cells for later metal-only changes (14
+groups of 16 in a tile, 50 at the top; doc/plan.rst, Spare cells; doc/integration.rst). The layout
+flow times the sign-off modes alone (`func` at SS and FF, `shift` at FF), where it had timed the test
+straps at the 941 ps period, soft blockages keep logic out of the channels between tiles, and the
+macro's setup checks carry the 10% derate at every stage (runs/015-release-1.3.rst).
 
-Release 1.2 is signed off: the clean-clone build of 64b930b with the release bars gave SIGNOFF
-PASS at both levels and passed every own check (runs 15i and 15j, 2026-12-24). Its top's layout is
-byte for byte that of run 15f, whose sign-off record (15h) stands in runs/signoff.csv. The setup miss
-of 8d94a34 came from the reference register of the port budgets, which the flow picked with both
-corners loaded and before any wires (runs/014-release-1.2.rst). The table gives release 1.1's
-figures (run 13c) beside release 1.2's (run 15j and its own checks).
+Release 1.3 is not signed off. The clean-clone build of e30806e with HOME empty (runs 16s and 16t,
+2026-12-24) gave SIGNOFF PASS at the tile, with every goal met. The top passed 27 checks and failed
+two: its cell area is 10,633.9 um2 against the goal of 10,632.6 (release 1.2's area plus the spares'),
+and the record check compared its wire length with run 16i's, a layout of the working tree; the
+release layout's own record (run 16u) stands in runs/signoff.csv since. Setup, hold, power, the drop
+and every other limit of the top are met, and every own check passed on the same build. The table gives release 1.2's
+figures beside those of the release build and of its own checks.
 
-| Target | Specification or goal | Release 1.1, ECO'd top (13c) | Release 1.2 (15j) |
+| Target | Specification or goal | Release 1.2 (15i, 15j) | Release 1.3 (16s, 16t) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 941 ps; goal at least release 1.1's | top +10.7 ps | +24.6 ps; flat +15.4 ps |
-| Hold at FF | met; goal at least release 1.1's | top +8.9 ps | +10.3 ps (`shift`); flat +9.3 ps |
-| Hold buffers at the top | plan 2,300 to 4,600 (`make hold-buffers`) | 10,247 | 2,914 |
-| Top cell area | goal below release 1.1's | 11,280 um2 | 10,531 um2 |
-| Power, workload, sign-off estimate | goal below release 1.1's | 118.0 mW | 113.4 mW |
-| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | top VDD 1.15%, VDD_SW 1.24%, VSS 1.59% | top VDD 1.21%, VDD_SW 1.23%, VSS 1.55%; tile 0.23% |
-| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 (12,288 in 1,536 cycles) | 8.00 (bench) |
-| Cells | about 185,000 | 198,611 (8 x 18,501 + 50,603) | 198,611 (8 x 18,501 + 50,603) |
-| SLVT share | at most 32% | top 8.8% (routed) | 8.7% (the flow's count at the final stage) |
-| Outline, pins, bump map | as in release 1.1 | 321.74 x 403.392 um | the same polygon and all 371 pins, flow/top/bumps.csv unchanged |
+| Core clock at SS, 5% OCV, 30 ps | 941 ps; goals top +10.7 ps, tile +26.7 ps | top +24.6 ps, tile +36.7 ps | top +23.9 ps, tile +30.6 ps |
+| Hold at FF | met; goal +8.9 ps at each level | top +10.3 ps, tile +14.9 ps | top +10.0 ps, tile +12.1 ps |
+| Hold buffers at the top | plan 2,300 to 4,600 (`make hold-buffers`) | 2,914 | 2,251 |
+| Cell area | goal release 1.2's plus the spares' | top 10,531 um2, tile 3,791 um2 | top 10,633.9 um2 (goal 10,632.6, missed), tile 3,787.6 um2 (goal 3,819.4) |
+| Power, workload, sign-off estimate | goal release 1.2's plus the spares' leakage | top 113.4 mW, tile 4.44 mW | top 113.37 mW (goal 113.40), tile 4.440 mW (goal 4.4401) |
+| Static IR at 1.25 x peak | 3% per rail (0.6% tile, 1.8% top) | top VDD 1.21%, VDD_SW 1.23%, VSS 1.55%; tile 0.23% | top VDD 1.18%, VDD_SW 1.24%, VSS 1.43%; tile VDD_SW 0.22%, VSS 0.20% |
+| Worst drop places | no group of clock cells or spares | top VSS at `u_tile3` | top VDD at one leaf buffer, VDD_SW at `u_tile1`, VSS at `u_tile3`; tile at one clock buffer |
+| Spare cells | about 1% of each level's cells | none | tile 224 (14 groups, 28.4 um2), top 800 (50 groups, 101.3 um2) |
+| Global routing before detailed routing | no overflow, setup near its target | -6.0 ps, 455 gcells | +1.1 ps, 4 gcells (16e and 16g: +11.3 ps, 0) |
+| Flat timing | own check | setup +15.4 ps, hold +9.3 ps | setup +23.7 ps, hold +10.0 ps |
+| Throughput | at least 16 (W-24)/W bases a cycle | 8.00 (bench) | 8.00 (bench) |
+| SLVT share | at most 32% | 8.7% | top 8.1%, tile 0.9%, 3.1% over the block |
+| Outline, pins, bump map, abstract pins | as in release 1.2 | 321.74 x 403.392 um | the same polygon, all 371 pins and the tile's 491, flow/top/bumps.csv unchanged |
 | Channels between tiles | at most 12 um | 11.928 um | 11.928 um |
-| Layers | tile M1-M6, top to M7, M8-M9 power | signal wires M2-M7 | 0 nets above M7, supplies to M9 |
-| Scan chains | one clock a chain, at most one flop apart | clk chains 4,073 to 4,074 | clk chains 4,073 to 4,074, 20 chains shift, release 1.1's lengths and polarities |
-| Rail loss, four states | no unknown output or register after the array reset | passes, 34 losses | passes on the final netlists; fails on release 1.0 as required |
-| Sign-off | SIGNOFF PASS at every level | tile, top and ECO'd top SIGNOFF PASS with --release | tile and top SIGNOFF PASS with --release |
+| Layers | tile M1-M6, top to M7, M8-M9 power | 0 nets above M7 | 0 nets above M7, supplies to M9 |
+| Scan chains | one clock a chain, at most one flop apart | clk chains 4,073 to 4,074 | clk chains 4,073 to 4,074, 20 chains shift, release 1.2's lengths and polarities; spare flops on no chain |
+| Sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS with --release | tile SIGNOFF PASS; top SIGNOFF FAIL (goals: cell area; record) |
 
 ## Status
 
@@ -67,23 +73,25 @@ Closed:
 * RTL of both levels, with the rail-loss fix of release 1.1 in `rtl/top` since c9a0a29; coverage
   100% of lines and 99.5% of branches at the top; the mutants' survivors 14, 19 and 92 have
   equivalence arguments in runs/mutants_2.rst;
-* releases 1.0 and 1.1, signed off from clean clones of their commits;
-* release 1.2, signed off from a clean clone of 64b930b: the top's clock structure (write clocks
-  taken early, the tiles' clock delay set at two stages and kept where it leaves fewer pins to
-  repair, clock cells kept apart under the straps, the flow's own static drop), the port budgets
-  counted from each corner's reference register on the routed wires, its review (C1, C3 to C5) and
-  the hold-buffer budget as an own check.
+* releases 1.0, 1.1 and 1.2, signed off from clean clones of their commits;
+* spare cells at both levels, planned, reviewed (S1 to S4) and checked by the floorplan rules;
+* the layout flow in the sign-off modes: at global routing release 1.3 has no gcell over capacity
+  in 16e and 16g and setup at +11.3 ps, where release 1.2 had 455 gcells and -6.0 ps; the cause of
+  15g's failure (paths from the test straps, 71% of its TNS) is confirmed in runs/015;
+* the macro's setup checks derated by 1.10 in every mode and stage (review C2 closed).
 
 Open:
 
-* the macro's setup checks carry no 10% derate, only its hold checks and arcs
-  (doc/design_review.rst, C2);
-* at global routing release 1.2's setup (-6.0 ps) and overflow (455 gcells) were not on target
-  when detailed routing started; the router and the routed repair closed both. Three runs of the
-  same flow with small changes (15b, 15e, 15g) failed in that stage's repair, for a cause not found
-  (runs/014-release-1.2.rst);
-* the flow's own drop solve puts VSS's worst place at a tree buffer and its driver 0.54 um apart
-  (9.88 mV, 0.2 mV above the next place); sign-off's puts it at `u_tile3` (run 15h);
+* release 1.3's top misses its cell area goal by 1.3 um2 in the release build, and the top's area
+  moved by up to 200 um2 between runs that differ in a few buffer sizes or in the tile's views
+  (signoff/pending, runs/015-release-1.3.rst);
+* in the release build the global-routing stage reached detailed routing at +1.1 ps of setup and 4
+  gcells over capacity, short of its target; the routed repair closed setup;
+* the routed repair of one top gave a different result when run again on the same database (3,042
+  and 4,098 hold buffers), for a cause not traced;
+* in the flow's own solve, the three write clock buffers `clkbuf_ramw_4`, `5` and `7` stand
+  within 1 um in one row and set VSS's worst place in every working-tree top of release 1.3; in
+  the release build sign-off puts VSS's worst place at `u_tile3`;
 * the macro's timing model is typical only, so top timing figures that rest on it are estimates;
 * an acknowledge that glitches would defeat the clamps' path from the pin; the interface rules it
   out, and a latch on that path is not built (doc/design_review.rst, E7).
@@ -106,7 +114,7 @@ Other targets: `make tile-place`, `make tile-route`, `make tile-final`, `make ti
 `make tile-signoff`, `make top-synth`, `make top-place`, `make top-grt`, `make top-final`,
 `make top-early`, `make top-picture`, `make top-doc-picture`, `make top-bumps`,
 `make check-floorplan-tile`, `make handoff`, `make handoff-check`, `make hold-buffers`,
-`make tile-idle-check`, `make power-sim`, `make rail-loss-hostile`, `make release-1.0-synth`. Build
+`make tile-idle-check`, `make power-sim`, `make rail-loss-hostile`, `make release-1.0-synth`, `make doc-spares`. Build
 results go to `build/`.
 
 ## Tools

@@ -82,6 +82,8 @@ ci:
 ci-function:
 	signoff run signoff/asm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top_function
 	signoff run signoff/asm_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
+	$(MAKE) window-64
+	$(MAKE) window-64-unmended
 
 ci-tile:
 	$(MAKE) -k tile-gpl tile-equiv check-floorplan-tile tile-early TILE_CHECK_STAGE=4_gpl

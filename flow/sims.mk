@@ -217,3 +217,46 @@ $(FLAT_DIR)/%/result.txt: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_TOP_SPEF_SS
 	   echo "source $(ROOT)/scripts/flat_timing.tcl"; } > $(@D)/settings.tcl
 	@echo "flat timing: $* on $(FLAT_TOP_NETLIST) and $(FLAT_TILE_NETLIST)"
 	$(call pnr_run,$(@D)/settings.tcl,$(@D)/timing.log)
+
+# WINDOW OF 64 BASES
+# The main testbench on asm_top built with WINDOW = 64 on a copy of the RTL (tests/window_64/window.patch), with
+# the cases that the model made at that width (tests/cases/w64). The bench reads its cases from tests/cases
+# below the folder that it runs in. window-64-unmended runs the workload on a copy whose tiles keep their
+# default width (tests/window_64/unmended.patch) and passes only if that run fails on a window record.
+W64_BUILD := $(SIMS_BUILD)/window_64
+W64_PATCH := tests/window_64/window.patch
+W64_UNMENDED_PATCH := tests/window_64/unmended.patch
+W64_TESTS := workload limits boundaries backpressure reset_core reset_axi power rail_loss axi_burst lanes
+W64_BENCH := $(MACRO_MODEL) tb/asm_rail_model.sv tb/asm_tb.sv
+W64_JUDGE = $(PYTHON) scripts/power_sim.py judge --log $(1)/sim.log --exit-code $(1)/sim.log.exit --pass-line "BENCH PASS"
+
+# $(1) source copy, $(2) patches
+define w64_source
+	rm -rf $(1)
+	$(PYTHON) scripts/patched_copy.py --out $(1) --design design.json $(foreach patch,$(2),--patch $(patch)) rtl
+endef
+
+# $(1) source copy, $(2) run folder, $(3) test
+define w64_sim
+	$(PYTHON) scripts/power_sim.py prepare --bench rtl --kit-models $(KIT_MODELS) --out $(2) \
+	  $(call design_files,$(1)) $(W64_BENCH)
+	mkdir -p $(2)/tests && ln -sfn $(ROOT)/tests/cases/w64 $(2)/tests/cases
+	$(call sim_run,$(2)/files.f,asm_tb,$(2)/sim.log,+test=$(3) +period_ns=$(SIMS_PERIOD_NS),$(2))
+endef
+
+.PHONY: window-64 window-64-source window-64-unmended window-64-unmended-source $(addprefix window-64-,$(W64_TESTS))
+window-64: $(addprefix window-64-,$(W64_TESTS))
+
+window-64-source:
+	$(call w64_source,$(W64_BUILD)/src,$(W64_PATCH))
+
+$(addprefix window-64-,$(W64_TESTS)): window-64-%: window-64-source
+	$(call w64_sim,$(W64_BUILD)/src,$(W64_BUILD)/$*,$*)
+	$(call W64_JUDGE,$(W64_BUILD)/$*) $(if $(filter workload,$*),--throughput 64)
+
+window-64-unmended-source:
+	$(call w64_source,$(W64_BUILD)/src_unmended,$(W64_PATCH) $(W64_UNMENDED_PATCH))
+
+window-64-unmended: window-64-unmended-source
+	$(call w64_sim,$(W64_BUILD)/src_unmended,$(W64_BUILD)/unmended,workload)
+	$(call W64_JUDGE,$(W64_BUILD)/unmended) --expect-failure --expect-line 'BENCH FAIL .*record mismatch'

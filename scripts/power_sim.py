@@ -210,6 +210,20 @@ def judge(args):
                 problems.append(f"{key} is {figures[key]}, at least {least} needed")
         print(summary[-1])
 
+    # Aligned read bases of the workload's steady interval against 16 lanes of W-24 bases per W cycles.
+    if args.throughput:
+        figures = dict(line.split()[1:3] for line in lines if line.startswith("FIGURE ") and len(line.split()) == 3)
+        needed = ("window_bases", "aligned_bases", "aligned_cycles")
+        if any(key not in figures for key in needed):
+            problems.append("no FIGURE line of " + ", ".join(key for key in needed if key not in figures))
+        else:
+            width, bases, cycles = (int(figures[key]) for key in needed)
+            print(f"throughput: {bases} bases in {cycles} cycles at W = {width}, {bases / cycles:.3f} a cycle")
+            if width != args.throughput:
+                problems.append(f"the cases are for W = {width}, not {args.throughput}")
+            elif bases * width < 16 * (width - 24) * cycles:
+                problems.append(f"throughput {bases / cycles:.3f} bases a cycle, at least {16 * (width - 24) / width:.3f} needed")
+
     if args.expect_failure:
         if not problems:
             fail(f"{args.log}: the run passed, but it was expected to fail")
@@ -245,6 +259,7 @@ def main():
     step.add_argument("--pass-line", required=True)
     step.add_argument("--summary", help="first words of the line of figures that --at-least reads")
     step.add_argument("--at-least", nargs="*", default=[])
+    step.add_argument("--throughput", type=int, metavar="W", help="the workload's steady rate at window width W")
     step.add_argument("--expect-failure", action="store_true")
     step.add_argument("--expect-line", help="with --expect-failure, a pattern that a line of the log must match")
 

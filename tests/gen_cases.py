@@ -22,6 +22,10 @@ FEED_JOB = 0x20
 EXPECT_BEAT = 0x01
 END = 0xFF
 
+# The bench's case memories, each with room for the end entry
+FEED_ENTRIES = 16384
+EXPECT_ENTRIES = 8192
+
 
 # WINDOW WIDTH
 # The cases follow the width that the RTL is built with, taken from the default of the top's
@@ -119,7 +123,13 @@ class Case:
         self.statuses[result["status"]] = self.statuses.get(result["status"], 0) + 1
         return result
 
+    def fits(self):
+        return len(self.feed) < FEED_ENTRIES and len(self.expect) < EXPECT_ENTRIES
+
     def write(self, folder):
+        if not self.fits():
+            raise SystemExit(f"{self.name}: {len(self.feed)} feed entries and {len(self.expect)} result beats, "
+                             f"more than the bench holds")
         with open(folder / f"{self.name}.feed.hex", "w") as out:
             out.write(BANNER + "\n")
             out.write("// type(8) phase(8) ctx(8) data(128)\n")
@@ -473,7 +483,7 @@ def edits_at_limit(rng, read_len, k):
     return directed_job(rng, read_len, read_len + 12, plan, accept, k)
 
 
-def lanes(rng):
+def lanes(rng, lane_step=1):
     case = Case("lanes")
     # one last window per lane, drained while edit_ready is held low
     case.start_phase(7)
@@ -487,14 +497,14 @@ def lanes(rng):
             case.job(2 * lane + i % 2, read, ref)
 
     # every window length at the error limit: last windows up to LAST_MAX, then ordinary windows
-    # short of W, as exact copies at K = 0 and with three edits at K = 3
+    # short of W, as exact copies at K = 0 and with three edits at K = 3, on every lane_step-th lane
     case.start_phase(0)
-    for lane in range(CONTEXTS // 2):
+    for lane in range(0, CONTEXTS // 2, lane_step):
         for read_len in range(1, W):
             ref = random_bases(rng, read_len + 12)
             case.job(2 * lane + read_len % 2, ref[:read_len], ref)
     case.start_phase(3)
-    for lane in range(CONTEXTS // 2):
+    for lane in range(0, CONTEXTS // 2, lane_step):
         for read_len in range(8, W):
             case.job(2 * lane + read_len % 2, *edits_at_limit(rng, read_len, 3))
     return case
@@ -503,10 +513,11 @@ def lanes(rng):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--window", type=int, help="window width W (default: the RTL's)")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases", help="folder of the case files")
     options = parser.parse_args()
     set_window(options.window or rtl_window())
     print(f"W = {W}")
-    folder = ROOT / "tests" / "cases"
+    folder = options.out
     folder.mkdir(parents=True, exist_ok=True)
     cases = [
         workload(random.Random(1)),
@@ -520,6 +531,9 @@ def main():
         axi_burst(random.Random(9)),
         lanes(random.Random(10)),
     ]
+    # Wider windows take more records than the bench holds, so the lengths then go to every second lane.
+    if not cases[-1].fits():
+        cases[-1] = lanes(random.Random(10), lane_step=2)
     for case in cases:
         case.write(folder)
         print(case.describe())

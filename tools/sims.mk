@@ -8,12 +8,16 @@ SIM_SEED ?= 1
 # these options every register starts unknown.
 SIM_RANDOM_START = -initreg random:$(SIM_SEED) --x-initial 0
 
-# $(1) file list, $(2) top module, $(3) log file, $(4) start options and plusargs, $(5) folder to run in for a
-# bench that reads its data by relative paths (default: here). The simulator's exit
-# code is kept in $(3).exit for the judging step, which also reads the log.
+# $(1) file list, $(2) top module, $(3) log file, $(4) start options and plusargs, $(5) folder to run in, for a
+# bench that reads its data by relative paths (default: here). The simulator's exit code, also one from a
+# build that failed, is kept in $(3).exit for the judging step, which also reads the log.
 define sim_run
 	@echo "simulation: $(2) $(4) -> $(3)"
 	@mkdir -p $(dir $(3))
-	@$(if $(5),cd $(5) && )$(SIM) sim -f $(abspath $(1)) --top $(2) --seed $(SIM_SEED) -nospecify --timescale 1ns/1ps \
-	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(abspath $(3)) 2>&1; echo $$? > $(abspath $(3)).exit
+	@code=0; $(if $(5),cd $(5) && )$(SIM) sim -f $(abspath $(1)) --top $(2) --seed $(SIM_SEED) -nospecify \
+	  --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(abspath $(3)) 2>&1 || code=$$?; \
+	  echo $$code > $(abspath $(3)).exit
 endef
+
+# The simulator's words for an instance that passes a parameter that its module does not declare
+SIM_NO_PARAMETER := has no parameter

@@ -24,7 +24,7 @@ the power sequencer (17 resized, 2 moved by a site, 3,833 nets routed again). Th
 are new in release 1.1: GDS, netlists, SPEF, the Liberty models at SS, TT and FF, and the LEF, which
 is written again with the same outline and pins. The SDC of each mode and the UPF are unchanged. The
 scan chains 16 to 18 are longer and chain 17 changes polarity (Scan). The power manager must keep
-the acknowledge rule under Rail handshake. The top's figures below are release 1.0's; release 1.1's
+the acknowledge rules under Rail handshake. The top's figures below are release 1.0's; release 1.1's
 differ in setup (+10.7 ps at sign-off, against +5.6), power (118.0 mW, against 117.6), cell area
 (11,280 um2, against 11,097) and the scan chains, and keep hold (+8.9 ps), the drop on each rail
 within 0.01 points, and the hold buffers (10,247).
@@ -230,12 +230,13 @@ The handshake is four-phase. The block raises ``rail_req``, the power manager ra
 once ``VDD_SW`` is good, the block drops ``rail_req``, and the power manager drops ``rail_ack`` once
 the rail is off. The power manager must answer each change of ``rail_req`` within 900 ns.
 
-``rail_req`` stays low for at least RAIL_HOLDOFF cycles after ``rst_n`` and after a withdrawn
-request, and then until the synchronised ``rail_ack`` is low. RAIL_HOLDOFF resets to 1024 cycles
-(963 ns at 941 ps), which covers the 900 ns response, so a late acknowledge of a withdrawn request is
-never taken as power-good. A power manager that needs longer must have RAIL_HOLDOFF (16 bits, at
-most 65,535 cycles) written to the larger value before ARRAY_ON is set. An acknowledge that rises
-while ``rail_req`` is low is ignored.
+``rail_req`` stays low for at least RAIL_HOLDOFF cycles after ``rst_n`` and after every fall of
+``rail_req`` (a withdrawn request, a power-down or a rail loss), counted from the fall, and then
+until the synchronised ``rail_ack`` is low. RAIL_HOLDOFF resets to 1024 cycles (963 ns at 941 ps),
+which covers the 900 ns response, so a late acknowledge of a withdrawn request is never taken as
+power-good. A power manager that needs longer must have RAIL_HOLDOFF (16 bits, at most 65,535
+cycles) written to the larger value before ARRAY_ON is set. An acknowledge that rises while
+``rail_req`` is low is ignored.
 
 In normal operation software drives the rail through the registers of ``doc/interface.rst``.
 
@@ -254,8 +255,8 @@ An acknowledge that falls while ``rail_req`` is high (in TILE_RST, ON, DRAIN, or
 * The clamps close at the fall, through gates from the pin. The input forcing and the link close
   within 3 cycles.
 * RAIL_ERROR sets and ARRAY_ON clears.
-* The tiles and the always-on side of the array are reset, and each open job ends with an ABORTED
-  summary, with the credits of the beats held in the array returned.
+* The tiles and the always-on side of the array are reset, and each open job that has no summary
+  yet ends with an ABORTED summary, with the credits of the beats held in the array returned.
 * Records already whole in the output buffer are still sent.
 * The array powers up again only after RAIL_ERROR is cleared (STATUS_CLEAR[4]) and ARRAY_ON is
   written 1.
@@ -264,9 +265,14 @@ Since release 1.1 no unknown value from the falling tiles reaches a block output
 array reset, and every context's credits come back without a reset of the block or the feeder. The
 clamps close from the pin, and the slices delay the tiles' credits and busy flags by three register
 stages, so that a value caught in transit at the closing edge never reaches the read link's credits
-(``doc/interface.rst``, Tile outputs across a rail loss). This asks one thing of the power manager:
-``rail_ack`` must come from a register, must not glitch, must hold each level for at least three
-``clk`` cycles, and once it falls while ``rail_req`` is high must stay low until ``rail_req`` falls.
+(``doc/interface.rst``, Tile outputs across a rail loss). This handling takes the tile outputs as
+good until ``rail_ack`` falls at the pin, and it asks the following of the power manager.
+
+* ``rail_ack`` comes from a register and does not glitch.
+* Each level of ``rail_ack`` lasts at least three ``clk`` cycles.
+* Once ``rail_ack`` falls while ``rail_req`` is high, it stays low until ``rail_req`` falls.
+* ``rail_ack`` falls before ``VDD_SW`` leaves its operating range.
+
 Release 1.0 lacks this ECO. Its four-state rail-loss run shows unknown credits at
 ``fetch_credit_valid`` (runs/011-rail-loss-eco.rst), and a chip built with it must recover from a rail
 loss with ``rst_n`` of the block and the feeder together.
@@ -505,6 +511,16 @@ cannot, since the kit has no scan flop with set and reset. The tables below give
 spares by kind and region and each group's extent.
 
 .. include:: integration_spares.rst
+
+Band macro
+----------
+
+The 32 band macros are ``fakeregfile_128x64``, 128 words of 64 bits with one read and one write
+port, both clocked from ``clk``. The traceback engine relies on one behaviour that the macro's
+timing view does not state. After an insertion the engine keeps its position, holds the read
+enable low and decides the next step from the word that the previous read left on the outputs, so
+``rdata_out`` must hold while ``ren_in`` is low. A macro that replaces this one must keep that
+behaviour.
 
 Hand-off views
 --------------

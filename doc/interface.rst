@@ -123,16 +123,17 @@ Bits       Field
 others     0 (ignored)
 =========  ==============================================
 
-Credits. After ``rst_n`` the feeder holds, for every context, 1 header credit, 3 read credits and
-3 reference credits. Sending a beat spends one credit of its kind. Every beat taken returns
-exactly one credit of its kind when its storage is freed, whether by its lane or by
-``asm_link_in`` (for dropped beats, beats of a job that has already ended and beats lost with the
-rail). The header credit returns once the job has ended and every beat of the job has arrived,
-so a job whose reference was not used up still needs its remaining beats sent (they are taken and
-discarded). A new header for a context may be sent only after its header credit has returned. At
-most one credit leaves per cycle (``fetch_credit_valid`` for one cycle); the feeder has no way to
-refuse it. Credits that fall due in one cycle wait in a queue in ``asm_link_in``, and their order
-is free. When the block is idle with no job open, every credit is back with the feeder.
+Credits. After ``rst_n`` the feeder holds, for every context, 1 header credit, 3 read credits and 3
+reference credits. Sending a beat spends one credit of its kind. Every beat taken, except the beats
+that the table below marks with no credit, returns exactly one credit of its kind when its storage
+is freed, whether by its lane or by ``asm_link_in`` (for dropped beats, beats of a job that has
+already ended and beats lost with the rail). The header credit returns once the job has ended and
+every beat of the job has arrived, so a job whose reference was not used up still needs its
+remaining beats sent (they are taken and discarded). A new header for a context may be sent only
+after its header credit has returned. At most one credit leaves per cycle (``fetch_credit_valid``
+for one cycle); the feeder has no way to refuse it. Credits that fall due in one cycle wait in a
+queue in ``asm_link_in``, and their order is free. When the block is idle with no job open, every
+credit is back with the feeder.
 
 Beats that are not used:
 
@@ -225,12 +226,13 @@ Offset   Name              Access  Reset         Fields
 =======  ================  ======  ============  ==================================================
 
 * ``ARRAY_ON`` requests the array rail. A rail error clears it, and while RAIL_ERROR is set a
-  write of 1 to it is ignored.
+  write of 1 to it is ignored, and the write's other fields take effect.
 * ``K`` is the error limit (0..7) of every window. It may change only while no job is open; a
   job open at a change may see either value and then need not match the model.
 * ``STATUS[2:0]`` holds the power state code below. ``STATUS[6]`` is high while any job is open,
   a beat is in the broadcast pipeline, a lane is busy, a traceback runs or a record is queued in
-  a slice.
+  a slice. A job counts as open until its header credit falls due, that is, until it has ended
+  and all of its beats have arrived.
 * ``POWER_CYCLES`` values below 4 act as 4.
 * JOBS, WINDOWS and BASES count a record when it enters the output buffer, so they can lead the
   result link by the records waiting there, and agree with it once the link is idle. Counters are
@@ -245,9 +247,11 @@ AXI4-Lite behaviour
 The engine holds one write and one read in flight, and can take the next write address and data
 (or the next read address) while the previous response waits. That access issues to the core once
 the previous response has been taken. An access taken before the engine saw a core reset is
-answered SLVERR and never reaches the core, even when it issues after the reset. ``axi_awready`` and ``axi_wready`` may rise in either order and the engine
-takes the address and data in any order. A response follows within 8 ``clk_axi`` cycles of the
-later of the address and data handshakes, unless a reset intervenes.
+answered SLVERR and never reaches the core, even when it issues after the reset. A write counts
+as taken before the reset when its address or its data was. ``axi_awready`` and ``axi_wready``
+may rise in either order and the engine takes the address and data in any order. A response
+follows within 8 ``clk_axi`` cycles of the latest of the access's address and data handshakes and
+the handshake of the channel's previous response, unless a reset intervenes.
 
 Each access crosses to ``clk`` as a change of a request toggle, with address, data and strobe
 held in ``clk_axi`` registers until the answer returns. The core performs the access when it sees
@@ -328,12 +332,13 @@ Code   State       rail_req    clamps and   tile clock  tile    link    leaves f
                                                                         queued
 =====  ==========  ==========  ===========  ==========  ======  ======  ===========================
 
-Holdoff: after ``rst_n`` and after a withdrawn request, ``rail_req`` stays low for at least
-RAIL_HOLDOFF cycles and then until synchronised ``rail_ack`` is low. This covers a power manager that
-acknowledges a request after it has been withdrawn. The power manager must answer every change of
-``rail_req`` within 900 ns. RAIL_HOLDOFF resets to 1024 cycles (963 ns), so the holdoff after
-``rst_n`` already covers that response, and software needs to write it only to lengthen it. An
-acknowledge that rises while ``rail_req`` is low is ignored.
+Holdoff: after ``rst_n`` and after every fall of ``rail_req`` (a withdrawn request, a power-down or
+a rail loss), counted from the fall, ``rail_req`` stays low for at least RAIL_HOLDOFF cycles and
+then until synchronised ``rail_ack`` is low. This covers a power manager that acknowledges a request
+after it has been withdrawn. A write of RAIL_HOLDOFF applies at once, also to a holdoff that is
+running. The power manager must answer every change of ``rail_req`` within 900 ns. RAIL_HOLDOFF
+resets to 1024 cycles (963 ns), so the reset value already covers that response, and software needs
+to write it only to lengthen it. An acknowledge that rises while ``rail_req`` is low is ignored.
 
 Power-up. Once ``rail_ack`` is seen high, the tiles are clocked in reset with clamps and input
 forcing on for POWER_CYCLES cycles, then the clamps and forcing are released, the tile reset is
@@ -341,13 +346,14 @@ released and the link opens. ``fetch_ready`` rises no earlier than POWER_CYCLES 
 ``rail_ack`` rises at the pin.
 
 Power-down. When ARRAY_ON falls in ON, the link closes (``fetch_ready`` falls) and the sequencer
-waits 2 cycles, so that a beat taken in the cycle before the close has reached the job table.
-If the array is then idle (no job open, broadcast pipeline empty, no lane, traceback or slice
-busy) it goes to DOWN: clamps and forcing on, tile reset held, tile clock stopped, then
-``rail_req`` low. Otherwise it reopens the link, returns to ON and tries again when the array is
-next idle. Records already whole in the output buffer do not hold power-down back, because the
-buffer is on the always-on rail. A write of 1 to ARRAY_ON during DRAIN returns to ON; during
-DOWN it takes effect from OFF after the holdoff.
+waits 2 cycles, so that a beat taken in the cycle before the close has reached the job table. If the
+array is then idle, with no job open (a job counts until its header credit falls due, as for
+``STATUS[6]``), the broadcast pipeline empty and no lane, traceback or slice busy, it goes to DOWN:
+clamps and forcing on, tile reset held, tile clock stopped, then ``rail_req`` low. Otherwise it
+reopens the link, returns to ON and tries again when the array is next idle. Records already whole
+in the output buffer do not hold power-down back, because the buffer is on the always-on rail. A
+write of 1 to ARRAY_ON during DRAIN returns to ON; during DOWN it takes effect from OFF after the
+holdoff.
 
 Rail loss. If ``rail_ack`` falls while ``rail_req`` is high in TILE_RST, ON, DRAIN or DOWN (seen by
 the synchroniser before DOWN lowers ``rail_req``):
@@ -357,8 +363,8 @@ the synchroniser before DOWN lowers ``rail_req``):
 * RAIL_ERROR sets and ARRAY_ON clears;
 * the tiles and the always-on side of the array (slices, traceback engines, record queues and the
   broadcast pipeline) are reset, the array reset being held for three cycles;
-* every open job gets an ABORTED summary, and the credits of every beat held in the array are
-  returned;
+* every open job that has no summary yet gets an ABORTED summary, and the credits of every beat
+  held in the array are returned;
 * a record already whole in the output buffer, started or not, is still sent in full, ahead of
   the ABORTED summaries of its source.
 
@@ -385,10 +391,12 @@ Edge               What happens
 =================  =============================================================================
 T-2 or T-1         The one edge that may fall within the clamps' delay of the pin's fall. A slice
                    may capture a value in transit there. Every later edge captures clamped 0.
+T+1                The last edge at which the read link takes a beat. ``fetch_ready`` is low after
+                   it.
 T+1                ``rail_lost`` is high for the cycle after this edge, and the array reset is low
                    for the three cycles after it.
 T+2                The job table returns the credits of every beat still held in a lane and
-                   marks every open job ABORTED.
+                   marks every open job that has no summary yet ABORTED.
 T+2, T+3, T+4      The array reset clears the slices, traceback engines (their word registers
                    included), record queues and broadcast pipeline. The job table ignores lane
                    credits.
@@ -411,7 +419,7 @@ after the register loads again. A four-state run without delays, with the tile o
 the fall, captures no unknown value.
 
 The stages add three cycles to every credit's return, which the 3 read and 3 reference credits of a
-context cover at the sustained rate (8.00 bases a cycle in the bench's workload). Their number
+context cover at the sustained rate (8.00 bases a cycle in the bench's workload, run 17a). Their number
 follows from the two-stage synchroniser: a value in transit at edge T-2 must reach the job table no
 earlier than edge T+2, and one at edge T-1 no later than the array reset's last edge. A deeper
 synchroniser would need as many more stages. The array reset's third cycle is margin. A fall that the synchroniser shows only after DOWN has lowered ``rail_req`` is taken as the
@@ -442,7 +450,9 @@ macros of one lane                             for pair 0, 64..127 for pair 1) w
                                                a window ends before the lane rewrites any word it
                                                reads, so one address is never read and written
                                                in one cycle.
-AXI write and read in one ``clk`` cycle        The write takes effect first.
+A write and a read whose last handshakes fall  They reach the core in one ``clk`` cycle, and the
+on one ``clk_axi`` edge, neither behind a      read returns the new value.
+waiting response
 Counter read in the cycle it counts            Either value may be read; no count is lost.
 STATUS_CLEAR write in the cycle of a new rail  RAIL_ERROR stays set.
 loss
@@ -450,9 +460,11 @@ ARRAY_ON falls while a job arrives             DRAIN finds the job and returns t
                                                retries when the array is idle.
 ``rail_ack`` falls in the cycle ARRAY_ON       Treated as a rail loss.
 falls
-Beats taken between the ``rail_ack`` fall and  Lost with the rail. Their credits are returned,
-the link closing                               and a job opened by such a header is aborted
-                                               with the others.
+Beats taken between the ``rail_ack`` fall and  Lost with the rail and not counted in DROPPED.
+the link closing                               Their credits are returned, and a job opened by
+                                               such a header is aborted with the others. Beats
+                                               that the table of unused beats drops are
+                                               dropped and counted as there.
 A lane frees a beat in the cycles around a     Credited once: by the lane if the job table counts
 rail loss                                      its credit by edge T+1, otherwise by the job table
                                                at edge T+2 (Tile outputs across a rail loss).

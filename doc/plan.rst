@@ -11,10 +11,10 @@ control port stay on the always-on rail ``VDD``. Jobs arrive on a 128-bit read l
 leave on a 64-bit result link, and configuration sits behind AXI4-Lite. The ports, records,
 registers and sequences are specified in ``doc/interface.rst``.
 
-Trial synthesis set the window width to W = 48 (runs/001-trial-synthesis.rst). Any even W from
-48 to 64 is legal and the RTL is written for all of them. Figures below are given for W = 48
-unless they are written in W, and the plan's first figures at W = 64 are kept where they explain
-the choice.
+Trial synthesis set the window width to W = 48 (runs/001-trial-synthesis.rst). Any even W from 48 to
+64 is legal and the RTL is written for all of them, and the bench runs every case at W = 64 as well
+(``make window-64``, tb/README.rst). Figures below are given for W = 48 unless they are written in
+W, and the plan's first figures at W = 64 are kept where they explain the choice.
 
 Function
 --------
@@ -147,7 +147,10 @@ Lane, per reference base:
 Traceback, per step: both macros sample the read address, the word returns 218 ps later, the
 engine selects the bits of levels d and d-1 at the band position, decides the step and presents
 the next address before the next edge. This is the second single-cycle loop, and it runs through
-the macro.
+the macro. After an insertion the engine keeps its position, holds the macros' read enable low and
+decides the next step from the word that the previous read left on the outputs. The band macro
+must therefore hold ``rdata_out`` while ``ren_in`` is low, and a macro that replaces it must do the
+same. The macro's timing view does not state this behaviour.
 
 Timing budget of the loops (setup, SS corner, planned):
 
@@ -353,7 +356,7 @@ Throughput
 ~~~~~~~~~~
 
 Each lane commits W-24 read bases per W cycles in ordinary windows, so 16 lanes commit
-16 x 24 / 48 = 8 bases a cycle at W = 48 (8.5 Gbases/s), and would commit 10 at W = 64. This is
+16 x 24 / 48 = 8 bases a cycle at W = 48 (8.5 Gbases/s), and 10 at W = 64 (run 17c). This is
 the target. A pair's
 traceback must end inside the other pair's window:
 
@@ -368,11 +371,14 @@ next pattern load and first select                     3
 total                                                  W-7 (41 of 48)
 =====================================================  ================
 
-A last window of L read bases needs L+7 steps and the same 10 cycles around them, L+17 in all,
-hence its limit of W-17 read bases. Short reads spend part of their slots in shorter last
-windows. A 150-base read takes five ordinary windows of 24 bases and a last window of 30, so the
-block commits 150 x 16 / (6 x 48) = 8.3 bases a cycle on such reads, which is reported beside
-the target.
+A last window of L read bases needs L+7 steps and the same 10 cycles around them, L+17 in all, hence
+its limit of W-17 read bases. Short reads spend part of their slots in shorter last windows and in
+the gaps between jobs. A 150-base read takes five ordinary windows of 24 bases and a last window of
+30. A context's next header may be sent only once its header credit has returned, which is after the
+job has ended, so between two jobs the pair's slots stay idle while the next header, its first beats
+and its first window come through, about 66 cycles a job. With back-to-back 150-base reads on all 32
+contexts (references of 170 bases, ``edit_ready`` high) the block commits 7.38 bases a cycle
+(run 17a). This rate is reported beside the target, which counts ordinary windows only.
 
 Links
 ~~~~~
@@ -380,8 +386,8 @@ Links
 * Read link. An ordinary window consumes at most 24 read and 31 reference bases, 0.86 beats, so
   16 lanes use 16 x 0.86 / 48 = 29% of the link (34% at W = 64). Headers add one beat a job.
 * Result link. A window record is two beats, so 16 lanes use 16 x 2 / 48 = 67% (50% at W = 64).
-  The summary adds one beat a job, 72% on 150-base reads. A record holds at most W-10 = 38
-  operations at W = 48, so the two beats always suffice.
+  The summary adds one beat a job, 64% on 150-base reads at 7.38 bases a cycle. A record holds
+  at most W-10 = 38 operations at W = 48, so the two beats always suffice.
 
 Cells
 ~~~~~
@@ -576,10 +582,12 @@ its own, and prints:
 * ``FIGURE aligned_cycles``: the interval's length in ``clk`` cycles;
 * ``FIGURE window_bases``: the window width W of the build.
 
-The target is aligned_bases / aligned_cycles >= 16 x (window_bases - 24) / window_bases, which is
-8 at W = 48. The run also prints the rate on 150-base reads (``job150_bases``, ``job150_cycles``,
-``job150_millibases_per_cycle``, at most 8.3 bases a cycle) and gives the activity for the
-power figures. The model's self-test runs with ``python3 model/test_asm_model.py``.
+The target is aligned_bases / aligned_cycles >= 16 x (window_bases - 24) / window_bases, which is 8
+at W = 48. The run also prints the rate on back-to-back 150-base reads (``job150_bases``,
+``job150_cycles`` and ``job150_millibases_per_cycle``), 7.38 bases a cycle in run 17a. That rate is
+lower because each context waits for its header credit between jobs (Throughput), and the target
+does not apply to it. The run also gives the activity for the power figures. The model's self-test
+runs with ``python3 model/test_asm_model.py``.
 
 RTL freeze
 ----------
@@ -612,11 +620,11 @@ a47efcc  top global route, runs/004: setup     ``asm_skid`` between each slice's
                                                engine's result registers; pending window information loads
                                                a cycle early; event contexts register only the pair bit;
                                                broadcast stages alternate in polarity. 50,684 cells
-fold     four-state rail_loss run        the rail-loss fix, an ECO on release 1.0's layout in release 1.1
-         (runs/power_sim_2.rst, runs/011):     and part of the RTL since release 1.2: clamps closed from the pin
-         unknown tile credits reach the read   while the acknowledge is expected, three stages on each tile
-         link; review E1 to E6                 credit and busy bit, the array reset held three cycles, the
-                                               traceback word register reset, a falling acknowledge in DOWN
-                                               before the request falls taken
-                                               as a rail loss. 50,643 cells
+fold     four-state rail_loss run              the rail-loss fix, an ECO on release 1.0's layout in release
+         (runs/power_sim_2.rst, runs/011):     1.1 and part of the RTL since release 1.2: clamps closed from
+         unknown tile credits reach the read   the pin while the acknowledge is expected, three stages on each
+         link; review E1 to E6                 tile credit and busy bit, the array reset held three cycles,
+                                               the traceback word register reset, a falling acknowledge in
+                                               DOWN before the request falls taken as a rail loss. 50,643
+                                               cells
 =======  ====================================  ===============================================================

@@ -225,38 +225,66 @@ $(FLAT_DIR)/%/result.txt: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_TOP_SPEF_SS
 # default width (tests/window_64/unmended.patch) and passes only if that run fails on a window record.
 W64_BUILD := $(SIMS_BUILD)/window_64
 W64_PATCH := tests/window_64/window.patch
-W64_UNMENDED_PATCH := tests/window_64/unmended.patch
+UNMENDED_PATCH := tests/window_64/unmended.patch
 W64_TESTS := workload limits boundaries backpressure reset_core reset_axi power rail_loss axi_burst lanes
-W64_BENCH := $(MACRO_MODEL) tb/asm_rail_model.sv tb/asm_tb.sv
-W64_JUDGE = $(PYTHON) scripts/power_sim.py judge --log $(1)/sim.log --exit-code $(1)/sim.log.exit --pass-line "BENCH PASS"
+BENCH_FILES := $(MACRO_MODEL) tb/asm_rail_model.sv tb/asm_tb.sv
+BENCH_JUDGE = $(PYTHON) scripts/power_sim.py judge --log $(1)/sim.log --exit-code $(1)/sim.log.exit --pass-line "BENCH PASS"
 
 # $(1) source copy, $(2) patches
-define w64_source
+define patched_source
 	rm -rf $(1)
 	$(PYTHON) scripts/patched_copy.py --out $(1) --design design.json $(foreach patch,$(2),--patch $(patch)) rtl
 endef
 
-# $(1) source copy, $(2) run folder, $(3) test
-define w64_sim
-	$(PYTHON) scripts/power_sim.py prepare --bench rtl --kit-models $(KIT_MODELS) --out $(2) \
-	  $(call design_files,$(1)) $(W64_BENCH)
-	mkdir -p $(2)/tests && ln -sfn $(ROOT)/tests/cases/w64 $(2)/tests/cases
-	$(call sim_run,$(2)/files.f,asm_tb,$(2)/sim.log,+test=$(3) +period_ns=$(SIMS_PERIOD_NS),$(2))
+# $(1) run folder, $(2) test, $(3) design files, $(4) case folder (default tests/cases), $(5) start options
+define bench_sim
+	$(PYTHON) scripts/power_sim.py prepare --bench rtl --kit-models $(KIT_MODELS) --out $(1) $(3) $(BENCH_FILES)
+	$(if $(4),mkdir -p $(1)/tests && ln -sfn $(ROOT)/$(4) $(1)/tests/cases)
+	$(call sim_run,$(1)/files.f,asm_tb,$(1)/sim.log,$(5) +test=$(2) +period_ns=$(SIMS_PERIOD_NS),$(if $(4),$(1)))
 endef
 
 .PHONY: window-64 window-64-source window-64-unmended window-64-unmended-source $(addprefix window-64-,$(W64_TESTS))
 window-64: $(addprefix window-64-,$(W64_TESTS))
 
 window-64-source:
-	$(call w64_source,$(W64_BUILD)/src,$(W64_PATCH))
+	$(call patched_source,$(W64_BUILD)/src,$(W64_PATCH))
 
 $(addprefix window-64-,$(W64_TESTS)): window-64-%: window-64-source
-	$(call w64_sim,$(W64_BUILD)/src,$(W64_BUILD)/$*,$*)
-	$(call W64_JUDGE,$(W64_BUILD)/$*) $(if $(filter workload,$*),--throughput 64)
+	$(call bench_sim,$(W64_BUILD)/$*,$*,$(call design_files,$(W64_BUILD)/src),tests/cases/w64)
+	$(call BENCH_JUDGE,$(W64_BUILD)/$*) $(if $(filter workload,$*),--throughput 64)
 
 window-64-unmended-source:
-	$(call w64_source,$(W64_BUILD)/src_unmended,$(W64_PATCH) $(W64_UNMENDED_PATCH))
+	$(call patched_source,$(W64_BUILD)/src_unmended,$(W64_PATCH) $(UNMENDED_PATCH))
 
 window-64-unmended: window-64-unmended-source
-	$(call w64_sim,$(W64_BUILD)/src_unmended,$(W64_BUILD)/unmended,workload)
-	$(call W64_JUDGE,$(W64_BUILD)/unmended) --expect-failure --expect-line 'BENCH FAIL .*record mismatch'
+	$(call bench_sim,$(W64_BUILD)/unmended,workload,$(call design_files,$(W64_BUILD)/src_unmended),tests/cases/w64)
+	$(call BENCH_JUDGE,$(W64_BUILD)/unmended) --expect-failure --expect-line 'BENCH FAIL .*record mismatch'
+
+# TILE NETLISTS IN THE BENCH
+# The tile's runs of the main testbench with its synthesised and final netlists in place of its RTL, from
+# random register values. A netlist takes no parameter, so the top is a copy whose tile instances pass
+# none (tests/window_64/unmended.patch); the netlist is hardened at the default width, which synthesis holds
+# every instance to (TOP_BOX_PARAMETERS). tile-netlist-bench-override runs the workload with the top as it
+# is and passes only if that run fails on the parameter.
+TILE_BENCH_BUILD := $(SIMS_BUILD)/tile_netlist
+TILE_BENCH_TESTS := workload limits boundaries lanes
+TILE_BENCH_NETLISTS := synth final
+tile_bench_files = $(foreach file,$(call design_files,$(1)),$(if $(findstring rtl/tile/,$(file)),,$(file))) $(2)
+
+.PHONY: tile-netlist-bench tile-netlist-bench-source tile-netlist-bench-override
+tile-netlist-bench: $(foreach netlist,$(TILE_BENCH_NETLISTS),$(addprefix tile-netlist-bench-$(netlist)-,$(TILE_BENCH_TESTS)))
+
+tile-netlist-bench-source:
+	$(call patched_source,$(TILE_BENCH_BUILD)/src,$(UNMENDED_PATCH))
+
+define tile_bench_rule
+.PHONY: tile-netlist-bench-$(1)-$(2)
+tile-netlist-bench-$(1)-$(2): tile-netlist-bench-source $$(TILE_BUILD)/$(1).v
+	$$(call bench_sim,$$(TILE_BENCH_BUILD)/$(1)_$(2),$(2),$$(call tile_bench_files,$$(TILE_BENCH_BUILD)/src,$$(TILE_BUILD)/$(1).v),,$$(SIM_RANDOM_START))
+	$$(call BENCH_JUDGE,$$(TILE_BENCH_BUILD)/$(1)_$(2))
+endef
+$(foreach netlist,$(TILE_BENCH_NETLISTS),$(foreach test,$(TILE_BENCH_TESTS),$(eval $(call tile_bench_rule,$(netlist),$(test)))))
+
+tile-netlist-bench-override: $(TILE_BUILD)/final.v
+	$(call bench_sim,$(TILE_BENCH_BUILD)/override,workload,$(call tile_bench_files,.,$(TILE_BUILD)/final.v),,$(SIM_RANDOM_START))
+	$(call BENCH_JUDGE,$(TILE_BENCH_BUILD)/override) --expect-failure --expect-line 'asm_tile $(SIM_NO_PARAMETER) WINDOW'

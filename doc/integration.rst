@@ -10,10 +10,11 @@ always-on rail ``VDD``.
 
 These notes give what the chip team needs to place, connect, supply, time and test the block. The
 ports, records, registers and sequences are specified in ``doc/interface.rst`` and are not repeated
-here. Figures come from release 1.0: the whole sign-off runs 11a (tile) and 11b (top) with the
-release bars, made from a clean clone of 403e6ff (runs/010-release-1.0.rst). Their layouts are
-byte for byte those of runs 9g and 9h, and where these notes name 9g or 9h the figure is the same
-in 11a or 11b. In the source of this file each figure carries a ``figure-source`` comment naming the
+here. Figures come from release 1.0, the whole sign-off runs 11a (tile) and 11b (top) with the
+release bars, made from a clean clone of 403e6ff (runs/010-release-1.0.rst). Their layouts are byte
+for byte those of runs 9g and 9h, and where these notes name 9g or 9h the figure is the same in 11a
+or 11b. The figures under Clocks and Port timing come from the sign-off run of release 1.3's top
+(run 17l). In the source of this file each figure carries a ``figure-source`` comment naming the
 report key or file it came from.
 
 Release 1.1 is release 1.0 with the rail-loss ECO on the top (``eco/rail_loss``, runs/011-rail-loss-eco.rst),
@@ -65,11 +66,23 @@ bump map, the UPF and the abstracts' pins are those of release 1.2. These views 
   on the address and data pins, as the plan states); the tile's SDC is unchanged.
 
 The registers of the scan chains and their order differ from release 1.2 at both levels, so a tester
-program must be generated again from release 1.3's netlists. Spare flops are on no chain. Release
-1.3's figures come from the clean-clone build of e30806e (runs 16s and 16t): top setup +23.9 ps, hold
-+10.0 ps, power 113.4 mW, cell area 10,634 um2, drop VDD 1.18%, VDD_SW 1.24%, VSS 1.43%; tile setup
-+30.6 ps, hold +12.1 ps, power 4.44 mW, drop 0.22%. The top is not signed off: its cell area is 1.3
-um2 over its goal (runs/015-release-1.3.rst).
+program must be generated again from release 1.3's netlists. Spare flops are on no chain.
+
+The top's tile instances pass its ``WINDOW`` to the tiles (10762f6), and the top was laid out again
+on the netlist that synthesis drew for that RTL. The tile and all its views are those of the first
+build of release 1.3 (e30806e), byte for byte, and the top keeps the outline, pins, pin order, bump
+map, UPF and abstract pins. The top's GDS, netlists, SPEF, LEF and Liberty models are new, with 3,651
+hold buffers. A hardened tile takes no parameter, so the top's netlist instantiates it without one,
+and a simulation that puts the tile's netlist under the top's RTL must take the parameter off the
+eight instances (``make tile-netlist-bench`` does so on a copy). The tile is hardened at W = 48, and
+synthesis of the top stops on any other value.
+
+Release 1.3's figures come from the clean-clone build of 33f2974 (runs 17k and 17l): top setup
++23.5 ps, hold +13.7 ps, power 114.3 mW with 4.44 mW for each tile, cell area 10,628 um2, drop VDD
+1.28%, VDD_SW 1.24%, VSS 1.43%; tile setup +30.6 ps, hold +12.1 ps, and power 4.44 mW and drop
+0.22% in run 17g on the same layout. Release 1.3 is not signed off: the tile's sign-off can't build
+its bench on the tile's netlist while the top passes ``WINDOW``, and the top's power is 0.93 mW over
+its goal (runs/016-window-width.rst).
 
 Outline
 -------
@@ -288,25 +301,35 @@ Clocks
 =========  ==========  ====================================  =======  =======  =======  ==========
 Clock      Period      Source                                SS ps    TT ps    FF ps    Port skew
 =========  ==========  ====================================  =======  =======  =======  ==========
-clk        941 ps      chip clock                            467.8    362.0    305.0    11.0 ps
-clk_axi    1,882 ps    ``clk`` divided by two outside the    473.9    332.4    251.2    0.6 ps
+clk        941 ps      chip clock                            466.0    353.4    292.6    12.6 ps
+clk_axi    1,882 ps    ``clk`` divided by two outside the    474.7    327.2    242.2    0.8 ps
                        block, rising edges aligned
 =========  ==========  ====================================  =======  =======  =======  ==========
 
 The SS, TT and FF columns give the mean clock arrival at the port registers, measured from the clock
-pin, in run 9h. "Port skew" is the largest distance of one of those registers from the mean, at SS. The sign-off constraints define
-both clocks at their pins with no source latency, and the Liberty models of the top carry the
-insertion delay in their arcs.
+pin, in the sign-off run of release 1.3's top (run 17l). "Port skew" is the largest distance of one
+of those registers from the mean, at SS. The sign-off constraints define both clocks at their pins
+with no source latency, and the Liberty models of the top carry the insertion delay in their arcs.
 
 The paths between ``clk`` and ``clk_axi`` are timed as synchronous, with rising edges aligned at the
-two pins. Any skew between the pins comes out of the margin of these paths.
+two pins. No report of the block shows a skew between the two pins, so the chip's clock tree must
+hold it within the margin of these paths.
 
-.. figure-source: build/top/signoff_run/timing/func/SS/sta.tsv, timing/func/FF/sta.tsv (slack rows between u_axi and the core)
+.. figure-source: build/top/signoff_run/timing/func/{SS,TT,FF}/sta.tsv (slack rows whose start and end registers are clocked by different clocks, by the sink rows)
 
-Against a late ``clk_axi`` the tightest crossings in run 9h have +41.5 ps of setup (``clk_axi`` to
-``clk``, SS) and +47.3 ps of hold (``clk`` to ``clk_axi``, SS). Against an early one they have
-+49.4 ps of hold (``clk_axi`` to ``clk``, FF). ``clk_axi`` may therefore arrive at its pin at most
-41 ps after ``clk`` and at most 49 ps before it.
+=========================  ========  ==========  ==========  ==========================================
+Crossing                   Check     Worst       Corner      Path
+=========================  ========  ==========  ==========  ==========================================
+``clk_axi`` to ``clk``     setup     +41.7 ps    SS          ``u_axi.wr_addr[7]`` to ``u_regs.holdoff_q[4]``
+``clk`` to ``clk_axi``     hold      +69.6 ps    SS          ``u_regs.wr_done_toggle`` to
+                                                             ``u_axi.wr_done_seen``
+``clk_axi`` to ``clk``     hold      +91.5 ps    FF          ``u_axi.axi_hold`` to ``u_regs.axi_hold_last``
+``clk`` to ``clk_axi``     setup     +254.4 ps   SS          ``u_regs.rd_done_toggle`` to ``u_axi.r_data[26]``
+=========================  ========  ==========  ==========  ==========================================
+
+A ``clk_axi`` that arrives late at its pin takes its delay from the first two rows, an early one from
+the last two, each at its worst corner. ``clk_axi`` may therefore arrive at its pin at most 41 ps
+after ``clk`` and at most 91 ps before it.
 
 Each tile's clock passes a clock gate in its slice, which the power sequencer closes while the array
 is down.
@@ -373,23 +396,25 @@ sign-off to them.
 
 .. figure-source: build/top/signoff_run/timing/func/SS/sta.tsv, timing/func/FF/sta.tsv (slack rows whose start or end is a port)
 
-Worst slack at the ports in run 9h, mode func (array_off gives the same figures):
+Worst slack at the ports in run 17l, mode func (array_off gives the same figures):
 
 ===================  =============  ===========  ====================================================
 Ports                Setup, SS      Hold, FF     Worst setup path
 ===================  =============  ===========  ====================================================
-read link inputs     +34.8 ps       +20.8 ps     ``fetch_valid`` to ``u_link_in.rx_data[46]``
-read link outputs    +170.5 ps      +59.3 ps     ``u_link_in.fetch_credit_ctx[0]`` to its pin
-result link inputs   +31.0 ps       +44.4 ps     ``edit_ready`` to ``u_edit_out.edit_data[0]``
-result link outputs  +210.5 ps      +75.7 ps     ``u_edit_out.edit_last`` to its pin
-AXI inputs           +564.4 ps      +10.1 ps     ``axi_arvalid`` to ``u_axi.ar_addr[11]``
-AXI outputs          +629.7 ps      +55.4 ps     ``u_axi_reset_sync.out`` to ``axi_awready``
-``rail_req``         +161.9 ps      +118.4 ps    ``u_power_seq.rail_req_q`` to its pin
-``rail_ack``         +831.4 ps      none         to ``u_power_seq.u_ack_sync.first``
+read link inputs     +23.5 ps       +27.7 ps     ``fetch_valid`` to ``u_link_in.rx_data[59]``
+read link outputs    +60.3 ps       +164.7 ps    ``u_link_in.fetch_credit_kind[0]`` to its pin
+result link inputs   +43.5 ps       +30.1 ps     ``edit_ready`` to ``u_edit_out.edit_data[48]``
+result link outputs  +203.1 ps      +66.2 ps     ``u_edit_out.edit_data[55]`` to its pin
+AXI inputs           +518.6 ps      +13.7 ps     ``axi_arvalid`` to ``u_axi.ar_addr[9]``
+AXI outputs          +627.8 ps      +54.9 ps     ``u_axi.accept`` to ``axi_awready``
+``rail_req``         +190.0 ps      +101.3 ps    ``u_power_seq.rail_req_q`` to its pin
+``rail_ack``         +131.7 ps      none         to ``u_slice0.credit_valid_stage[0]``, through the
+                                                 clamps
 ===================  =============  ===========  ====================================================
 
-The two link inputs have the least margin, so a chip-level path that overruns its 425 ps or 375 ps
-by more than about 30 ps will fail in the block.
+The read link's inputs have the least margin, so a chip-level path that overruns its 425 ps by more
+than about 23 ps, or a result-link path that overruns its 375 ps by more than about 43 ps, will fail
+in the block.
 
 Scan
 ----

@@ -96,6 +96,18 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 16s  e30806e   tile   release sign-off    +30.6     0      +12.1    0         0      3,788       015-release-1.3.rst
 16t  e30806e   top    release sign-off    +23.9     0      +10.0    4         0      10,634      015-release-1.3.rst
 16u  e30806e   top    sign-off record     +23.9     0      +10.0    n/a       n/a    10,634      015-release-1.3.rst
+17a  10762f6   top    bench, W = 48       n/a       n/a    n/a      n/a       n/a    n/a         016-window-width.rst
+17b  d9c8442*  top    bench, W = 64       n/a       n/a    n/a      n/a       n/a    n/a         016-window-width.rst
+17c  10762f6   top    bench, W = 64       n/a       n/a    n/a      n/a       n/a    n/a         016-window-width.rst
+17d  10762f6   tile   release sign-off    +30.6     0      +12.1    0         0      3,788       016-window-width.rst
+17e  10762f6   top    release sign-off    +23.5     0      +13.7    0         0      10,628      016-window-width.rst
+17f  e30806e   both   final, again        +21.7     0      +10.2    4         0      10,540      016-window-width.rst
+17g  e30806e   tile   release sign-off    +30.6     0      +12.1    n/a       0      3,788       016-window-width.rst
+17h  10762f6*  top    rtl, equiv on 17f   n/a       n/a    n/a      n/a       n/a    n/a         016-window-width.rst
+17i  73078d6   tile   netlists in bench   n/a       n/a    n/a      n/a       n/a    n/a         016-window-width.rst
+17j  73078d6   top    sign-off record     +23.5     0      +13.7    n/a       n/a    10,628      016-window-width.rst
+17k  33f2974   tile   release sign-off    +30.6     0      +12.1    0         0      3,788       016-window-width.rst
+17l  33f2974   top    release sign-off    +23.5     0      +13.7    0         0      10,628      016-window-width.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
 \* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says; in runs 14 and 15, with the
@@ -150,3 +162,11 @@ in the sign-off modes, the macro's setup derate, and the channel blockages. 16c 
 slacks and areas are sign-off's (16i with ``--only`` placement, routing, power, electrical, slack and
 ir). 16s and 16t are the release build of e30806e from a clean clone, and 16u is sign-off's
 ``--record`` run with the same ``--only`` on its top. The overflow is at global routing.
+
+Runs 17a to 17l follow the top's tile instances taking ``WINDOW`` (10762f6, runs/016-window-width.rst).
+17b is the RTL of d9c8442 with the default of 64; 17h is sign-off's ``rtl`` and ``equiv`` on the top of
+17f with the RTL of 10762f6. 17f is the layout of both levels of e30806e made again; its figures are
+the top's flow figures. 17i is ``make tile-netlist-bench`` on the netlists of 17d, and 17j sign-off's
+``--record`` run (placement, routing, power, electrical, slack, ir) on the top of 17e with the tile's
+power stated. 17k and 17l are the release build of 33f2974. Sign-off runs give sign-off's slacks
+and areas.

@@ -451,8 +451,9 @@ macros of one lane                             for pair 0, 64..127 for pair 1) w
                                                reads, so one address is never read and written
                                                in one cycle.
 A write and a read whose last handshakes fall  They reach the core in one ``clk`` cycle, and the
-on one ``clk_axi`` edge, neither behind a      read returns the new value.
-waiting response
+on one ``clk_axi`` edge, neither behind a      read returns the new value. A STATUS read beside
+waiting response                               a STATUS_CLEAR write returns RAIL_ERROR as it was
+                                               before the clear.
 Counter read in the cycle it counts            Either value may be read; no count is lost.
 STATUS_CLEAR write in the cycle of a new rail  RAIL_ERROR stays set.
 loss

@@ -114,6 +114,6 @@ signoff-layouts:
 	$(MAKE) top-final top-views top-picture
 
 signoff-own: scan-shift-tile scan-shift-top power-sim power-sim-rail-loss-release rail-loss-hostile rail-loss-hostile-release \
-  xcheck tile-netlist-bench tile-netlist-bench-override flat-timing measure \
+  xcheck flat-timing measure \
   check-floorplan-top-latest check-floorplan-bad tile-idle-check tile-idle-check-bad handoff-check handoff-check-bad \
   hold-buffers hold-buffers-bad

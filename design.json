@@ -1,6 +1,7 @@
 {
   "top": "asm_top",
   "files": [
+    "rtl/common/asm_config_pkg.sv",
     "rtl/common/asm_ram.sv",
     "rtl/common/asm_clock_gate.sv",
     "rtl/common/asm_sync.sv",

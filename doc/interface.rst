@@ -11,7 +11,10 @@ traceback and window plan) is defined in ``doc/plan.rst`` and implemented by
 ``model/asm_model.py``, which is the reference for every record.
 
 Parameters used below: ``W`` is the window width (48, set by trial synthesis; any even
-value from 48 to 64 is legal), ``COMMIT = W-24`` and ``LAST_MAX = W-17``.
+value from 48 to 64 is legal), ``COMMIT = W-24`` and ``LAST_MAX = W-17``. A build sets W once,
+as ``WINDOW`` in the package ``asm_config_pkg`` (``rtl/common/asm_config_pkg.sv``), which
+``asm_top`` and ``asm_tile`` both read; neither module takes W as a parameter. The tile is
+hardened with W = 48, so a build with another W hardens it again.
 
 Clocks and resets
 -----------------

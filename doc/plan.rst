@@ -12,7 +12,8 @@ leave on a 64-bit result link, and configuration sits behind AXI4-Lite. The port
 registers and sequences are specified in ``doc/interface.rst``.
 
 Trial synthesis set the window width to W = 48 (runs/001-trial-synthesis.rst). Any even W from 48 to
-64 is legal and the RTL is written for all of them, and the bench runs every case at W = 64 as well
+64 is legal and the RTL is written for all of them. A build sets W in ``rtl/common/asm_config_pkg.sv``,
+which the top and the tile both read, and the bench runs every case at W = 64 as well
 (``make window-64``, tb/README.rst). Figures below are given for W = 48 unless they are written in
 W, and the plan's first figures at W = 64 are kept where they explain the choice.
 

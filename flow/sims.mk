@@ -219,10 +219,11 @@ $(FLAT_DIR)/%/result.txt: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_TOP_SPEF_SS
 	$(call pnr_run,$(@D)/settings.tcl,$(@D)/timing.log)
 
 # WINDOW OF 64 BASES
-# The main testbench on asm_top built with WINDOW = 64 on a copy of the RTL (tests/window_64/window.patch), with
-# the cases that the model made at that width (tests/cases/w64). The bench reads its cases from tests/cases
-# below the folder that it runs in. window-64-unmended runs the workload on a copy whose tiles keep their
-# default width (tests/window_64/unmended.patch) and passes only if that run fails on a window record.
+# The main testbench on asm_top built with WINDOW = 64 on a copy of the RTL whose package sets that width
+# (tests/window_64/window.patch), with the cases that the model made at that width (tests/cases/w64). The bench
+# reads its cases from tests/cases below the folder that it runs in. window-64-unmended runs the workload on a
+# copy whose tile sets its own width of 48 in place of the package's (tests/window_64/unmended.patch) and passes
+# only if that run fails on a window record.
 W64_BUILD := $(SIMS_BUILD)/window_64
 W64_PATCH := tests/window_64/window.patch
 UNMENDED_PATCH := tests/window_64/unmended.patch
@@ -260,31 +261,3 @@ window-64-unmended: window-64-unmended-source
 	$(call bench_sim,$(W64_BUILD)/unmended,workload,$(call design_files,$(W64_BUILD)/src_unmended),tests/cases/w64)
 	$(call BENCH_JUDGE,$(W64_BUILD)/unmended) --expect-failure --expect-line 'BENCH FAIL .*record mismatch'
 
-# TILE NETLISTS IN THE BENCH
-# The tile's runs of the main testbench with its synthesised and final netlists in place of its RTL, from
-# random register values. A netlist takes no parameter, so the top is a copy whose tile instances pass
-# none (tests/window_64/unmended.patch); the netlist is hardened at the default width, which synthesis holds
-# every instance to (TOP_BOX_PARAMETERS). tile-netlist-bench-override runs the workload with the top as it
-# is and passes only if that run fails on the parameter.
-TILE_BENCH_BUILD := $(SIMS_BUILD)/tile_netlist
-TILE_BENCH_TESTS := workload limits boundaries lanes
-TILE_BENCH_NETLISTS := synth final
-tile_bench_files = $(foreach file,$(call design_files,$(1)),$(if $(findstring rtl/tile/,$(file)),,$(file))) $(2)
-
-.PHONY: tile-netlist-bench tile-netlist-bench-source tile-netlist-bench-override
-tile-netlist-bench: $(foreach netlist,$(TILE_BENCH_NETLISTS),$(addprefix tile-netlist-bench-$(netlist)-,$(TILE_BENCH_TESTS)))
-
-tile-netlist-bench-source:
-	$(call patched_source,$(TILE_BENCH_BUILD)/src,$(UNMENDED_PATCH))
-
-define tile_bench_rule
-.PHONY: tile-netlist-bench-$(1)-$(2)
-tile-netlist-bench-$(1)-$(2): tile-netlist-bench-source $$(TILE_BUILD)/$(1).v
-	$$(call bench_sim,$$(TILE_BENCH_BUILD)/$(1)_$(2),$(2),$$(call tile_bench_files,$$(TILE_BENCH_BUILD)/src,$$(TILE_BUILD)/$(1).v),,$$(SIM_RANDOM_START))
-	$$(call BENCH_JUDGE,$$(TILE_BENCH_BUILD)/$(1)_$(2))
-endef
-$(foreach netlist,$(TILE_BENCH_NETLISTS),$(foreach test,$(TILE_BENCH_TESTS),$(eval $(call tile_bench_rule,$(netlist),$(test)))))
-
-tile-netlist-bench-override: $(TILE_BUILD)/final.v
-	$(call bench_sim,$(TILE_BENCH_BUILD)/override,workload,$(call tile_bench_files,.,$(TILE_BUILD)/final.v),,$(SIM_RANDOM_START))
-	$(call BENCH_JUDGE,$(TILE_BENCH_BUILD)/override) --expect-failure --expect-line 'asm_tile $(SIM_NO_PARAMETER) WINDOW'

@@ -1,6 +1,6 @@
 TILE := asm_tile
 TILE_BUILD := $(BUILD)/tile
-TILE_RTL ?= rtl/common/asm_clock_gate.sv rtl/common/asm_sync.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_RTL ?= rtl/common/asm_config_pkg.sv rtl/common/asm_clock_gate.sv rtl/common/asm_sync.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/asm_tile.sdc
 TILE_UPF := upf/asm_tile.upf
 # The top's own hooks are left out, so that an edit there does not rerun the tile.

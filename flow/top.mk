@@ -182,10 +182,7 @@ $(TOP_RAM_LIB): scripts/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x6
 top-synth: $(TOP_BUILD)/synth.v
 
 $(TOP_BUILD)/stamps/synth.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_RAM_LIB) FORCE
-	$(call content_stamp,'libs=$(LIBS_SS)' 'dont_use=$(DONT_USE)' 'boxes=$(TOP_BOX_PARAMETERS)')
-
-# The tile is hardened at its default window of 48 bases, which every tile instance must pass.
-TOP_BOX_PARAMETERS := asm_tile.WINDOW=48
+	$(call content_stamp,'libs=$(LIBS_SS)' 'dont_use=$(DONT_USE)')
 
 $(TOP_BUILD)/synth.v: export SYNTH_TOP := $(TOP)
 $(TOP_BUILD)/synth.v: export SYNTH_OUT_DIR := $(ROOT)/$(TOP_BUILD)
@@ -193,7 +190,6 @@ $(TOP_BUILD)/synth.v: export SYNTH_RTL := $(TOP_RTL)
 $(TOP_BUILD)/synth.v: export SYNTH_LIBS := $(LIBS_SS)
 $(TOP_BUILD)/synth.v: export SYNTH_MACRO_LIBS := $(TOP_RAM_LIB)
 $(TOP_BUILD)/synth.v: export SYNTH_BLACKBOXES := asm_tile
-$(TOP_BUILD)/synth.v: export SYNTH_BOX_PARAMETERS := $(TOP_BOX_PARAMETERS)
 $(TOP_BUILD)/synth.v: export SYNTH_DONT_USE := $(DONT_USE)
 $(TOP_BUILD)/synth.v: export SYNTH_SDC := $(TOP_SDC)
 $(TOP_BUILD)/synth.v: export SYNTH_SDC_DIR := /opt/signoff

@@ -7,9 +7,6 @@ related_clocks = [["clk", "clk_axi"]]
 sources.VDD = [["M9", 257.9, 73.0], ["M9", 257.9, 80.0], ["M9", 257.9, 87.0], ["M9", 303.8, 123.0], ["M9", 303.8, 130.0], ["M9", 303.8, 137.0], ["M9", 309.8, 123.0], ["M9", 309.8, 130.0], ["M9", 309.8, 137.0], ["M9", 315.8, 123.0], ["M9", 315.8, 130.0], ["M9", 315.8, 137.0], ["M9", 50.9, 223.0], ["M9", 50.9, 230.0], ["M9", 50.9, 237.0], ["M9", 59.9, 223.0], ["M9", 59.9, 230.0], ["M9", 59.9, 237.0], ["M9", 203.9, 223.0], ["M9", 203.9, 230.0], ["M9", 203.9, 237.0], ["M9", 212.9, 223.0], ["M9", 212.9, 230.0], ["M9", 212.9, 237.0], ["M9", 257.9, 223.0], ["M9", 257.9, 230.0], ["M9", 257.9, 237.0], ["M9", 303.8, 223.0], ["M9", 303.8, 230.0], ["M9", 303.8, 237.0], ["M9", 309.8, 223.0], ["M9", 309.8, 230.0], ["M9", 309.8, 237.0], ["M9", 315.8, 223.0], ["M9", 315.8, 230.0], ["M9", 315.8, 237.0], ["M9", 2.0, 273.0], ["M9", 2.0, 280.0], ["M9", 2.0, 287.0], ["M9", 8.0, 273.0], ["M9", 8.0, 280.0], ["M9", 8.0, 287.0], ["M9", 14.0, 273.0], ["M9", 14.0, 280.0], ["M9", 14.0, 287.0], ["M9", 158.9, 273.0], ["M9", 158.9, 280.0], ["M9", 158.9, 287.0], ["M9", 203.9, 273.0], ["M9", 203.9, 280.0], ["M9", 203.9, 287.0], ["M9", 212.9, 273.0], ["M9", 212.9, 280.0], ["M9", 212.9, 287.0], ["M9", 257.9, 273.0], ["M9", 257.9, 280.0], ["M9", 257.9, 287.0], ["M9", 158.9, 323.0], ["M9", 158.9, 330.0], ["M9", 158.9, 337.0], ["M9", 257.9, 323.0], ["M9", 257.9, 330.0], ["M9", 257.9, 337.0], ["M9", 303.8, 323.0], ["M9", 303.8, 330.0], ["M9", 303.8, 337.0], ["M9", 309.8, 323.0], ["M9", 309.8, 330.0], ["M9", 309.8, 337.0], ["M9", 315.8, 323.0], ["M9", 315.8, 330.0], ["M9", 315.8, 337.0], ["M9", 2.0, 373.0], ["M9", 2.0, 380.0], ["M9", 2.0, 387.0], ["M9", 8.0, 373.0], ["M9", 8.0, 380.0], ["M9", 8.0, 387.0], ["M9", 14.0, 373.0], ["M9", 14.0, 380.0], ["M9", 14.0, 387.0], ["M9", 203.9, 373.0], ["M9", 203.9, 380.0], ["M9", 203.9, 387.0], ["M9", 212.9, 373.0], ["M9", 212.9, 380.0], ["M9", 212.9, 387.0], ["M9", 257.9, 373.0], ["M9", 257.9, 380.0], ["M9", 257.9, 387.0]]
 sources.VDD_SW = [["M9", 200.9, 123.0], ["M9", 200.9, 130.0], ["M9", 200.9, 137.0], ["M9", 209.9, 123.0], ["M9", 209.9, 130.0], ["M9", 209.9, 137.0], ["M9", 200.9, 173.0], ["M9", 200.9, 180.0], ["M9", 200.9, 187.0], ["M9", 209.9, 173.0], ["M9", 209.9, 180.0], ["M9", 209.9, 187.0], ["M9", 254.9, 173.0], ["M9", 254.9, 180.0], ["M9", 254.9, 187.0], ["M9", 263.9, 173.0], ["M9", 263.9, 180.0], ["M9", 263.9, 187.0], ["M9", 101.9, 223.0], ["M9", 101.9, 230.0], ["M9", 101.9, 237.0], ["M9", 110.9, 223.0], ["M9", 110.9, 230.0], ["M9", 110.9, 237.0], ["M9", 200.9, 323.0], ["M9", 200.9, 330.0], ["M9", 200.9, 337.0], ["M9", 209.9, 323.0], ["M9", 209.9, 330.0], ["M9", 209.9, 337.0], ["M9", 101.9, 373.0], ["M9", 101.9, 380.0], ["M9", 101.9, 387.0], ["M9", 110.9, 373.0], ["M9", 110.9, 380.0], ["M9", 110.9, 387.0]]
 sources.VSS = [["M9", 206.9, 23.0], ["M9", 206.9, 30.0], ["M9", 206.9, 37.0], ["M9", 215.9, 23.0], ["M9", 215.9, 30.0], ["M9", 215.9, 37.0], ["M9", 251.9, 23.0], ["M9", 251.9, 30.0], ["M9", 251.9, 37.0], ["M9", 260.9, 23.0], ["M9", 260.9, 30.0], ["M9", 260.9, 37.0], ["M9", 300.8, 23.0], ["M9", 300.8, 30.0], ["M9", 300.8, 37.0], ["M9", 306.8, 23.0], ["M9", 306.8, 30.0], ["M9", 306.8, 37.0], ["M9", 312.8, 23.0], ["M9", 312.8, 30.0], ["M9", 312.8, 37.0], ["M9", 206.9, 73.0], ["M9", 206.9, 80.0], ["M9", 206.9, 87.0], ["M9", 215.9, 73.0], ["M9", 215.9, 80.0], ["M9", 215.9, 87.0], ["M9", 300.8, 73.0], ["M9", 300.8, 80.0], ["M9", 300.8, 87.0], ["M9", 306.8, 73.0], ["M9", 306.8, 80.0], ["M9", 306.8, 87.0], ["M9", 312.8, 73.0], ["M9", 312.8, 80.0], ["M9", 312.8, 87.0], ["M9", 251.9, 123.0], ["M9", 251.9, 130.0], ["M9", 251.9, 137.0], ["M9", 260.9, 123.0], ["M9", 260.9, 130.0], ["M9", 260.9, 137.0], ["M9", 300.8, 173.0], ["M9", 300.8, 180.0], ["M9", 300.8, 187.0], ["M9", 306.8, 173.0], ["M9", 306.8, 180.0], ["M9", 306.8, 187.0], ["M9", 312.8, 173.0], ["M9", 312.8, 180.0], ["M9", 312.8, 187.0], ["M9", 5.0, 223.0], ["M9", 5.0, 230.0], ["M9", 5.0, 237.0], ["M9", 11.0, 223.0], ["M9", 11.0, 230.0], ["M9", 11.0, 237.0], ["M9", 152.9, 223.0], ["M9", 152.9, 230.0], ["M9", 152.9, 237.0], ["M9", 161.9, 223.0], ["M9", 161.9, 230.0], ["M9", 161.9, 237.0], ["M9", 53.9, 273.0], ["M9", 53.9, 280.0], ["M9", 53.9, 287.0], ["M9", 62.9, 273.0], ["M9", 62.9, 280.0], ["M9", 62.9, 287.0], ["M9", 107.9, 273.0], ["M9", 107.9, 280.0], ["M9", 107.9, 287.0], ["M9", 300.8, 273.0], ["M9", 300.8, 280.0], ["M9", 300.8, 287.0], ["M9", 306.8, 273.0], ["M9", 306.8, 280.0], ["M9", 306.8, 287.0], ["M9", 312.8, 273.0], ["M9", 312.8, 280.0], ["M9", 312.8, 287.0], ["M9", 5.0, 323.0], ["M9", 5.0, 330.0], ["M9", 5.0, 337.0], ["M9", 11.0, 323.0], ["M9", 11.0, 330.0], ["M9", 11.0, 337.0], ["M9", 53.9, 323.0], ["M9", 53.9, 330.0], ["M9", 53.9, 337.0], ["M9", 62.9, 323.0], ["M9", 62.9, 330.0], ["M9", 62.9, 337.0], ["M9", 107.9, 323.0], ["M9", 107.9, 330.0], ["M9", 107.9, 337.0], ["M9", 53.9, 373.0], ["M9", 53.9, 380.0], ["M9", 53.9, 387.0], ["M9", 62.9, 373.0], ["M9", 62.9, 380.0], ["M9", 62.9, 387.0], ["M9", 152.9, 373.0], ["M9", 152.9, 380.0], ["M9", 152.9, 387.0], ["M9", 161.9, 373.0], ["M9", 161.9, 380.0], ["M9", 161.9, 387.0], ["M9", 300.8, 373.0], ["M9", 300.8, 380.0], ["M9", 300.8, 387.0], ["M9", 306.8, 373.0], ["M9", 306.8, 380.0], ["M9", 306.8, 387.0], ["M9", 312.8, 373.0], ["M9", 312.8, 380.0], ["M9", 312.8, 387.0]]
-# The tile's power at the top, per instance. Its own run can't measure it while the top passes WINDOW to
-# the tiles (signoff/pending), so the figure is sign-off's on the same tile layout, run 17g.
-macro_mw.asm_tile = 4.440
 
 [[mode]]
 name = "func"

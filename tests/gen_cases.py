@@ -28,14 +28,14 @@ EXPECT_ENTRIES = 8192
 
 
 # WINDOW WIDTH
-# The cases follow the width that the RTL is built with, taken from the default of the top's
-# WINDOW parameter, because the bench may not override it.
+# The cases follow the width that the RTL is built with, the WINDOW of the configuration package that the top
+# and the tile both read.
 
 def rtl_window():
-    text = (ROOT / "rtl" / "top" / "asm_top.sv").read_text()
-    found = re.search(r"parameter\s+int\s+WINDOW\s*=\s*(\d+)", text)
+    text = (ROOT / "rtl" / "common" / "asm_config_pkg.sv").read_text()
+    found = re.search(r"(?:local)?param(?:eter)?\s+int\s+WINDOW\s*=\s*(\d+)\s*;", text)
     if not found:
-        raise SystemExit("rtl/top/asm_top.sv states no WINDOW parameter; give --window")
+        raise SystemExit("rtl/common/asm_config_pkg.sv states no WINDOW; give --window")
     return int(found.group(1))
 
 

@@ -1,7 +1,5 @@
 // Tile of two lanes with beat steering from the broadcast and registered outputs on its bus edge.
-module asm_tile #(
-  parameter int WINDOW = 48
-) (
+module asm_tile (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -32,6 +30,9 @@ module asm_tile #(
   input  logic [1:0]   scan_in,
   output logic [1:0]   scan_out
 );
+
+  // Window width of the build (rtl/common/asm_config_pkg.sv).
+  localparam int WINDOW = asm_config_pkg::WINDOW;
 
   // SCAN
   // Chains are stitched after placement.

@@ -1,7 +1,5 @@
 // Top of the approximate-match array: eight tiles on the switched rail and their always-on slices.
-module asm_top #(
-  parameter int WINDOW = 48
-) (
+module asm_top (
   input  logic         clk,
   input  logic         clk_axi,
   input  logic         rst_n,
@@ -47,6 +45,9 @@ module asm_top #(
   input  logic [19:0]  scan_in,
   output logic [19:0]  scan_out
 );
+
+  // Window width of the build (rtl/common/asm_config_pkg.sv).
+  localparam int WINDOW = asm_config_pkg::WINDOW;
 
   // RESET SYNCHRONISERS
   // The core reset's second stage is built once for each group of loads: 0 the configuration port,
@@ -334,9 +335,7 @@ module asm_top #(
   logic [7:0][1:0]        tile_scan_out;
 
   // TILE 0, broadcast stage 2
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile0 (
+  asm_tile u_tile0 (
     .clk         (tile_clk[0]),
     .rst_n       (tile_rst_n_t[0]),
     .bcast_valid (tile_bcast_valid[0]),
@@ -426,9 +425,7 @@ module asm_top #(
   );
 
   // TILE 1, broadcast stage 3
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile1 (
+  asm_tile u_tile1 (
     .clk         (tile_clk[1]),
     .rst_n       (tile_rst_n_t[1]),
     .bcast_valid (tile_bcast_valid[1]),
@@ -518,9 +515,7 @@ module asm_top #(
   );
 
   // TILE 2, broadcast stage 1
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile2 (
+  asm_tile u_tile2 (
     .clk         (tile_clk[2]),
     .rst_n       (tile_rst_n_t[2]),
     .bcast_valid (tile_bcast_valid[2]),
@@ -610,9 +605,7 @@ module asm_top #(
   );
 
   // TILE 3, broadcast stage 4
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile3 (
+  asm_tile u_tile3 (
     .clk         (tile_clk[3]),
     .rst_n       (tile_rst_n_t[3]),
     .bcast_valid (tile_bcast_valid[3]),
@@ -702,9 +695,7 @@ module asm_top #(
   );
 
   // TILE 4, broadcast stage 0
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile4 (
+  asm_tile u_tile4 (
     .clk         (tile_clk[4]),
     .rst_n       (tile_rst_n_t[4]),
     .bcast_valid (tile_bcast_valid[4]),
@@ -794,9 +785,7 @@ module asm_top #(
   );
 
   // TILE 5, broadcast stage 5
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile5 (
+  asm_tile u_tile5 (
     .clk         (tile_clk[5]),
     .rst_n       (tile_rst_n_t[5]),
     .bcast_valid (tile_bcast_valid[5]),
@@ -886,9 +875,7 @@ module asm_top #(
   );
 
   // TILE 6, broadcast stage 6
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile6 (
+  asm_tile u_tile6 (
     .clk         (tile_clk[6]),
     .rst_n       (tile_rst_n_t[6]),
     .bcast_valid (tile_bcast_valid[6]),
@@ -978,9 +965,7 @@ module asm_top #(
   );
 
   // TILE 7, broadcast stage 7
-  asm_tile #(
-    .WINDOW(WINDOW)
-  ) u_tile7 (
+  asm_tile u_tile7 (
     .clk         (tile_clk[7]),
     .rst_n       (tile_rst_n_t[7]),
     .bcast_valid (tile_bcast_valid[7]),

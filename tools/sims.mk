@@ -18,6 +18,3 @@ define sim_run
 	  --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(abspath $(3)) 2>&1 || code=$$?; \
 	  echo $$code > $(abspath $(3)).exit
 endef
-
-# The simulator's words for an instance that passes a parameter that its module does not declare
-SIM_NO_PARAMETER := has no parameter

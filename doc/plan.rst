@@ -531,7 +531,11 @@ and which the flow no longer times either (runs/015).
 
 Hold buffers. The plan's budget is 2,300 to 4,600 at the top. With the write inputs no longer
 padded, the count comes from the ports, the tile outputs and the registers on different leaves,
-and ``make hold-buffers`` judges it against 4,600 at the final stage.
+and ``make hold-buffers`` judges it against 4,600 at the final stage. Hold repair gives about a
+quarter of its buffers the x4 size, whose drive a delay seldom needs, so the routed stage gives
+each x4 hold buffer with 100 ps of setup slack at its output the x2 of its threshold, keeps the
+change only where the worst hold and setup slacks stay within the repair's margins, routes the
+nets again and repairs once more (runs/017-window-package.rst).
 
 Pin bands. The floorplan rule keeps a band of 2 um before each macro's pins with at least
 12.6 um2 of its rows free for hold buffers from placement until the last repair. Cells of every

@@ -90,6 +90,8 @@ TOP_HOLD_MARGIN := 10
 # The routed repair keeps a wider setup margin: sign-off's setup read 7.0 ps below this flow's on release 1.0
 # (+5.6 against +12.6 ps) and 2.8 ps below on release 1.1's ECO.
 TOP_ECO_SETUP_MARGIN := 20
+# Setup slack in ps that a hold buffer's output must have before the routed stage sizes the buffer down.
+TOP_HOLD_RESIZE_SLACK := 100
 TOP_GRT_ADJUSTMENT := 0.10
 TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # Static drop from global routing on, fed at the bumps of flow/top/bumps.csv. The activity and the tiles'
@@ -247,8 +249,9 @@ $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,TOP_CTS_MAX_SKEW TOP_RAM_CLO
   TOP_RAM_WRITE_BUFFERS TOP_RAM_WRITE_SPREAD TOP_RAM_WRITE_SLEW))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,TOP_GRT_ADJUSTMENT TOP_TILE_DELAY_CELL TOP_TILE_DELAY_MAX TOP_TILE_HOLD_TARGET))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,TOP_ECO_SETUP_MARGIN))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,TOP_ECO_SETUP_MARGIN TOP_HOLD_RESIZE_SLACK))
 $(TOP_BUILD)/eco.odb: private export TOP_SETUP_MARGIN := $(TOP_ECO_SETUP_MARGIN)
+$(TOP_BUILD)/eco.odb: private export TOP_HOLD_RESIZE_SLACK := $(TOP_HOLD_RESIZE_SLACK)
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,TOP_FILL_CELLS))
 
 top-cts: $(TOP_BUILD)/cts.odb

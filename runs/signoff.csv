@@ -29,17 +29,17 @@ asm_top,bench_job150_millibases_per_cycle,7376
 asm_top,bench_steady_from_ns,1521
 asm_top,bench_steady_to_ns,2967
 asm_top,bench_window_bases,48
-asm_top,cell_area_um2,10628.3
+asm_top,cell_area_um2,10620.7
 asm_top,core_area_um2,126186
 asm_top,die_area_um2,129787
 asm_top,excepted_endpoints,5618
 asm_top,exceptions,12
-asm_top,hold_slack_ns,0.013724
+asm_top,hold_slack_ns,0.010038
 asm_top,max_delays_ns,12.823
 asm_top,period_ns,0.941
-asm_top,power_mw,114.326
-asm_top,setup_slack_ns,0.023489
-asm_top,synth_cells,50603
+asm_top,power_mw,113.367
+asm_top,setup_slack_ns,0.023951
+asm_top,synth_cells,50820
 asm_top,throughput_margin,0
 asm_top,timed_endpoints,82512
-asm_top,wire_length_um,740701
+asm_top,wire_length_um,758889

@@ -14,7 +14,7 @@ here. Figures come from release 1.0, the whole sign-off runs 11a (tile) and 11b 
 release bars, made from a clean clone of 403e6ff (runs/010-release-1.0.rst). Their layouts are byte
 for byte those of runs 9g and 9h, and where these notes name 9g or 9h the figure is the same in 11a
 or 11b. The figures under Clocks and Port timing come from the sign-off run of release 1.3's top
-(run 17l). In the source of this file each figure carries a ``figure-source`` comment naming the
+(run 18l). In the source of this file each figure carries a ``figure-source`` comment naming the
 report key or file it came from.
 
 Release 1.1 is release 1.0 with the rail-loss ECO on the top (``eco/rail_loss``, runs/011-rail-loss-eco.rst),
@@ -68,21 +68,22 @@ bump map, the UPF and the abstracts' pins are those of release 1.2. These views 
 The registers of the scan chains and their order differ from release 1.2 at both levels, so a tester
 program must be generated again from release 1.3's netlists. Spare flops are on no chain.
 
-The top's tile instances pass its ``WINDOW`` to the tiles (10762f6), and the top was laid out again
-on the netlist that synthesis drew for that RTL. The tile and all its views are those of the first
-build of release 1.3 (e30806e), byte for byte, and the top keeps the outline, pins, pin order, bump
-map, UPF and abstract pins. The top's GDS, netlists, SPEF, LEF and Liberty models are new, with 3,651
-hold buffers. A hardened tile takes no parameter, so the top's netlist instantiates it without one,
-and a simulation that puts the tile's netlist under the top's RTL must take the parameter off the
-eight instances (``make tile-netlist-bench`` does so on a copy). The tile is hardened at W = 48, and
-synthesis of the top stops on any other value.
+The window width W is set once, as ``WINDOW`` in the package ``asm_config_pkg``
+(``rtl/common/asm_config_pkg.sv``), which ``asm_top`` and ``asm_tile`` both read; no tile instance
+takes a parameter. The package is compiled ahead of the modules that read it, as ``design.json``
+lists it. A chip-level simulation can therefore put the tile's netlist under the top's RTL as it
+is. The tile is hardened at W = 48, so a chip built with another W hardens the tile again.
 
-Release 1.3's figures come from the clean-clone build of 33f2974 (runs 17k and 17l): top setup
-+23.5 ps, hold +13.7 ps, power 114.3 mW with 4.44 mW for each tile, cell area 10,628 um2, drop VDD
-1.28%, VDD_SW 1.24%, VSS 1.43%; tile setup +30.6 ps, hold +12.1 ps, and power 4.44 mW and drop
-0.22% in run 17g on the same layout. Release 1.3 is not signed off: the tile's sign-off can't build
-its bench on the tile's netlist while the top passes ``WINDOW``, and the top's power is 0.93 mW over
-its goal (runs/016-window-width.rst).
+The tile and all its views are those of the first build of release 1.3 (e30806e), byte for byte.
+The top is laid out from the same netlist as that build, and its routed stage gives 455 of its x4
+hold buffers the x2 size (runs/017-window-package.rst). It keeps the outline, pins, pin order, bump
+map, UPF and abstract pins; its GDS, netlists, SPEF, LEF and Liberty models are new, with 2,251 hold
+buffers.
+
+Release 1.3's figures come from the clean-clone build of 5f9b298 (runs 18k and 18l), which gave
+SIGNOFF PASS at both levels with the release bars: top setup +24.0 ps, hold +10.0 ps, power 113.37 mW
+with 4.44 mW for each tile, cell area 10,621 um2, drop VDD 1.18%, VDD_SW 1.24%, VSS 1.43%; tile
+setup +30.6 ps, hold +12.1 ps, power 4.44 mW, drop 0.22%.
 
 Outline
 -------
@@ -301,13 +302,13 @@ Clocks
 =========  ==========  ====================================  =======  =======  =======  ==========
 Clock      Period      Source                                SS ps    TT ps    FF ps    Port skew
 =========  ==========  ====================================  =======  =======  =======  ==========
-clk        941 ps      chip clock                            466.0    353.4    292.6    12.6 ps
-clk_axi    1,882 ps    ``clk`` divided by two outside the    474.7    327.2    242.2    0.8 ps
+clk        941 ps      chip clock                            624.6    449.4    348.7    25.0 ps
+clk_axi    1,882 ps    ``clk`` divided by two outside the    624.2    426.8    312.8    1.0 ps
                        block, rising edges aligned
 =========  ==========  ====================================  =======  =======  =======  ==========
 
 The SS, TT and FF columns give the mean clock arrival at the port registers, measured from the clock
-pin, in the sign-off run of release 1.3's top (run 17l). "Port skew" is the largest distance of one
+pin, in the sign-off run of release 1.3's top (run 18l). "Port skew" is the largest distance of one
 of those registers from the mean, at SS. The sign-off constraints define both clocks at their pins
 with no source latency, and the Liberty models of the top carry the insertion delay in their arcs.
 
@@ -320,16 +321,16 @@ hold it within the margin of these paths.
 =========================  ========  ==========  ==========  ==========================================
 Crossing                   Check     Worst       Corner      Path
 =========================  ========  ==========  ==========  ==========================================
-``clk_axi`` to ``clk``     setup     +41.7 ps    SS          ``u_axi.wr_addr[7]`` to ``u_regs.holdoff_q[4]``
-``clk`` to ``clk_axi``     hold      +69.6 ps    SS          ``u_regs.wr_done_toggle`` to
+``clk_axi`` to ``clk``     setup     +41.9 ps    SS          ``u_axi.wr_addr[6]`` to ``u_regs.cycles_q[5]``
+``clk`` to ``clk_axi``     hold      +47.9 ps    SS          ``u_regs.wr_done_toggle`` to
                                                              ``u_axi.wr_done_seen``
-``clk_axi`` to ``clk``     hold      +91.5 ps    FF          ``u_axi.axi_hold`` to ``u_regs.axi_hold_last``
-``clk`` to ``clk_axi``     setup     +254.4 ps   SS          ``u_regs.rd_done_toggle`` to ``u_axi.r_data[26]``
+``clk_axi`` to ``clk``     hold      +53.6 ps    FF          ``u_axi.wr_data[2]`` to ``u_regs.holdoff_q[2]``
+``clk`` to ``clk_axi``     setup     +296.5 ps   SS          ``u_regs.rd_done_toggle`` to ``u_axi.r_valid``
 =========================  ========  ==========  ==========  ==========================================
 
 A ``clk_axi`` that arrives late at its pin takes its delay from the first two rows, an early one from
 the last two, each at its worst corner. ``clk_axi`` may therefore arrive at its pin at most 41 ps
-after ``clk`` and at most 91 ps before it.
+after ``clk`` and at most 53 ps before it.
 
 Each tile's clock passes a clock gate in its slice, which the power sequencer closes while the array
 is down.
@@ -396,24 +397,25 @@ sign-off to them.
 
 .. figure-source: build/top/signoff_run/timing/func/SS/sta.tsv, timing/func/FF/sta.tsv (slack rows whose start or end is a port)
 
-Worst slack at the ports in run 17l, mode func (array_off gives the same figures):
+Worst slack at the ports in run 18l, mode func (array_off gives the same figures but for ``rail_ack``,
+whose path through the clamps array_off does not time: +689.1 ps there, to its synchroniser):
 
 ===================  =============  ===========  ====================================================
 Ports                Setup, SS      Hold, FF     Worst setup path
 ===================  =============  ===========  ====================================================
-read link inputs     +23.5 ps       +27.7 ps     ``fetch_valid`` to ``u_link_in.rx_data[59]``
-read link outputs    +60.3 ps       +164.7 ps    ``u_link_in.fetch_credit_kind[0]`` to its pin
-result link inputs   +43.5 ps       +30.1 ps     ``edit_ready`` to ``u_edit_out.edit_data[48]``
-result link outputs  +203.1 ps      +66.2 ps     ``u_edit_out.edit_data[55]`` to its pin
-AXI inputs           +518.6 ps      +13.7 ps     ``axi_arvalid`` to ``u_axi.ar_addr[9]``
-AXI outputs          +627.8 ps      +54.9 ps     ``u_axi.accept`` to ``axi_awready``
-``rail_req``         +190.0 ps      +101.3 ps    ``u_power_seq.rail_req_q`` to its pin
-``rail_ack``         +131.7 ps      none         to ``u_slice0.credit_valid_stage[0]``, through the
+read link inputs     +24.0 ps       +22.1 ps     ``fetch_valid`` to ``u_link_in.rx_data[31]``
+read link outputs    +118.5 ps      +88.8 ps     ``u_link_in.fetch_credit_ctx[4]`` to its pin
+result link inputs   +40.2 ps       +46.1 ps     ``edit_ready`` to ``u_edit_out.edit_data[5]``
+result link outputs  +217.5 ps      +89.8 ps     ``u_edit_out.edit_data[6]`` to its pin
+AXI inputs           +469.1 ps      +10.2 ps     ``axi_arvalid`` to ``u_axi.ar_addr[6]``
+AXI outputs          +583.2 ps      +54.5 ps     ``u_axi_reset_sync.out`` to ``axi_awready``
+``rail_req``         +213.8 ps      +82.8 ps     ``u_power_seq.rail_req_q`` to its pin
+``rail_ack``         +158.9 ps      none         to ``u_slice0.g_lane[0].pend_info[24]``, through the
                                                  clamps
 ===================  =============  ===========  ====================================================
 
 The read link's inputs have the least margin, so a chip-level path that overruns its 425 ps by more
-than about 23 ps, or a result-link path that overruns its 375 ps by more than about 43 ps, will fail
+than about 24 ps, or a result-link path that overruns its 375 ps by more than about 40 ps, will fail
 in the block.
 
 Scan

@@ -108,11 +108,23 @@ Run  Commit    Level  Stage reached       WNS ps    TNS    Hold ps  Overflow  DR
 17j  73078d6   top    sign-off record     +23.5     0      +13.7    n/a       n/a    10,628      016-window-width.rst
 17k  33f2974   tile   release sign-off    +30.6     0      +12.1    0         0      3,788       016-window-width.rst
 17l  33f2974   top    release sign-off    +23.5     0      +13.7    0         0      10,628      016-window-width.rst
+18a  3936aac*  tile   design check        n/a       n/a    n/a      n/a       n/a    n/a         017-window-package.rst
+18b  d253d31   tile   design check        n/a       n/a    n/a      n/a       n/a    n/a         017-window-package.rst
+18c  d253d31   top    bench, W = 64       n/a       n/a    n/a      n/a       n/a    n/a         017-window-package.rst
+18d  d253d31   both   final               +21.7     0      +10.2    4         0      10,540      017-window-package.rst
+18e  d253d31   tile   release sign-off    +30.6     0      +12.1    n/a       0      3,788       017-window-package.rst
+18f  177fb0f*  top    final, recovery     +21.7     0      +10.2    4         0      10,540      017-window-package.rst
+18g  177fb0f*  top    final, spend slack  +21.8     0      +10.2    4         0      10,540      017-window-package.rst
+18h  177fb0f*  top    trials on 18d       +21.7     0      +10.2    n/a       n/a    10,540      017-window-package.rst
+18i  fa884b5   top    final               +22.6     0      +10.1    4         0      10,526      017-window-package.rst
+18j  fa884b5   top    sign-off record     +24.0     0      +10.0    n/a       n/a    10,621      017-window-package.rst
+18k  5f9b298   tile   release sign-off    +30.6     0      +12.1    0         0      3,788       017-window-package.rst
+18l  5f9b298   top    release sign-off    +24.0     0      +10.0    4         0      10,621      017-window-package.rst
 ===  ========  =====  ==================  ========  =====  =======  ========  =====  ==========  ==============================
 
-\* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says; in runs 14 and 15, with the
-working tree's changes that the row's record names; in runs 16, with changes of the working tree on the way
-to the next commit, which runs/015-release-1.3.rst names run by run.
+\* with the changes of 3d4e3a7 in part, as runs/005-top-back-end-2.rst says; in runs 14 and 15, with
+the working tree's changes that the row's record names; in runs 16, with changes of the working tree
+on the way to the next commit, which runs/015-release-1.3.rst names run by run.
 
 Runs 9a and 9b judged other bump maps on the layout of 8d from scratch copies of the configuration;
 9c and 9d were earlier versions of the clock cell move of e43b663, and 9d's slack is sign-off's
@@ -170,3 +182,10 @@ the top's flow figures. 17i is ``make tile-netlist-bench`` on the netlists of 17
 ``--record`` run (placement, routing, power, electrical, slack, ir) on the top of 17e with the tile's
 power stated. 17k and 17l are the release build of 33f2974. Sign-off runs give sign-off's slacks
 and areas.
+
+Runs 18a to 18l follow the window width's move into a package (d253d31, runs/017-window-package.rst).
+18a is 3936aac with the tool rows taken out of signoff/pending; 18f and 18g are working-tree changes
+of the routed stage on 177fb0f, not kept, and 18h the trials on 18d's final database, each undone.
+18d to 18i give the flow's figures, 18j is sign-off's
+``--record`` run (placement, routing, power, electrical, slack, ir, size, levels) on 18i's top, and
+18k and 18l are the release build of 5f9b298. Sign-off runs give sign-off's slacks and areas.

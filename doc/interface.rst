@@ -135,8 +135,8 @@ every beat of the job has arrived, so a job whose reference was not used up stil
 remaining beats sent (they are taken and discarded). A new header for a context may be sent only
 after its header credit has returned. At most one credit leaves per cycle (``fetch_credit_valid``
 for one cycle); the feeder has no way to refuse it. Credits that fall due in one cycle wait in a
-queue in ``asm_link_in``, and their order is free. When the block is idle with no job open, every
-credit is back with the feeder.
+queue in ``asm_link_in``, and their order is free. Credits can still wait in this queue when
+STATUS[6] falls, and they leave at one a cycle.
 
 Beats that are not used:
 

@@ -79,9 +79,8 @@ Closed:
   equivalence arguments in runs/mutants_2.rst;
 * releases 1.0, 1.1, 1.2 and 1.3, signed off from clean clones of their commits;
 * spare cells at both levels, planned, reviewed (S1 to S4) and checked by the floorplan rules;
-* the layout flow in the sign-off modes: at global routing release 1.3 has no gcell over capacity
-  in 16e and 16g and setup at +11.3 ps, where release 1.2 had 455 gcells and -6.0 ps; the cause of
-  15g's failure (paths from the test straps, 71% of its TNS) is confirmed in runs/015;
+* the layout flow in the sign-off modes; the cause of 15g's failure (paths from the test straps,
+  71% of its TNS) is confirmed in runs/015;
 * the macro's setup checks derated by 1.10 in every mode and stage (review C2 closed);
 * the window width reaches every lane and slice from one package, with no parameter on the hardened
   tile (d253d31), and the bench runs every case at W = 64 as well;
